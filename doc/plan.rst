@@ -3,7 +3,7 @@ Becrux-RVB: the plan
 =====================
 
 Becrux-RVB is a time-multiplexed delay and reverb engine. It contains ``LANES``
-identical lanes (4 by default, 2 to 5 allowed), a line cache shared by the lanes
+identical lanes (2 in this design, 2 to 5 allowed), a line cache shared by the lanes
 in front of external DRAM, two 64-bit sample streams and a register port. Every
 lane issues one slot per ``clk_core`` cycle, so a 48 kHz frame of 24,000 cycles
 gives 24,000 slots per lane.
@@ -27,7 +27,7 @@ Names and parameters
    * - top module
      - ``becrux_rvb``
    * - lanes
-     - parameter ``LANES``, 2 to 5, default 4
+     - parameter ``LANES``, 2 to 5, set to 2 from the first synthesis (section Size)
    * - clocks
      - ``clk_core`` 0.868 ns, ``clk_axi`` 1.000 ns, ``clk_reg`` 5.000 ns, asynchronous to each other
    * - resets, active low

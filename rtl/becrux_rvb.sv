@@ -1,5 +1,5 @@
 module becrux_rvb #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic          clk_core,
   input  logic          clk_axi,

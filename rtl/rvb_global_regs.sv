@@ -1,5 +1,5 @@
 module rvb_global_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,5 +1,5 @@
 module rvb_lane #(
-  parameter int LANES = 4,
+  parameter int LANES = 2,
   parameter int LANE = 0
 ) (
   input  logic        clk,

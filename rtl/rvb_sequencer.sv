@@ -1,5 +1,5 @@
 module rvb_sequencer #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst,
