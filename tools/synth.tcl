@@ -1,0 +1,135 @@
+set options [dict create out build/synth threads 4 vts LVT lanes "" files rtl/files.f boxes ""]
+foreach word $argv {
+    lassign [split $word =] key value
+    dict set options $key $value
+}
+set out_dir [dict get $options out]
+set vts [split [dict get $options vts] ,]
+file mkdir $out_dir
+set_thread_count [dict get $options threads]
+
+proc lines {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    lmap line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line] || [string match //* $line]} continue
+        set line
+    }
+}
+
+# libraries: cells at the slow corner, the first one sets the units, macros last
+foreach vt $vts {
+    read_liberty {*}[lines build/tech/SS_$vt.libs]
+}
+read_liberty {*}[lines build/tech/macros.libs]
+set_dont_use [lines build/tech/dont_use.txt]
+
+# layout estimate from the kit's own layers and cell outlines
+set platform $env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+    set tag [dict get {LVT L SLVT SL RVT R} $vt]
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach macro {fakeram7_2048x39 fakeram_256x64 fakeram_256x128} {
+    read_lef $platform/lef/$macro.lef
+}
+flow_source $platform/setRC.tcl
+
+# design
+read_rtl -top becrux_rvb -unit_per_file {*}[lines [dict get $options files]]
+foreach module [split [dict get $options boxes] ,] {
+    read_rtl -blackbox $module
+}
+if {[dict get $options lanes] ne ""} {
+    read_rtl -parameter LANES=[dict get $options lanes]
+}
+
+# keep register names and polarity, so that sign-off and equivalence can pair them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# lanes and the line cache stay modules so that cells can be counted per unit
+foreach module {rvb_lane rvb_line_cache} {
+    if {$module ni [split [dict get $options boxes] ,]} {
+        set_keep_hierarchy $module
+    }
+}
+
+set_reset_inputs {rst_core_n rst_axi_n rst_reg_n}
+
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# The clocks are unrelated here. Synthesis keeps one required time per pin, so a crossing bound on a
+# register that also takes logic of its own clock would be charged to that whole clock. The bounds are
+# checked by the timer after layout, and each crossing is a flop and at most a few gates by design.
+set_clock_groups -asynchronous -group clk_core -group clk_axi -group clk_reg
+
+# instantiated clock gates stay, an always-enabled one too
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+
+synthesize -effort high -stages $out_dir/stages
+
+write_netlist -flat -paths $out_dir/becrux_rvb.v
+write_register_record -flat $out_dir/registers.tsv
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
+report_checks -path_count 20 -format end > $out_dir/endpoints.txt
+report_checks -path_count 5 > $out_dir/paths.txt
+report_check_types > $out_dir/electrical.txt
+
+# cells, area and flops per unit, by instance path
+set area [dict create]
+foreach cell [get_lib_cells */*] {
+    dict set area [get_name $cell] [get_property $cell area]
+}
+
+set figures [dict create]
+set handle [open $out_dir/becrux_rvb.v]
+while {[gets $handle line] >= 0} {
+    if {![regexp {^  ([A-Za-z]\w*) \\?(\S+) +\($} $line -> master name]} continue
+    regsub {^g_lane\[(\d+)\]\.u_lane\.} $name {u_lane_\1.} name
+    set path [split $name .]
+    set unit [lindex $path 0]
+    if {[llength $path] == 1 || ![regexp {^(u_lane_\d+|u_line_cache)$} $unit]} {
+        set unit rest
+    }
+    set kind [expr {[string match fakeram* $master] ? "macros" : "cells"}]
+    foreach key [list total $unit] {
+        dict incr figures "$key $kind"
+        if {![dict exists $figures "$key area"]} {
+            dict set figures "$key area" 0.0
+        }
+        if {$kind eq "cells"} {
+            dict set figures "$key area" [expr {[dict get $figures "$key area"] + [dict get $area $master]}]
+        }
+    }
+    if {[string match DFF* $master] && [llength $path] > 2 && [string match u_lane_* $unit]} {
+        dict incr figures "$unit.[lindex $path 1] flops"
+    }
+}
+close $handle
+
+set report [open $out_dir/units.txt w]
+puts $report [format "%-28s %8s %7s %10s" unit cells macros "cell um2"]
+set units [lsort -unique [lmap key [dict keys $figures] {lindex $key 0}]]
+foreach unit [concat [lsearch -all -inline -regexp $units {^(u_\w+|rest)$}] total] {
+    set cells [expr {[dict exists $figures "$unit cells"] ? [dict get $figures "$unit cells"] : 0}]
+    set macros [expr {[dict exists $figures "$unit macros"] ? [dict get $figures "$unit macros"] : 0}]
+    puts $report [format "%-28s %8d %7d %10.1f" $unit $cells $macros [dict get $figures "$unit area"]]
+}
+puts $report ""
+puts $report [format "%-28s %8s" "lane part" flops]
+foreach unit $units {
+    if {[string match u_lane_0.* $unit]} {
+        puts $report [format "%-28s %8d" $unit [dict get $figures "$unit flops"]]
+    }
+}
+close $report
