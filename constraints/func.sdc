@@ -1,0 +1,42 @@
+# clocks
+create_clock -name clk_core -period 868 [get_ports clk_core]
+create_clock -name clk_axi -period 1000 [get_ports clk_axi]
+create_clock -name clk_reg -period 5000 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 26 [get_clocks clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_axi]
+set_clock_uncertainty -setup 150 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# functional mode
+# scan_en low selects every flop's functional data pin and opens no clock gate for test.
+set_case_analysis 0 [get_ports scan_en]
+# test_mode low lets the reset synchronizers, not the reset pins, drive the domain resets.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] common.tcl]
+
+# reset pins
+# The reset pins are asynchronous to every clock and reach only the reset synchronizers in this mode.
+# They are bounded to one core period from the pin, and removal is left to the synchronizers. The timer
+# also follows them through the synchronizer bypass to the functional flops, under the same bound.
+set resets [get_ports {rst_core_n rst_axi_n rst_reg_n}]
+set_max_delay -ignore_clock_latency 868 -from $resets
+set_false_path -hold -from $resets
+# test_mode = 0 deselects the synchronizer bypass, but the timer does not see that once the bypass is
+# merged into the logic of the handshake outputs, which the pins therefore never reach in this mode.
+set_false_path -from $resets -to [all_outputs]
+
+# scan ports
+# In this mode the scan ports are tester pins, asynchronous to every clock, that carry no functional
+# data. Until the chains are stitched in the layout, scan_in drives nothing and scan_out is tied low,
+# and these bounds would match no path.
+set scan_loads [get_pins -quiet -of_objects [get_nets -quiet scan_in*] -filter "direction == input"]
+if {[llength $scan_loads]} {
+    # scan_in reaches only scan data pins, which scan_en = 0 deselects
+    set_max_delay -ignore_clock_latency 868 -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+    # scan_out carries a chain's last flop to the tester, which reads it in shift mode alone
+    set_max_delay -ignore_clock_latency 868 -to [get_ports scan_out*]
+    set_false_path -hold -to [get_ports scan_out*]
+}
