@@ -4,20 +4,26 @@
     "rtl/rvb_clock_gate.sv",
     "rtl/rvb_reset_sync.sv",
     "rtl/rvb_sram_2048x39.sv",
+    "rtl/rvb_sram_256x128.sv",
     "rtl/rvb_sram_256x64.sv",
     "rtl/rvb_sync.sv",
     "rtl/rvb_address_unit.sv",
+    "rtl/rvb_async_fifo.sv",
+    "rtl/rvb_axi_master.sv",
     "rtl/rvb_context_file.sv",
+    "rtl/rvb_crossbar.sv",
     "rtl/rvb_datapath.sv",
     "rtl/rvb_delay_memory.sv",
     "rtl/rvb_dm_bank.sv",
     "rtl/rvb_dp_booth_rows.sv",
     "rtl/rvb_dp_csa_tree.sv",
     "rtl/rvb_frame_counter.sv",
+    "rtl/rvb_gather.sv",
     "rtl/rvb_global_regs.sv",
     "rtl/rvb_input_regs.sv",
     "rtl/rvb_lane_regs.sv",
     "rtl/rvb_lfo_unit.sv",
+    "rtl/rvb_line_engine.sv",
     "rtl/rvb_output_fifo.sv",
     "rtl/rvb_reg_core.sv",
     "rtl/rvb_reg_port.sv",
@@ -27,8 +33,10 @@
     "rtl/rvb_sequencer.sv",
     "rtl/rvb_stream_in.sv",
     "rtl/rvb_stream_out.sv",
+    "rtl/rvb_stream_table.sv",
     "rtl/rvb_write_buffer.sv",
     "rtl/rvb_lane.sv",
+    "rtl/rvb_line_cache.sv",
     "rtl/becrux_rvb.sv"
   ],
   "inc": [],
