@@ -5,6 +5,9 @@ export TMPDIR ?= /tmp
 include flow/config.mk
 include tools/tools.mk
 include flow/flow.mk
+-include flow/route.mk
+include tools/sim.mk
+include tools/equiv.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/becrux_rvb.toml
@@ -25,6 +28,11 @@ cases:
 # protocol models, outside CI
 model:
 	bash murphi/run.sh
+
+# own checks
+.PHONY: vt-share
+vt-share: $(FLOW_PLACED)
+	$(PYTHON) scripts/check_vt_share.py $(FLOW_PLACED) --max-slvt-pct $(SLVT_SHARE_MAX)
 
 # the command that CI runs
 test: front place early floorplan-check

@@ -40,3 +40,33 @@ if {[llength $scan_loads]} {
     set_max_delay -ignore_clock_latency 868 -to [get_ports scan_out*]
     set_false_path -hold -to [get_ports scan_out*]
 }
+
+# line cache FIFOs
+# The Gray pointers and the stop acknowledges of the asynchronous FIFOs reach the other clock only
+# through two-flop synchronizers. Their first stages get the same bound as the levels above.
+set core_registers [all_registers -clock clk_core]
+set axi_registers [all_registers -clock clk_axi]
+set fifo_into_core [get_pins {u_line_cache.u_rdat_fifo.u_wr_ptr_sync.first_stage*/D
+    u_line_cache.u_bresp_fifo.u_wr_ptr_sync.first_stage*/D
+    u_line_cache.u_req_fifo.u_rd_ptr_sync.first_stage*/D
+    u_line_cache.u_wdat_fifo.u_rd_ptr_sync.first_stage*/D
+    u_line_cache.u_axi_ack_sync.first_stage*/D}]
+set_max_delay -ignore_clock_latency 868 -from $axi_registers -to $fifo_into_core
+set_false_path -hold -from $axi_registers -to $fifo_into_core
+set fifo_into_axi [get_pins {u_line_cache.u_req_fifo.u_wr_ptr_sync.first_stage*/D
+    u_line_cache.u_wdat_fifo.u_wr_ptr_sync.first_stage*/D
+    u_line_cache.u_rdat_fifo.u_rd_ptr_sync.first_stage*/D
+    u_line_cache.u_bresp_fifo.u_rd_ptr_sync.first_stage*/D
+    u_line_cache.u_core_ack_sync.first_stage*/D}]
+set_max_delay -ignore_clock_latency 868 -from $core_registers -to $fifo_into_axi
+set_false_path -hold -from $core_registers -to $fifo_into_axi
+
+# A FIFO entry is written at least two reader cycles before the synchronized write pointer shows it,
+# and is not written again until the reader's pointer has come back, so the reader takes the storage
+# as qualified data. The bound is one core period to any reader register.
+set storage_to_core [get_cells {u_line_cache.u_rdat_fifo.memory* u_line_cache.u_bresp_fifo.memory*}]
+set_max_delay -ignore_clock_latency 868 -from $storage_to_core -to $core_registers
+set_false_path -hold -from $storage_to_core -to $core_registers
+set storage_to_axi [get_cells {u_line_cache.u_req_fifo.memory* u_line_cache.u_wdat_fifo.memory*}]
+set_max_delay -ignore_clock_latency 868 -from $storage_to_axi -to $axi_registers
+set_false_path -hold -from $storage_to_axi -to $axi_registers
