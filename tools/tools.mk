@@ -21,3 +21,6 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
+
+# layout stages run in the place-and-route tool, which takes OpenROAD's Tcl
+OPENROAD_EXE := $(LAYPNR)
