@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] common.tcl]
+open_stage scan_stitch
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+estimate_parasitics -placement
+
+# The functional constraints hold scan_en by case analysis, which would keep its net
+# from being buffered, so the repair runs with the enable free.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+repair_design
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+
+# Setup repair aims at the margin that the kit update's wire capacitance will take.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(ECO_MARGIN_PS)
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage resize
