@@ -52,12 +52,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# lanes and the line cache stay modules so that cells can be counted per unit
-foreach module {rvb_lane rvb_line_cache} {
-    if {$module ni [split [dict get $options boxes] ,]} {
-        set_keep_hierarchy $module
-    }
-}
+# The design is built flat, so that the constraints name cells as the layout does. Units are counted
+# by instance path.
 
 set_reset_inputs {rst_core_n rst_axi_n rst_reg_n}
 
@@ -85,7 +81,7 @@ report_checks -path_count 20 -format end > $out_dir/endpoints.txt
 report_checks -path_count 5 > $out_dir/paths.txt
 report_check_types > $out_dir/electrical.txt
 
-# cells, area and flops per unit, by instance path
+# registers and macros per unit, by instance path
 set area [dict create]
 foreach cell [get_lib_cells */*] {
     dict set area [get_name $cell] [get_property $cell area]
@@ -98,8 +94,11 @@ while {[gets $handle line] >= 0} {
     regsub {^g_lane\[(\d+)\]\.u_lane\.} $name {u_lane_\1.} name
     set path [split $name .]
     set unit [lindex $path 0]
-    if {[llength $path] == 1 || ![regexp {^(u_lane_\d+|u_line_cache)$} $unit]} {
-        set unit rest
+    # flattened gates keep no path, so only registers and macros are counted per unit
+    if {[llength $path] == 1} {
+        set unit gates
+    } elseif {![regexp {^(u_lane_\d+|u_line_cache)$} $unit]} {
+        set unit top
     }
     set kind [expr {[string match fakeram* $master] ? "macros" : "cells"}]
     foreach key [list total $unit] {
@@ -120,7 +119,7 @@ close $handle
 set report [open $out_dir/units.txt w]
 puts $report [format "%-28s %8s %7s %10s" unit cells macros "cell um2"]
 set units [lsort -unique [lmap key [dict keys $figures] {lindex $key 0}]]
-foreach unit [concat [lsearch -all -inline -regexp $units {^(u_\w+|rest)$}] total] {
+foreach unit [concat [lsearch -all -inline -regexp $units {^(u_\w+|top|gates)$}] total] {
     set cells [expr {[dict exists $figures "$unit cells"] ? [dict get $figures "$unit cells"] : 0}]
     set macros [expr {[dict exists $figures "$unit macros"] ? [dict get $figures "$unit macros"] : 0}]
     puts $report [format "%-28s %8d %7d %10.1f" $unit $cells $macros [dict get $figures "$unit area"]]
