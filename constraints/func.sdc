@@ -63,10 +63,10 @@ set_false_path -hold -from $core_registers -to $fifo_into_axi
 
 # A FIFO entry is written at least two reader cycles before the synchronized write pointer shows it,
 # and is not written again until the reader's pointer has come back, so the reader takes the storage
-# as qualified data. The bound is one core period to any reader register.
+# as qualified data. The bound is one core period to any reader register or clock-gate enable.
 set storage_to_core [get_cells {u_line_cache.u_rdat_fifo.memory* u_line_cache.u_bresp_fifo.memory*}]
-set_max_delay -ignore_clock_latency 868 -from $storage_to_core -to $core_registers
-set_false_path -hold -from $storage_to_core -to $core_registers
+set_max_delay -ignore_clock_latency 868 -from $storage_to_core -to [get_clocks clk_core]
+set_false_path -hold -from $storage_to_core -to [get_clocks clk_core]
 set storage_to_axi [get_cells {u_line_cache.u_req_fifo.memory* u_line_cache.u_wdat_fifo.memory*}]
-set_max_delay -ignore_clock_latency 868 -from $storage_to_axi -to $axi_registers
-set_false_path -hold -from $storage_to_axi -to $axi_registers
+set_max_delay -ignore_clock_latency 868 -from $storage_to_axi -to [get_clocks clk_axi]
+set_false_path -hold -from $storage_to_axi -to [get_clocks clk_axi]

@@ -43,7 +43,7 @@ proc center {inst} {
 # The flop that takes a synchronizer's first stage through at most two gates.
 proc second_stage {first} {
     set frontier [list [[$first findITerm QN] getNet]]
-    for {set level 0} {$level < 3} {incr level} {
+    for {set level 0} {$level < 6} {incr level} {
         set next {}
         set found {}
         foreach net $frontier {
