@@ -1,20 +1,24 @@
-=====================
-Becrux-RVB: the plan
-=====================
+========================
+Becrux-RVB specification
+========================
 
-Becrux-RVB is a time-multiplexed delay and reverb engine. It contains ``LANES``
-identical lanes (2 in this design, 2 to 5 allowed), a line cache shared by the lanes
-in front of external DRAM, two 64-bit sample streams and a register port. Every
-lane issues one slot per ``clk_core`` cycle, so a 48 kHz frame of 24,000 cycles
-gives 24,000 slots per lane.
+Becrux-RVB is a time-multiplexed delay and reverb engine. It contains
+``LANES`` identical lanes, a line cache that the lanes share in front of
+external DRAM, two 64-bit sample streams and a register port. The design is
+built with ``LANES`` = 2, which gives the crossbar P = 3 phases. Every lane
+issues one slot per ``clk_core`` cycle, so a 48 kHz frame of 24,000 cycles gives
+24,000 slots per lane. The block is closed flat on ASAP7 at 1.152 GHz.
 
-This document is the specification. The ports and the register map are in
-the interface specification (``doc/interface.rst``). Figures that rest on the
+A slot reads one tap from the delay memory, interpolates it with the tap of the
+slot before when the pair is modulated, multiplies it by a coefficient into one
+of four accumulators and writes one node back. Long lines are kept in DRAM as
+external streams, which the line cache fills ahead of the taps and drains
+behind the nodes over an AXI4 master. A host loads microcode, contexts and
+stream settings through the register port.
+
+The ports and registers are given in the interface specification, and what the
+chip needs around the block in the integration notes. Figures that rest on the
 typical-only SRAM views are estimates.
-
-.. contents::
-   :local:
-   :depth: 1
 
 Names and parameters
 ====================
@@ -27,107 +31,23 @@ Names and parameters
    * - top module
      - ``becrux_rvb``
    * - lanes
-     - parameter ``LANES``, 2 to 5, set to 2 from the first synthesis (section Size)
+     - parameter ``LANES``, 2 to 5 allowed, 2 in this design (section Size)
+   * - crossbar phases
+     - P = ``LANES`` + 1 (3), each two cycles long
    * - clocks
      - ``clk_core`` 0.868 ns, ``clk_axi`` 1.000 ns, ``clk_reg`` 5.000 ns, asynchronous to each other
    * - resets, active low
      - ``rst_core_n``, ``rst_axi_n``, ``rst_reg_n``
    * - modes
      - ``func``, and ``shift`` (every clock port at 10 ns, ``scan_en`` = 1, ``test_mode`` = 1)
-   * - scan chains
-     - 36 (``scan_in[35:0]``, ``scan_out[35:0]``), distributed over the clock domains by flop count
    * - frame
      - 24,000 ``clk_core`` cycles, frame cycles 0 to 23,999
-   * - crossbar phases
-     - P = ``LANES`` + 1, each two cycles long
-
-Top-level ports
-===============
-
-All ports are listed with their clock and meaning in the interface
-specification. The sample streams and ``sin_frame`` are on ``clk_core``, the
-register port on ``clk_reg`` and the AXI4 master on ``clk_axi``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - dir
-     - width
-     - clock
-   * - ``clk_core``, ``clk_axi``, ``clk_reg``
-     - in
-     - 1
-     -
-   * - ``rst_core_n``, ``rst_axi_n``, ``rst_reg_n``
-     - in
-     - 1
-     - asynchronous assertion
-   * - ``sin_valid``, ``sin_ready``, ``sin_data``
-     - in, out, in
-     - 1, 1, 64
-     - ``clk_core``
-   * - ``sin_frame``
-     - in
-     - 1
-     - ``clk_core``
-   * - ``sout_valid``, ``sout_ready``, ``sout_data``
-     - out, in, out
-     - 1, 1, 64
-     - ``clk_core``
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - in
-     - 1, 1, 16, 32
-     - ``clk_reg``
-   * - ``reg_ack``, ``reg_rdata``
-     - out
-     - 1, 32
-     - ``clk_reg``
-   * - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``, ``m_axi_ar*``, ``m_axi_r*``
-     - both
-     - AXI4, 32-bit address, 128-bit data, 4-bit ID
-     - ``clk_axi``
-   * - ``scan_en``, ``test_mode``, ``scan_in``
-     - in
-     - 1, 1, 36
-     - shift mode
-   * - ``scan_out``
-     - out
-     - 36
-     - shift mode
-
-The AXI4 master drives ``m_axi_awid``, ``awaddr``, ``awlen``, ``awsize``,
-``awburst``, ``awlock``, ``awcache``, ``awprot``, ``awvalid``, ``wdata``,
-``wstrb``, ``wlast``, ``wvalid``, ``bready``, ``arid``, ``araddr``, ``arlen``,
-``arsize``, ``arburst``, ``arlock``, ``arcache``, ``arprot``, ``arvalid`` and
-``rready``, and receives ``awready``, ``wready``, ``bid``, ``bresp``,
-``bvalid``, ``arready``, ``rid``, ``rdata``, ``rresp``, ``rlast`` and
-``rvalid`` (all with the ``m_axi_`` prefix).
-
-Sample words
-------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - bits
-     - ``sin_data``
-     - ``sout_data``
-   * - 31:0
-     - sample (two's complement)
-     - sample (two's complement)
-   * - 35:32
-     - context
-     - context
-   * - 36
-     - channel
-     - channel
-   * - 39:37
-     - lane
-     - lane
-   * - 63:40
-     - ignored
-     - frame number (counts frames since core reset, wraps at 2^24)
+   * - SRAM macros
+     - 8 a lane (6 delay banks, 2 microcode) and 4 line cache banks, 20 in all
+   * - external streams
+     - 8 a lane, 16 in all
+   * - scan chains
+     - 36 (``scan_in[35:0]``, ``scan_out[35:0]``), distributed over the clock domains by flop count
 
 Lane
 ====
@@ -390,9 +310,10 @@ banks (a program rule).
 
 A write that meets a read of its bank waits in the lane's write buffer and is
 retired in the next cycle that its bank is not read. The buffer has D + 2 = 12
-entries (at least D, see the bound below). A tap read takes the newest waiting
-write to its bank and address. A node written by slot n is seen by taps from
-slot n + 11 on; slot n + 10 reads the value before it.
+entries, one more than the D + 1 that section Lane back half derives. A tap
+read takes the newest waiting write to its bank and address. A node written by
+slot n is seen by taps from slot n + 11 on, and slot n + 10 reads the value
+before it.
 
 After a core reset a clear engine writes the zero code word into every address
 of every bank (2048 cycles). A lane cannot start before it finishes.
@@ -400,43 +321,45 @@ of every bank (2048 cycles). A lane cannot start before it finishes.
 External streams and line cache
 -------------------------------
 
-Each lane owns 8 external streams (32 at four lanes). A tap with ``tap_bank`` =
-6 reads the context's stream ``(ext_base + ext_stream) mod 8`` through the
-crossbar. In the slot with number n, cache bank b serves requester
+Each lane owns 8 external streams (16 at ``LANES`` = 2). A tap with
+``tap_bank`` = 6 reads the context's stream ``(ext_base + ext_stream) mod 8``
+through the crossbar. In the slot with number n, cache bank b serves requester
 (b + floor(n / 2)) mod P, where requesters 0 to ``LANES`` - 1 are the lanes and
 requester ``LANES`` is the line engine. A read whose slot reaches no bank, or a
-bank other than its stream's, returns zero and sets the lane's sticky phase
-flag. A node with ``node_bank`` = 6 writes the stream's next sample through the
-gather path and uses no bank phase.
+bank other than its stream's, returns zero and sets the lane's sticky
+``ext_phase`` flag. A node with ``node_bank`` = 6 writes the stream's next
+sample through the gather path and uses no bank phase.
 
-The line cache, its stream table and the AXI4 ordering rules are in the line
-cache section of this document.
+The line cache, its stream table and the AXI4 ordering rules are given in
+section Line cache and AXI4 master.
 
 Streams and register port
 =========================
 
-An input word is written into its lane's context input register for the
-next frame; the two sets of input registers swap at each frame boundary. An
-input instruction reads the sample that arrived in the previous frame, or zero
-and a sticky underrun flag if none did. A word for a stopped lane, or a second
-word for one register in a frame, is dropped and counted. ``sin_ready`` is high
-whenever the core is out of reset.
+Input words carry a lane, a context and a channel. Each lane keeps two sets of
+input registers, one register for each context and channel in a set, and the
+sets swap at every frame boundary, so an input instruction reads the word that
+arrived in the frame before its own (section Lane front half, Input registers).
+Output instructions push tagged words into an 8-word FIFO in each lane, and the
+output stream takes the lanes' FIFOs in round-robin order. ``sin_frame`` aligns
+the frame counter with the console's sample frame while the lanes are stopped.
 
-``sin_frame`` marks frame cycle 0 of the console's sample frame. While every
-lane is stopped, a ``sin_frame`` pulse sets the frame counter so that the cycle
-in which ``sin_frame`` was sampled high is frame cycle 0. While a lane runs, a
-pulse that does not fall on frame cycle 0 is ignored and sets the sticky frame
-slip flag. Without pulses the frame counter runs freely from the core reset.
+The register port is a four-phase handshake on ``clk_reg``. Each access is
+carried out on ``clk_core`` through synchronized request and acknowledge levels
+(section Clocks and resets, Register port at the core), and ``reg_addr[15:12]``
+selects a lane or the global block.
 
-An output instruction pushes a word into its lane's 8-word output FIFO; the
-word is dropped with a sticky overflow flag when the FIFO is full. The output
-stream takes the lanes in round-robin order.
+The interface specification gives the word formats, the handshakes, the register
+map and the outcome of every pair of requests that can meet on one register or
+resource.
 
-The register port is a four-phase handshake: the host raises ``reg_req`` with
-``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, the block raises ``reg_ack``
-with ``reg_rdata`` valid, the host drops ``reg_req``, the block drops
-``reg_ack``. ``reg_addr[15:12]`` selects lane 0 to ``LANES`` - 1, or the global
-block with 15.
+.. include:: plan/lane_front.rst
+
+.. include:: plan/lane_back.rst
+
+.. include:: plan/line_cache.rst
+
+.. include:: plan/clocks_resets.rst
 
 Unit boundaries
 ===============
@@ -587,3 +510,256 @@ AXI4 master (``rvb_axi_master``, on ``clk_axi``).
      - both
      -
      - the AXI4 master ports of the top
+
+.. include:: plan/technology.rst
+
+Size
+====
+
+The run record Synthesis with the line cache gives the size of the whole design
+at ``LANES`` = 2 (SS corner, functional constraints, LVT cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - macros
+     - cell area (um2)
+   * - ``u_lane_0``
+     - 33,341
+     - 8
+     - 5,675.1
+   * - ``u_lane_1``
+     - 33,341
+     - 8
+     - 5,675.1
+   * - ``u_line_cache``
+     - 29,285
+     - 4
+     - 4,213.3
+   * - rest (register port, streams, frame counter, global registers, reset synchronizers)
+     - 2,423
+     - 0
+     - 353.2
+   * - total
+     - 98,390
+     - 20
+     - 15,916.7
+
+The design has 98,410 instances, 27,919 of them registers, and 64,418.6 um2
+with the 49,070.6 um2 of the macros. That is 16% more than the 85,000 instances
+planned. Flip-flops set the size. A lane holds 10,116 of them, of which 4,080
+are in its contexts and 2,155 in its input registers (run record First
+synthesis), and the line cache holds twice its planned 14,900 cells, mostly the
+stream table and the gather registers.
+
+``LANES`` follows from this count. A lane costs about 33,300 cells and the rest
+of the design about 31,700, so three lanes would need about 132,000 cells, past
+the 110,000 synthesized cells to which one sign-off level is limited. Two lanes
+is therefore the largest allowed value that fits, and the engine gives
+2 x 24,000 slots per frame.
+
+Budgets
+=======
+
+The main sizes and margins follow from the measured design and the kit. The
+SRAM figures rest on the typical-only views, so every budget that contains them
+is an estimate.
+
+Outline
+-------
+
+The core area is the area of the macros and the synthesized cells at the
+starting utilization of 62%, (49,070.6 + 15,916.7) / 0.62 = 104,818 um2. The
+floorplan takes the width from the south edge and rounds both sides up to the
+site and the row, which gives 104,861 um2 (section Floorplan, Outline). The
+macros then cover 46.8% of the L and the cells 15.2%. Placement must stay under
+70%, so clock buffers, hold buffers, repair and the kit update's resizing have
+about 8% of the L between them.
+
+Stage timing
+------------
+
+Every pipeline stage has one ``clk_core`` period of 868 ps. The setup
+uncertainty takes 26 ps, and a scan flop (``SDFHx1`` at SS) needs about 25 ps of
+setup, which leaves 817 ps for clock to output, logic and wire, all under the
+5% late derate. A path with more than 100 um of wire keeps another 45 ps for the
+kit update (section ECO margin below).
+
+The netlist of Synthesis with the line cache was timed at SS with the functional
+constraints, ideal clocks and no wires, before the scan flops are swapped in.
+The table gives the worst path into each stage's registers in lane 0, apart from
+the reset nets, which layout buffers. The scan flop's setup costs up to 18 ps
+more than the plain flop's that these slacks include.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst path
+     - slack (ps)
+   * - F0
+     - microcode macro output, loop test, next macro address (macro setup 50 ps)
+     - 118
+   * - F1
+     - LFO partial product, ``f1_depth_1`` to ``d0_low_1``
+     - 89
+   * - D0
+     - sum of the LFO products and the integer part, ``d0_fields`` to ``a0_lfo_integer``
+     - 127
+   * - A0
+     - tap address add, ``a0_base`` to ``slot_tap_addr``
+     - 235
+   * - A1, W0
+     - write buffer compare and bank port register load, ``entry_valid`` to ``port_word``
+     - 235
+   * - M0
+     - bank port register to macro pins
+     - 705
+   * - R0
+     - macro output through the 6:1 and bypass select to ``tap_word`` (timed on a later synthesis of the same RTL)
+     - 497
+   * - E0
+     - SEC-DED syndrome and correction, ``tap_word`` to ``tap_sample``
+     - 209
+   * - I0
+     - b - a, ``previous_sample`` to ``difference``
+     - 116
+   * - I1
+     - difference times fraction in carry-save form, ``frac_at`` to ``interp_sum``
+     - 95
+   * - I2
+     - final add, ``interp_sum`` to ``tap_x0``
+     - 144
+   * - X0
+     - operand select and 32 x 24 carry-save product, ``select_acc`` to ``product_sum``
+     - 91
+   * - X1
+     - final add with the tap row, ``product_sum`` to ``product``
+     - 120
+   * - C0
+     - accumulate and saturate, ``addend_select`` to ``accumulator`` and ``saturated``
+     - 110
+   * - lookup (line cache)
+     - stream lookup, extent and ring checks, crossbar to ``ok``
+     - 104
+
+Every stage keeps at least 89 ps for its wire and the scan flop. The tightest are
+the LFO partial product, the multiplier and the interpolation product. The
+synthesis estimate, which adds wires and a clock tree, misses the clock by 20 ps
+on the LFO partial product, so placement decides whether that product needs
+another stage.
+
+SRAM read path
+--------------
+
+The delay banks' read data leave from the far end of the macro, up to 170 um
+from the band (section Delay macro rows). The path in R0 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - delay (ps)
+   * - clock to output, 218 ps in the view with the 10% derate
+     - 240
+   * - wire allowance from the far end of the channel
+     - 125
+   * - 6:1 and bypass select, two gates in the netlist
+     - 98
+   * - scan flop setup
+     - 25
+   * - total, of 842
+     - 488
+
+On M4 (0.189 fF/um and 20.3 ohm/um in the kit's estimates) 170 um of wire has
+an Elmore delay of about 55 ps, well inside the allowance. The view's clock to
+output does not grow with its load, so the allowance also covers the load that a
+real macro would see. The capture register in R0 can therefore sit in the band,
+and 354 ps remain.
+
+Accumulator loop
+----------------
+
+The accumulate in C0 is a loop of one cycle, because slot m + 1 adds to the
+value that slot m wrote (section Arithmetic). The loop holds the select of the
+destination accumulator, the 56-bit add of the product, the overflow test and
+the clamp, and the load of the accumulator and its 32-bit saturated copy. In the
+netlist the path from the one-hot select register to the saturated copy arrives
+at 709 ps against 819 ps. 141 ps of that is the select register driving 56 loads
+without buffers, which layout splits into a tree of about half that delay. The
+four accumulators and the adder sit within a few tens of micrometres, so the
+loop has about 100 ps for its wire and the scan flop.
+
+Ports
+-----
+
+The external share of each port path is fixed by the specification. The block's
+share is the period less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external (ps)
+     - block's share (ps)
+     - first or last stage
+   * - sample stream inputs and ``sin_frame``
+     - 350
+     - 868 - 350 - 26 = 492
+     - a register at the west edge, except ``sout_ready``, which also loads the output port register and the queue pointer (about 70 loads)
+   * - sample stream outputs
+     - 350
+     - 492
+     - registers at the west edge, ``sin_ready`` and ``sout_valid`` through one gate with the reset
+   * - AXI4 inputs
+     - 500
+     - 1000 - 500 - 30 = 470
+     - registers at the south edge, except the ready inputs, which load the channel registers
+   * - AXI4 outputs
+     - 500
+     - 470
+     - registers at the south edge, valid and ready through one gate with the reset
+   * - register port
+     - 2,250
+     - 5000 - 2250 - 150 = 2,600
+     - registers
+
+The tightest port path is ``m_axi_wready``, which loads the next beat of the
+burst into about 240 write data flops. The netlist timing gives it 41 ps of
+slack without wires, and the synthesis estimate misses it by 165 ps before
+buffering, so its buffer tree must stay in the AXI4 block at the south edge.
+
+ECO margin
+----------
+
+The kit update raises wire capacitance by 10% on M1 to M3 and by 15% on M4 to
+M7. Resistance and cell delays do not change, so a path grows by up to 15% of
+the part of its delay that wire capacitance causes. A 150 um segment on M4, at
+0.189 fF/um and 20.3 ohm/um, driven by a ``BUFx4f`` (about 1.34 ps/fF at SS),
+carries about 38 ps of drive delay and 43 ps of Elmore delay, 81 ps in all. The
+45 ps that every path with more than 100 um of wire keeps at freeze therefore
+covers 300 ps of wire delay, which is about 550 um of wire buffered every
+150 um. Shorter paths gain only a few picoseconds and are repaired in the ECO
+itself.
+
+Power and IR drop
+-----------------
+
+The macros take the specification's fixed figures, 12 x 4 + 4 x 1.5 + 4 x 2.5 =
+64 mW. The logic takes 83 mW at the timer's default activity on the placed
+design (section Power grid), which gives 147 mW, or 1.4 W/mm2 over the L. At
+0.63 V that is 233 mA, which the 39 VDD and 31 VSS bumps that lie over the L
+carry at about 6.0 and 7.5 mA each.
+
+The limit is 3% of the supply on each rail, 18.9 mV at SS. The block is one flat
+level fed straight from the chip's bumps, so the whole 3% is its own. The
+estimate in section Power grid uses 40% of it on VDD and 57% on VSS. Sign-off
+replaces the default activity with the workload's, which the testbench records.
+
+.. include:: plan/floorplan.rst
+
+.. include:: plan/clocking.rst
+
+.. include:: plan/reference_model.rst

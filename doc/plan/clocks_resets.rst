@@ -225,8 +225,11 @@ least one ``clk_reg`` period, which the core sees within three of its cycles.
      - ``clk_reg``, 5 ns
      - 10 ns
 
-A pulse shorter than this may reset one domain and not the other, and is
-outside the specification.
+The reset handshake of the line cache's FIFOs needs longer pulses of
+``rst_core_n`` and ``rst_axi_n`` (section Line cache and AXI4 master, Resets).
+The longer figure applies, and the interface specification gives the minimum of
+each pin. A pulse shorter than the minimum may reset one domain and not the
+other, and is outside the specification.
 
 Register port at the core
 -------------------------

@@ -144,7 +144,7 @@ and bits 47:16 hold it exactly.
 The tap sample as an addend (``add_src`` = 1) joins the product in X1 instead
 of C0. Because the magnitude of x x c is at most 2^54 and that of tap x 2^23 is
 below 2^54, their sum stays inside 56 bits, and the accumulate of C0 gives the
-same result as the specification's clamp(tap x 2^23 + p).
+same result as clamp(tap x 2^23 + p) of section Arithmetic.
 
 The accumulate loop in C0 selects the destination accumulator by a one-hot
 select registered in X1. Each accumulator has a 32-bit saturated copy, written

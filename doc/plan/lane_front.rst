@@ -27,9 +27,8 @@ the output FIFO and the lane register block, all under ``rvb_lane``.
    * - ``rvb_lane_regs``
      - the lane registers on the core-side register bus
 
-Each context holds 255 bits in flip-flops: the 221 bits of the specification,
-section Contexts and schedule, and for each LFO a 16-bit waiting phase and its
-flag. The 16 contexts take 4,080 flip-flops, and the input registers take
+Each context holds 255 bits in flip-flops: the 221 bits of section Contexts and
+schedule, and for each LFO a 16-bit waiting phase and its flag. The 16 contexts take 4,080 flip-flops, and the input registers take
 2 x 16 x 2 x 32 = 2,048.
 
 Frame schedule
@@ -124,8 +123,8 @@ stopped. A read of a phase register returns the phase in use. A rate write
 is used by the advance of the frame in which it lands only when it lands
 before its LFO is visited, and otherwise one frame later.
 
-The offset of LFO j is t x depth x 2, with t the triangle of the phase as the
-specification, section LFO, defines it. It is formed when a context starts, from
+The offset of LFO j is t x depth x 2, with t the triangle of the phase as
+section LFO defines it. It is formed when a context starts, from
 the phases in use at that time:
 
 .. list-table::

@@ -157,7 +157,7 @@ Write-behind
 ------------
 
 The line engine's sweep visits every stream once in ``4 * 8 * LANES`` cycles
-(128 at ``LANES`` = 4). It drains a write-ring half whose four mask bits are all
+(64 at ``LANES`` = 2). It drains a write-ring half whose four mask bits are all
 set, the other half first and the node's own half only in the last frame of its
 block. The drain reads the four words in the engine's phases, pushes them into
 the write data FIFO (which must be empty when the drain starts) and then pushes
@@ -209,10 +209,11 @@ The tap delay must satisfy both bounds below, with ``N = 4 L`` samples in the li
 
 * **Minimum.** The tap reaches the first sample of a block 15 frames after the
   node wrote it plus ``delay - 16`` frames. In that time the last word must reach
-  the ring (``2 P`` cycles), the sweep must find it and drain it (128 + ``8 P``
-  cycles), the write must complete (``T_W``), the sweep must issue the read
-  (128 cycles) and the read must complete and fill the ring (``T_R`` + ``8 P``
-  cycles). The on-chip parts add up to less than 600 cycles, well under one frame,
+  the ring (``2 P`` cycles), the sweep must find it and drain it
+  (``32 LANES + 8 P`` cycles), the write must complete (``T_W``), the sweep must
+  issue the read (``32 LANES`` cycles) and the read must complete and fill the
+  ring (``T_R`` + ``8 P`` cycles). The on-chip parts add up to less than 600 cycles
+  at any allowed ``LANES`` (182 at two lanes), well under one frame,
   so ``delay >= 17 + N_W + N_R``, where ``N_W`` and ``N_R`` are the write and read
   latencies in whole frames (20.8 us). The specified minimum is **32 samples**,
   which leaves 15 frames (312 us) for both latencies together.
@@ -308,87 +309,16 @@ cycle after a reset ends waits until the far side has also seen the end.
 Registers
 ---------
 
-The stream table lies at global register ``0x000 + 8 s`` for stream ``s`` (up
-to 0x13F at ``LANES`` = 5). Register accesses take effect one cycle after the
-bus request, and read data is valid two cycles after it. A write to the control,
-base, length or ring register reconfigures the stream: its generation advances,
-its ring halves are emptied, its extent restarts and its block count restarts
-at 0. A write to the delay register takes effect at once, and the ring halves
-are retargeted by the sweep, so taps may underrun until they are filled.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - register
-     - access
-     - contents
-   * - ``8 s + 0``
-     - control
-     - RW
-     - bit 0 enable; bits 9:8 generation (read only)
-   * - ``8 s + 1``
-     - status
-     - R, W1C
-     - bit 0 underrun, bit 1 lost (write, word or half), bit 2 error response
-   * - ``8 s + 2``
-     - base
-     - RW
-     - bits 31:6 DRAM byte address of block 0 (64-byte aligned)
-   * - ``8 s + 3``
-     - length
-     - RW
-     - bits 15:4 line length in words (a multiple of 16, at least 32)
-   * - ``8 s + 4``
-     - delay
-     - RW
-     - bits 17:0 tap delay in samples (32 to ``4 L - 65``)
-   * - ``8 s + 5``
-     - rings
-     - RW
-     - bits 1:0 read-ring bank, 6:2 read-ring index, 9:8 write-ring bank, 14:10 write-ring index
-   * - ``8 s + 6``, ``8 s + 7``
-     -
-     - R
-     - zero
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - register
-     - access
-     - contents
-   * - 0x1C0
-     - AXI settings
-     - RW
-     - bits 3:0 ``AxCACHE`` (reset 0011), bits 6:4 ``AxPROT`` (reset 000)
-   * - 0x1C1
-     - underruns
-     - R, write clears
-     - 16-bit saturating count of taps that found their ring half not ready
-   * - 0x1C2
-     - lost reads
-     - R, write clears
-     - reads lost to an AXI reset
-   * - 0x1C3
-     - lost writes
-     - R, write clears
-     - writes lost to an AXI reset or failed with an error response
-   * - 0x1C4
-     - dropped words
-     - R, write clears
-     - words dropped at a full completed-word register or an overrun, and lost halves
-   * - 0x1C5
-     - error responses
-     - R, write clears
-     - R beats and B responses other than OKAY
-   * - 0x1C6
-     - status
-     - R
-     - bit 0 AXI reset seen on ``clk_core``, bits 6:4 transactions in flight
-
-Other addresses up to 0x1FF read zero and ignore writes.
+The stream table lies at global register ``0x000 + 8 s`` for stream ``s`` (to
+0x07F at ``LANES`` = 2, and up to 0x13F at ``LANES`` = 5), and the AXI settings
+and the counters at 0x1C0 to 0x1C6. The interface specification lists their
+fields. Register accesses take effect one cycle after the bus request, and read
+data is valid two cycles after it. A write to the control, base, length or ring
+register reconfigures the stream: its generation advances, its ring halves are
+emptied, its extent restarts and its block count restarts at 0. A write to the
+delay register takes effect at once, and the ring halves are retargeted by the
+sweep, so taps may underrun until they are filled. Addresses up to 0x1FF that
+hold no register read zero and ignore writes.
 
 Protocol models
 ---------------
