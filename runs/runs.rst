@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is a run that decided something; its record is the file named in the
+last column. Timing is at the slow corner (setup) unless the stage says
+otherwise. A dash means the figure does not exist at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - ae4ac32
+     - synthesis, line cache as a black box
+     - -10 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 11,723
+     - First synthesis
+   * - 36839f5
+     - synthesis
+     - -20 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 15,917
+     - Synthesis with the line cache
+   * - 36839f5
+     - detailed placement
+     - -666.2
+     - -859,438
+     - -
+     - -
+     - -
+     - 15,917 (synthesis)
+     - First placements
+   * - 3f33281
+     - detailed placement
+     - +58.9
+     - 0
+     - -
+     - -
+     - -
+     - 15,976 (synthesis)
+     - First placements
