@@ -63,10 +63,14 @@ set_false_path -hold -from $core_registers -to $fifo_into_axi
 
 # A FIFO entry is written at least two reader cycles before the synchronized write pointer shows it,
 # and is not written again until the reader's pointer has come back, so the reader takes the storage
-# as qualified data. The bound is one core period to any reader register or clock-gate enable.
+# as qualified data. Only the reader's head register samples the storage, through the entry
+# multiplexer, and the bound is one core period to that register. Any other path from the storage
+# stays timed on the clocks, where it fails.
 set storage_to_core [get_cells {u_line_cache.u_rdat_fifo.memory* u_line_cache.u_bresp_fifo.memory*}]
-set_max_delay -ignore_clock_latency 868 -from $storage_to_core -to [get_clocks clk_core]
-set_false_path -hold -from $storage_to_core -to [get_clocks clk_core]
+set head_in_core [get_cells {u_line_cache.u_rdat_fifo.rd_data* u_line_cache.u_bresp_fifo.rd_data*}]
+set_max_delay -ignore_clock_latency 868 -from $storage_to_core -to $head_in_core
+set_false_path -hold -from $storage_to_core -to $head_in_core
 set storage_to_axi [get_cells {u_line_cache.u_req_fifo.memory* u_line_cache.u_wdat_fifo.memory*}]
-set_max_delay -ignore_clock_latency 868 -from $storage_to_axi -to [get_clocks clk_axi]
-set_false_path -hold -from $storage_to_axi -to [get_clocks clk_axi]
+set head_in_axi [get_cells {u_line_cache.u_req_fifo.rd_data* u_line_cache.u_wdat_fifo.rd_data*}]
+set_max_delay -ignore_clock_latency 868 -from $storage_to_axi -to $head_in_axi
+set_false_path -hold -from $storage_to_axi -to $head_in_axi

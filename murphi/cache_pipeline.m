@@ -85,6 +85,7 @@ type
   snapshot_t: record
     valid: boolean;
     s: sid;
+    f: frame_t;
     st: stream_t;
   end;
 
@@ -103,6 +104,7 @@ var
   completion: completion_t;
   drain: drain_t;
   snap: snapshot_t;
+  snap_old: snapshot_t;
   sweep_s: sid;
   dropped: boolean;
   stalls_left: 0..STALLS;
@@ -291,96 +293,128 @@ begin
   endif;
 end;
 
--- sweep: a stream is read in one cycle and written back in the next
+-- sweep: a stream is read in one cycle, its positions are taken from that
+-- cycle's frame, and the decisions are written back two cycles later, as the
+-- table lookup and the apply stage are registered. a change of the stream in
+-- between shows in its generation. the order of the decisions is the RTL's:
+-- a lost half, else a drain, else a retarget, else one read-ahead
 procedure sweep_write_back();
-var h: half_t;
+var f: frame_t;
 var f1: frame_t;
 var th: half_t;
 var tb: blk_t;
+var h: half_t;
 var target: array[half_t] of 0..1;
 var blk: array[half_t] of blk_t;
-var issued: boolean;
+var dblk: blk_t;
+var lost: boolean;
+var drained: boolean;
+var moved: boolean;
 begin
-  alias s: snap.s do
+  alias s: snap_old.s do
   alias st: stream[s] do
-  alias old: snap.st do
+  alias old: snap_old.st do
     if old.gen = st.gen then
+      f := snap_old.f;
 
-      if !below(age(frame, D + 2), old.start) then
+      if !below(age(f, D + 2), old.start) then
         st.full := true;
       endif;
 
       -- a half left incomplete, or still undrained when the node comes back
-      -- to it, is lost; a complete half is written behind
+      -- to it, is lost
+      lost := false;
       for hh: half_t do
-        if (hh != half_of(frame) & pos_of(frame) % HS >= HS / 2
+        if (hh != half_of(f) & pos_of(f) % HS >= HS / 2
             & old.wmask[hh] != 0 & old.wmask[hh] != mask_full())
-           | (OVERRUN_CHECK & hh = half_of(frame) & pos_of(frame) % HS < HS - 1
+           | (OVERRUN_CHECK & hh = half_of(f) & pos_of(f) % HS < HS - 1
               & old.wmask[hh] = mask_full()) then
-          restart(s);
+          lost := true;
           st.wmask[hh] := 0;
-        elsif old.wmask[hh] = mask_full() & !drain.active & free_id() then
-          if hh = half_of(frame) then
-            blk[hh] := block_of(frame);
-          else
-            blk[hh] := (block_of(frame) + NB - 1) % NB;
-          endif;
-          if !block_in_flight(s, blk[hh], false) then
-            for t: tid do
-              if !table[t].busy & !drain.active then
-                table[t].busy := true;
-                table[t].is_w := true;
-                table[t].s := s;
-                table[t].blk := blk[hh];
-                table[t].gen := st.gen;
-                table[t].ready := false;
-                table[t].wait := 0;
-                table[t].stalled := false;
-                drain.active := true;
-                drain.s := s;
-                drain.h := hh;
-                drain.id := t;
-                drain.k := 0;
-                st.wmask[hh] := 0;
-              endif;
-            end;
-          endif;
         endif;
       end;
+      if lost then
+        restart(s);
+      endif;
+
+      -- a complete half is written behind, the older one first, and a drain
+      -- that must wait for its block does not try the other half
+      drained := false;
+      if !lost & !drain.active & free_id() then
+        if old.wmask[1 - half_of(f)] = mask_full() then
+          h := 1 - half_of(f);
+          dblk := (block_of(f) + NB - 1) % NB;
+        else
+          h := half_of(f);
+          dblk := block_of(f);
+        endif;
+        if old.wmask[h] = mask_full() & (h != half_of(f) | pos_of(f) % HS = HS - 1)
+           & !block_in_flight(s, dblk, false) then
+          drained := true;
+          for t: tid do
+            if !table[t].busy & !drain.active then
+              table[t].busy := true;
+              table[t].is_w := true;
+              table[t].s := s;
+              table[t].blk := dblk;
+              table[t].gen := st.gen;
+              table[t].ready := false;
+              table[t].wait := 0;
+              table[t].stalled := false;
+              drain.active := true;
+              drain.s := s;
+              drain.h := h;
+              drain.id := t;
+              drain.k := 0;
+              st.wmask[h] := 0;
+            endif;
+          end;
+        endif;
+      endif;
 
       -- read-ahead: the half of the oldest sample that the tap still reads,
       -- then the half after it
-      f1 := age(frame, D + 1);
+      f1 := age(f, D + 1);
       th := half_of(f1);
       tb := block_of(f1);
       target[th] := tag_of(f1);
       blk[th] := tb;
       target[1 - th] := tag_of((f1 + HS) % VM);
       blk[1 - th] := (tb + 1) % NB;
+
       -- a half whose fill is still in flight is retargeted at once, and the
       -- late fill is thrown away when it arrives
-      for hh: half_t do
-        if st.tag[hh] != target[hh] then
-          st.tag[hh] := target[hh];
-          if st.status[hh] = PEND then
-            st.status[hh] := DISCARD;
-          elsif st.status[hh] != DISCARD then
-            st.status[hh] := EMPTY;
+      moved := false;
+      if !lost & !drained then
+        for hh: half_t do
+          if st.tag[hh] != target[hh] then
+            moved := true;
+            st.tag[hh] := target[hh];
+            if st.status[hh] = PEND then
+              st.status[hh] := DISCARD;
+            elsif st.status[hh] != DISCARD then
+              st.status[hh] := EMPTY;
+            endif;
           endif;
+        end;
+      endif;
+
+      -- the status was read ahead; only the sweep moves an empty half
+      if !lost & !drained & !moved then
+        if old.status[th] = EMPTY then
+          h := th;
+        else
+          h := 1 - th;
         endif;
-      end;
-      issued := false;
-      for i: 0..1 do
-        h := (i = 0) ? th : 1 - th;
-        if !issued & st.status[h] = EMPTY & st.tag[h] = target[h] then
-          issued := true;
-          if below((f1 + i * HS + HS - 1 - (pos_of(f1) % HS)) % VM, st.start) & !st.full then
+        if old.status[h] = EMPTY then
+          assert st.status[h] = EMPTY "an empty half changed while the sweep held it";
+          if below((f1 + (h = th ? 0 : HS) + HS - 1 - (pos_of(f1) % HS)) % VM, old.start) & !old.full then
             -- every sample of the block lies below the extent
             st.status[h] := READY;
-          elsif blk[h] = block_of(frame)
-                | (blk[h] = (block_of(frame) + NB - 1) % NB & st.wmask[1 - half_of(frame)] != 0)
+          elsif blk[h] = block_of(f)
+                | (blk[h] = (block_of(f) + NB - 1) % NB & old.wmask[1 - half_of(f)] != 0)
                 | block_in_flight(s, blk[h], true) | !free_id() then
-            issued := false;
+            -- the read-ahead waits
           else
             for t: tid do
               if !table[t].busy & st.status[h] = EMPTY then
@@ -400,7 +434,7 @@ begin
             end;
           endif;
         endif;
-      end;
+      endif;
 
     endif;
   end;
@@ -421,11 +455,13 @@ begin
 
   engine_access();
 
-  if snap.valid then
+  if snap_old.valid then
     sweep_write_back();
   endif;
+  snap_old := snap;
   snap.valid := true;
   snap.s := sweep_s;
+  snap.f := frame;
   snap.st := stream[sweep_s];
   sweep_s := (sweep_s + 1) % NS;
 
@@ -482,6 +518,7 @@ begin
   completion.valid := false;
   drain.active := false;
   snap.valid := false;
+  snap_old.valid := false;
   sweep_s := 0;
   dropped := false;
   stalls_left := STALLS;

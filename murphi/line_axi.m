@@ -62,6 +62,7 @@ type
 
   req_fifo_t: record
     e: array[slot_t] of req_t;
+    hd: req_t;
     wp: ptr_t;
     rp: ptr_t;
     wp_s: ptr_t;
@@ -70,6 +71,7 @@ type
 
   wdat_fifo_t: record
     e: array[slot_t] of wbeat_t;
+    hd: wbeat_t;
     wp: ptr_t;
     rp: ptr_t;
     wp_s: ptr_t;
@@ -78,6 +80,7 @@ type
 
   rdat_fifo_t: record
     e: array[slot_t] of rbeat_t;
+    hd: rbeat_t;
     wp: ptr_t;
     rp: ptr_t;
     wp_s: ptr_t;
@@ -86,6 +89,7 @@ type
 
   bresp_fifo_t: record
     e: array[slot_t] of bresp_t;
+    hd: bresp_t;
     wp: ptr_t;
     rp: ptr_t;
     wp_s: ptr_t;
@@ -324,6 +328,23 @@ begin
   bresp_fifo.rp_s := 0;
 end;
 
+-- the head registers of the reading side empty whenever that side stops
+procedure clear_core_heads();
+begin
+  undefine rdat_fifo.hd;
+  rdat_fifo.hd.valid := false;
+  undefine bresp_fifo.hd;
+  bresp_fifo.hd.valid := false;
+end;
+
+procedure clear_axi_heads();
+begin
+  undefine req_fifo.hd;
+  req_fifo.hd.valid := false;
+  undefine wdat_fifo.hd;
+  wdat_fifo.hd.valid := false;
+end;
+
 -- core domain reset: storage of the core-side FIFOs is kept, pointers are held
 procedure reset_core_logic();
 begin
@@ -343,6 +364,7 @@ begin
     end;
   endif;
   clear_core_views();
+  clear_core_heads();
 end;
 
 procedure reset_axi_logic();
@@ -359,6 +381,7 @@ begin
     end;
   endif;
   clear_axi_views();
+  clear_axi_heads();
 end;
 
 -- the line engine sees the AXI reset
@@ -448,6 +471,8 @@ begin
   wdat_fifo.wp := 0; wdat_fifo.rp := 0; wdat_fifo.wp_s := 0; wdat_fifo.rp_s := 0;
   rdat_fifo.wp := 0; rdat_fifo.rp := 0; rdat_fifo.wp_s := 0; rdat_fifo.rp_s := 0;
   bresp_fifo.wp := 0; bresp_fifo.rp := 0; bresp_fifo.wp_s := 0; bresp_fifo.rp_s := 0;
+  clear_core_heads();
+  clear_axi_heads();
 
   for s: sid do
     stream[s].gen := 0;
@@ -516,6 +541,7 @@ begin
   endif;
   if core_rst_axi then
     clear_axi_pointers();
+    clear_axi_heads();
     if HOLD_VIEWS then
       clear_axi_views();
     endif;
@@ -532,6 +558,7 @@ begin
   endif;
   if axi_rst_core then
     clear_core_pointers();
+    clear_core_heads();
     if HOLD_VIEWS then
       clear_core_views();
     endif;
@@ -771,14 +798,64 @@ begin
   stop_drain();
 end;
 
--- line engine takes responses
+-- each reader loads its head register from the storage, and works only
+-- from that copy
 
-rule "engine takes a read beat"
-  !core_side_stopped() & rdat_fifo.rp != rdat_fifo.wp_s
+rule "read beat loaded into the head"
+  !core_side_stopped() & !rdat_fifo.hd.valid & rdat_fifo.rp != rdat_fifo.wp_s
 ==>
 begin
   alias r: rdat_fifo.e[rdat_fifo.rp % DEPTH] do
     assert r.valid "read beat from cleared storage";
+    rdat_fifo.hd := r;
+    undefine r;
+  end;
+  rdat_fifo.rp := next_ptr(rdat_fifo.rp);
+end;
+
+rule "write response loaded into the head"
+  !core_side_stopped() & !bresp_fifo.hd.valid & bresp_fifo.rp != bresp_fifo.wp_s
+==>
+begin
+  alias b: bresp_fifo.e[bresp_fifo.rp % DEPTH] do
+    assert b.valid "write response from cleared storage";
+    bresp_fifo.hd := b;
+    undefine b;
+  end;
+  bresp_fifo.rp := next_ptr(bresp_fifo.rp);
+end;
+
+rule "write beat loaded into the head"
+  !axi_side_stopped() & !wdat_fifo.hd.valid & wdat_fifo.rp != wdat_fifo.wp_s
+==>
+begin
+  alias w: wdat_fifo.e[wdat_fifo.rp % DEPTH] do
+    assert w.valid "write beat from cleared storage";
+    wdat_fifo.hd := w;
+    undefine w;
+  end;
+  wdat_fifo.rp := next_ptr(wdat_fifo.rp);
+end;
+
+rule "request loaded into the head"
+  !axi_side_stopped() & !req_fifo.hd.valid & req_fifo.rp != req_fifo.wp_s
+==>
+begin
+  alias q: req_fifo.e[req_fifo.rp % DEPTH] do
+    assert q.valid "request from cleared storage";
+    req_fifo.hd := q;
+    undefine q;
+  end;
+  req_fifo.rp := next_ptr(req_fifo.rp);
+end;
+
+-- line engine takes responses
+
+rule "engine takes a read beat"
+  !core_side_stopped() & rdat_fifo.hd.valid
+==>
+begin
+  alias r: rdat_fifo.hd do
     assert table[r.id].busy & !table[r.id].is_w "read beat for no read";
     alias e: table[r.id] do
       assert r.gen = e.gen "read beat with another generation";
@@ -802,32 +879,30 @@ begin
       endif;
     end;
     undefine r;
+    r.valid := false;
   end;
-  rdat_fifo.rp := next_ptr(rdat_fifo.rp);
 end;
 
 rule "engine takes a write response"
-  !core_side_stopped() & bresp_fifo.rp != bresp_fifo.wp_s
+  !core_side_stopped() & bresp_fifo.hd.valid
 ==>
 begin
-  alias b: bresp_fifo.e[bresp_fifo.rp % DEPTH] do
-    assert b.valid "write response from cleared storage";
+  alias b: bresp_fifo.hd do
     assert table[b.id].busy & table[b.id].is_w "write response for no write";
     assert b.gen = table[b.id].gen "write response with another generation";
     clear_entry(b.id);
     undefine b;
+    b.valid := false;
   end;
-  bresp_fifo.rp := next_ptr(bresp_fifo.rp);
 end;
 
 -- AXI master
 
 rule "master loads a beat into the burst buffer"
-  !axi_side_stopped() & wdat_fifo.rp != wdat_fifo.wp_s & burst.count < BEATS & !burst.aw_sent
+  !axi_side_stopped() & wdat_fifo.hd.valid & burst.count < BEATS & !burst.aw_sent
 ==>
 begin
-  alias w: wdat_fifo.e[wdat_fifo.rp % DEPTH] do
-    assert w.valid "write beat from cleared storage";
+  alias w: wdat_fifo.hd do
     if burst.count = 0 then
       burst.s := w.s;
       burst.v := w.v;
@@ -835,22 +910,21 @@ begin
       assert burst.s = w.s & burst.v = w.v "beats of two bursts mixed";
     endif;
     undefine w;
+    w.valid := false;
   end;
   burst.count := burst.count + 1;
-  wdat_fifo.rp := next_ptr(wdat_fifo.rp);
 end;
 
 -- after a core reset no request is issued until every discarded transaction
 -- has ended, so an old write cannot land on top of a new one
 rule "master issues a request"
-  !axi_side_stopped() & req_fifo.rp != req_fifo.wp_s
-  & !axi_table[req_fifo.e[req_fifo.rp % DEPTH].id].busy
+  !axi_side_stopped() & req_fifo.hd.valid
+  & !axi_table[req_fifo.hd.id].busy
   & !(DRAIN_DISCARDS & exists t: tid do axi_table[t].busy & axi_table[t].discard end)
-  & (!req_fifo.e[req_fifo.rp % DEPTH].is_w | (burst.count = BEATS & !burst.aw_sent))
+  & (!req_fifo.hd.is_w | (burst.count = BEATS & !burst.aw_sent))
 ==>
 begin
-  alias q: req_fifo.e[req_fifo.rp % DEPTH] do
-    assert q.valid "request from cleared storage";
+  alias q: req_fifo.hd do
     assert !slave[q.id].busy "two transactions with one ID at the slave";
     axi_table[q.id].busy := true;
     axi_table[q.id].is_w := q.is_w;
@@ -872,8 +946,8 @@ begin
       slave[q.id].served := false;
     endif;
     undefine q;
+    q.valid := false;
   end;
-  req_fifo.rp := next_ptr(req_fifo.rp);
 end;
 
 rule "master sends a write beat"
@@ -969,4 +1043,5 @@ liveness "every transaction ends and the FIFOs empty"
   & (forall s: sid do stream[s].ring != R_PEND end)
   & !drain_busy & burst.count = 0
   & req_fifo.wp = req_fifo.rp & wdat_fifo.wp = wdat_fifo.rp
-  & rdat_fifo.wp = rdat_fifo.rp & bresp_fifo.wp = bresp_fifo.rp;
+  & rdat_fifo.wp = rdat_fifo.rp & bresp_fifo.wp = bresp_fifo.rp
+  & !req_fifo.hd.valid & !wdat_fifo.hd.valid & !rdat_fifo.hd.valid & !bresp_fifo.hd.valid;

@@ -17,8 +17,8 @@ module rvb_async_fifo #(
   input  logic             rd_stop,
   input  logic             rd_clear,
   input  logic             rd_pop,
+  output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
-  output logic             rd_empty,
   output logic             rd_zero
 );
 
@@ -35,8 +35,10 @@ module rvb_async_fifo #(
   logic [ADDR:0]    rd_bin_next;
   logic             wr_full;
   logic             push_ok;
-  logic             pop_ok;
+  logic             rd_empty;
+  logic             load;
   logic             storage_clk;
+  logic             head_clk;
   logic [WIDTH-1:0] memory [DEPTH];
 
   // write side
@@ -89,16 +91,15 @@ module rvb_async_fifo #(
 
   // read side
   assign rd_empty = (rd_gray == wr_gray_seen);
-  assign pop_ok = rd_pop && !rd_stop && !rd_empty;
+  assign load = !rd_stop && !rd_empty && (!rd_valid || rd_pop);
   assign rd_bin_next = rd_bin + 1'b1;
-  assign rd_data = memory[rd_bin[ADDR-1:0]];
   assign rd_zero = (rd_bin == '0);
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
       rd_bin <= '0;
       rd_gray <= '0;
-    end else if (pop_ok) begin
+    end else if (load) begin
       rd_bin <= rd_bin_next;
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
     end
@@ -110,5 +111,33 @@ module rvb_async_fifo #(
     .d   (wr_gray),
     .q   (wr_gray_seen)
   );
+
+  // head register: the storage, written on the other clock, reaches only
+  // this register, and the reader works from its copy. it empties whenever
+  // the read side stops, together with the pointers
+  always_ff @(posedge rd_clk) begin
+    if (rd_stop) begin
+      rd_valid <= 1'b0;
+    end else if (load) begin
+      rd_valid <= 1'b1;
+    end else if (rd_pop) begin
+      rd_valid <= 1'b0;
+    end
+  end
+
+  rvb_clock_gate u_head_gate (
+    .clk         (rd_clk),
+    .enable      (load || rd_stop),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (rd_stop) begin
+      rd_data <= '0;
+    end else if (load) begin
+      rd_data <= memory[rd_bin[ADDR-1:0]];
+    end
+  end
 
 endmodule

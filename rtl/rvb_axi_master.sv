@@ -2,6 +2,7 @@ module rvb_axi_master (
   input  logic           clk,
   input  logic           rst,
   input  logic           core_rst,
+  input  logic           scan_en,
 
   input  logic           req_valid,
   input  logic [37:0]    req_data,
@@ -89,6 +90,7 @@ module rvb_axi_master (
   logic         w_last;
   logic         w_done;
   logic         load_beat;
+  logic         wdata_clk;
 
   logic         r_ready;
   logic         r_held;
@@ -202,7 +204,6 @@ module rvb_axi_master (
   always_ff @(posedge clk) begin
     if (rst) begin
       w_valid <= 1'b0;
-      w_data <= '0;
       w_last <= 1'b0;
       beat <= '0;
     end else if (w_done) begin
@@ -211,9 +212,25 @@ module rvb_axi_master (
       beat <= '0;
     end else if (load_beat) begin
       w_valid <= 1'b1;
-      w_data <= burst[beat];
       w_last <= (beat == 2'd3);
       beat <= beat + 1'b1;
+    end
+  end
+
+  // the beat register has its own clock gate, so that WREADY from the port
+  // drives one gate and not the enables of 128 flops
+  rvb_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (load_beat || rst),
+    .test_enable (scan_en),
+    .gclk        (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    if (rst) begin
+      w_data <= '0;
+    end else begin
+      w_data <= burst[beat];
     end
   end
 

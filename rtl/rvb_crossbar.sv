@@ -50,16 +50,13 @@ module rvb_crossbar #(
   logic [2:0]       req_stream [LANES];
   logic [LANES-1:0] req_older;
 
-  logic [LANES-1:0] lane_enable;
-  logic [7:0]       lane_address [LANES];
+  logic [LANES-1:0] lane_owns [4];
   logic [1:0]       lane_bank [LANES];
+  logic [7:0]       lane_address [LANES];
+  logic [19:0]      frame_read;
 
-  logic [LANES-1:0] ok;
-  logic [LANES-1:0] miss;
   logic [LANES-1:0] underrun;
-  logic [1:0]       select [LANES];
-  logic [1:0]       bank_of [LANES];
-  logic [2:0]       stream_of [LANES];
+  logic [2:0]       underrun_of [LANES];
   logic [1:0]       engine_bank_read;
 
   // phase of the slot in the lookup stage: slot 0 is there in frame cycle 5
@@ -95,32 +92,69 @@ module rvb_crossbar #(
     return sum[PW-1:0];
   endfunction
 
+  // owners are decoded one cycle ahead
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= '0;
       odd <= 1'b0;
       for (int b = 0; b < 4; b++) begin
         engine_owns[b] <= requester(2'(b), '0) == PW'(LANES);
+        for (int l = 0; l < LANES; l++) begin
+          lane_owns[b][l] <= requester(2'(b), '0) == PW'(l);
+        end
       end
     end else begin
       phase <= phase_next;
       odd <= odd_next;
       for (int b = 0; b < 4; b++) begin
         engine_owns[b] <= requester(2'(b), phase_next) == PW'(LANES);
+        for (int l = 0; l < LANES; l++) begin
+          lane_owns[b][l] <= requester(2'(b), phase_next) == PW'(l);
+        end
       end
     end
   end
 
-  // cache-end request registers and lookup
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_read <= '0;
+    end else begin
+      frame_read <= frame_tap;
+    end
+  end
+
+  // lookup cycle: the cache-end request registers select the stream's entry
+  // and the ring word, and the bank is read. the extent and ring checks are
+  // left to the read cycle, so that only the stream multiplexers, the 6-bit
+  // ring word add and the bank multiplexers follow the request registers
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [18:0] age;
-    logic [19:0] since;
+    logic [5:0]  tap_base;
     logic [5:0]  position;
-    logic        in_extent;
     logic        served;
+
+    logic        read_valid;
+    logic        read_miss;
+    logic        read_older;
+    logic [2:0]  read_stream;
+    logic [1:0]  read_select;
+    logic [1:0]  read_high;
+    logic [1:0]  read_bank;
+    logic        read_enable;
+    logic        read_full;
+    logic [19:0] read_start;
+    logic [17:0] read_delay;
+    logic [3:0]  read_status;
+    logic [1:0]  read_tag;
+
+    logic        before_start;
+    logic        unreached;
+    logic        in_extent;
     logic [1:0]  half_status;
     logic        half_tag;
     logic        half_ok;
+    logic        ok;
+    logic [127:0] word;
+    logic [31:0] sample;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -136,58 +170,90 @@ module rvb_crossbar #(
 
     assign tap_stream[3*l +: 3] = req_stream[l];
 
-    assign age = {1'b0, tap_delay[18*l +: 18]} + 19'(req_older[l]);
-    assign position = frame_tap[5:0] + 6'(l) - tap_delay[18*l +: 6] - 6'(req_older[l]);
-    assign since = frame_tap - tap_start[20*l +: 20];
-    assign in_extent = tap_enable[l] && (tap_full[l] || (!since[19] && since[18:0] >= age));
-    assign served = requester(tap_rbank[2*l +: 2], phase) == PW'(l);
-    assign half_status = position[4] ? tap_status[4*l + 2 +: 2] : tap_status[4*l +: 2];
-    assign half_tag = position[4] ? tap_tag[2*l + 1] : tap_tag[2*l];
-    assign half_ok = half_status == 2'd2 && half_tag == position[5];
-
-    assign lane_enable[l] = req_valid[l] && served;
-    assign lane_address[l] = {tap_rring[5*l +: 5], position[4:2]};
+    assign tap_base = frame_tap[5:0] + 6'(l) - 6'(req_older[l]);
+    assign position = tap_base - tap_delay[18*l +: 6];
     assign lane_bank[l] = tap_rbank[2*l +: 2];
+    assign lane_address[l] = {tap_rring[5*l +: 5], position[4:2]};
+    assign served = lane_owns[lane_bank[l]][l];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        ok[l] <= 1'b0;
-        miss[l] <= 1'b0;
-        underrun[l] <= 1'b0;
-        select[l] <= '0;
-        bank_of[l] <= '0;
-        stream_of[l] <= '0;
+        read_valid <= 1'b0;
+        read_miss <= 1'b0;
+        read_older <= 1'b0;
+        read_stream <= '0;
+        read_select <= '0;
+        read_high <= '0;
+        read_bank <= '0;
+        read_enable <= 1'b0;
+        read_full <= 1'b0;
+        read_start <= '0;
+        read_delay <= '0;
+        read_status <= '0;
+        read_tag <= '0;
       end else begin
-        ok[l] <= lane_enable[l] && in_extent && half_ok;
-        miss[l] <= req_valid[l] && !served;
-        underrun[l] <= req_valid[l] && served && in_extent && !half_ok;
-        select[l] <= position[1:0];
-        bank_of[l] <= lane_bank[l];
-        stream_of[l] <= req_stream[l];
+        read_valid <= req_valid[l] && served;
+        read_miss <= req_valid[l] && !served;
+        read_older <= req_older[l];
+        read_stream <= req_stream[l];
+        read_select <= position[1:0];
+        read_high <= position[5:4];
+        read_bank <= lane_bank[l];
+        read_enable <= tap_enable[l];
+        read_full <= tap_full[l];
+        read_start <= tap_start[20*l +: 20];
+        read_delay <= tap_delay[18*l +: 18];
+        read_status <= tap_status[4*l +: 4];
+        read_tag <= tap_tag[2*l +: 2];
+      end
+    end
+
+    // read cycle: the checks run beside the macro access, on the stream's
+    // state as it was when the bank was read. the frame difference is signed,
+    // and the sample is reached when the difference less the tap's age is not
+    // negative, both sums being formed side by side
+    assign before_start = (frame_read - read_start) >= 20'h80000;
+    assign unreached = (frame_read - read_start - 20'(read_delay) - 20'(read_older)) >= 20'h80000;
+    assign in_extent = read_enable && (read_full || (!before_start && !unreached));
+    assign half_status = read_high[0] ? read_status[3:2] : read_status[1:0];
+    assign half_tag = read_high[0] ? read_tag[1] : read_tag[0];
+    assign half_ok = half_status == 2'd2 && half_tag == read_high[1];
+    assign ok = read_valid && in_extent && half_ok;
+
+    assign word = bank_rdata[128*read_bank +: 128];
+    assign sample = word[32*read_select +: 32];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ext_rd_data[32*l +: 32] <= '0;
+        ext_rd_miss[l] <= 1'b0;
+        underrun[l] <= 1'b0;
+        underrun_of[l] <= '0;
+      end else begin
+        ext_rd_data[32*l +: 32] <= ok ? sample : 32'd0;
+        ext_rd_miss[l] <= read_miss;
+        underrun[l] <= read_valid && in_extent && !half_ok;
+        underrun_of[l] <= read_stream;
       end
     end
 
     assign underrun_valid[l] = underrun[l];
-    assign underrun_stream[3*l +: 3] = stream_of[l];
+    assign underrun_stream[3*l +: 3] = underrun_of[l];
   end
 
   // bank address multiplexers
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [PW-1:0] owner;
-
-    assign owner = requester(2'(b), phase);
-
     always_comb begin
       bank_enable[b] = 1'b0;
       bank_write[b] = 1'b0;
       bank_address[8*b +: 8] = engine_address;
-      if (owner == PW'(LANES)) begin
+      if (engine_owns[b]) begin
         bank_enable[b] = engine_valid && engine_bank == 2'(b);
         bank_write[b] = engine_valid && engine_bank == 2'(b) && engine_write;
       end else begin
         for (int l = 0; l < LANES; l++) begin
-          if (owner == PW'(l)) begin
-            bank_enable[b] = lane_enable[l] && lane_bank[l] == 2'(b);
+          if (lane_owns[b][l]) begin
+            bank_enable[b] = req_valid[l] && lane_bank[l] == 2'(b);
             bank_address[8*b +: 8] = lane_address[l];
           end
         end
@@ -197,7 +263,7 @@ module rvb_crossbar #(
     assign bank_wdata[128*b +: 128] = engine_wdata;
   end
 
-  // read data: the macro output is valid in the cycle after the read
+  // engine read data: the macro output is valid in the cycle after the read
   always_ff @(posedge clk) begin
     if (rst) begin
       engine_bank_read <= '0;
@@ -207,23 +273,5 @@ module rvb_crossbar #(
   end
 
   assign engine_rdata = bank_rdata[128*engine_bank_read +: 128];
-
-  for (genvar l = 0; l < LANES; l++) begin : g_response
-    logic [127:0] word;
-    logic [31:0]  sample;
-
-    assign word = bank_rdata[128*bank_of[l] +: 128];
-    assign sample = word[32*select[l] +: 32];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        ext_rd_data[32*l +: 32] <= '0;
-        ext_rd_miss[l] <= 1'b0;
-      end else begin
-        ext_rd_data[32*l +: 32] <= ok[l] ? sample : 32'd0;
-        ext_rd_miss[l] <= miss[l];
-      end
-    end
-  end
 
 endmodule

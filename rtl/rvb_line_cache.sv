@@ -96,13 +96,13 @@ module rvb_line_cache #(
   logic [7:0]           look_mask;
   logic [13:0]          look_block;
   logic                 look_half;
-  logic                 look_restart;
   logic [1:0]           look_rbank;
   logic [4:0]           look_rring;
+  logic [1:0]           look_wbank;
+  logic [4:0]           look_wring;
+  logic [SW-1:0]        check_stream;
+  logic                 check_event;
   logic [STREAMS-1:0]   changed;
-  logic [SW-1:0]        drain_stream;
-  logic [1:0]           drain_wbank;
-  logic [4:0]           drain_wring;
   logic                 sweep_valid;
   logic [SW-1:0]        sweep_stream;
   logic                 sweep_full;
@@ -168,7 +168,7 @@ module rvb_line_cache #(
   logic                 req_full;
   logic [2:0]           req_used;
   logic                 req_core_zero;
-  logic                 req_axi_empty;
+  logic                 req_axi_valid;
   logic [37:0]          req_rdata;
   logic                 req_pop;
   logic                 req_axi_zero;
@@ -176,7 +176,7 @@ module rvb_line_cache #(
   logic [127:0]         wdat_wdata;
   logic [2:0]           wdat_used;
   logic                 wdat_core_zero;
-  logic                 wdat_axi_empty;
+  logic                 wdat_axi_valid;
   logic [127:0]         wdat_rdata;
   logic                 wdat_pop;
   logic                 wdat_axi_zero;
@@ -184,7 +184,7 @@ module rvb_line_cache #(
   logic [133:0]         rdat_wdata;
   logic [2:0]           rdat_used;
   logic                 rdat_axi_zero;
-  logic                 rdat_core_empty;
+  logic                 rdat_core_valid;
   logic [133:0]         rdat_rdata;
   logic                 rdat_pop;
   logic                 rdat_core_zero;
@@ -192,7 +192,7 @@ module rvb_line_cache #(
   logic [4:0]           bresp_wdata;
   logic [2:0]           bresp_used;
   logic                 bresp_axi_zero;
-  logic                 bresp_core_empty;
+  logic                 bresp_core_valid;
   logic [4:0]           bresp_rdata;
   logic                 bresp_pop;
   logic                 bresp_core_zero;
@@ -291,8 +291,8 @@ module rvb_line_cache #(
     .rd_stop  (axi_stop),
     .rd_clear (axi_clear),
     .rd_pop   (req_pop),
+    .rd_valid (req_axi_valid),
     .rd_data  (req_rdata),
-    .rd_empty (req_axi_empty),
     .rd_zero  (req_axi_zero)
   );
 
@@ -310,8 +310,8 @@ module rvb_line_cache #(
     .rd_stop  (axi_stop),
     .rd_clear (axi_clear),
     .rd_pop   (wdat_pop),
+    .rd_valid (wdat_axi_valid),
     .rd_data  (wdat_rdata),
-    .rd_empty (wdat_axi_empty),
     .rd_zero  (wdat_axi_zero)
   );
 
@@ -329,8 +329,8 @@ module rvb_line_cache #(
     .rd_stop  (core_stop),
     .rd_clear (core_clear),
     .rd_pop   (rdat_pop),
+    .rd_valid (rdat_core_valid),
     .rd_data  (rdat_rdata),
-    .rd_empty (rdat_core_empty),
     .rd_zero  (rdat_core_zero)
   );
 
@@ -348,8 +348,8 @@ module rvb_line_cache #(
     .rd_stop  (core_stop),
     .rd_clear (core_clear),
     .rd_pop   (bresp_pop),
+    .rd_valid (bresp_core_valid),
     .rd_data  (bresp_rdata),
-    .rd_empty (bresp_core_empty),
     .rd_zero  (bresp_core_zero)
   );
 
@@ -360,10 +360,11 @@ module rvb_line_cache #(
     .clk           (clk_axi),
     .rst           (rst_axi),
     .core_rst      (core_rst_axi),
-    .req_valid     (!req_axi_empty),
+    .scan_en       (scan_en),
+    .req_valid     (req_axi_valid),
     .req_data      (req_rdata),
     .req_pop       (req_pop),
-    .wdat_valid    (!wdat_axi_empty),
+    .wdat_valid    (wdat_axi_valid),
     .wdat_data     (wdat_rdata),
     .wdat_pop      (wdat_pop),
     .rdat_push     (rdat_push),
@@ -515,13 +516,13 @@ module rvb_line_cache #(
     .look_mask         (look_mask),
     .look_block        (look_block),
     .look_half         (look_half),
-    .look_restart      (look_restart),
     .look_rbank        (look_rbank),
     .look_rring        (look_rring),
     .changed           (changed),
-    .drain_stream      (drain_stream),
-    .drain_wbank       (drain_wbank),
-    .drain_wring       (drain_wring),
+    .look_wbank        (look_wbank),
+    .look_wring        (look_wring),
+    .check_stream      (check_stream),
+    .check_event       (check_event),
     .sweep_valid       (sweep_valid),
     .sweep_stream      (sweep_stream),
     .sweep_full        (sweep_full),
@@ -579,13 +580,13 @@ module rvb_line_cache #(
     .look_mask         (look_mask),
     .look_block        (look_block),
     .look_half         (look_half),
-    .look_restart      (look_restart),
     .look_rbank        (look_rbank),
     .look_rring        (look_rring),
     .changed           (changed),
-    .drain_stream      (drain_stream),
-    .drain_wbank       (drain_wbank),
-    .drain_wring       (drain_wring),
+    .look_wbank        (look_wbank),
+    .look_wring        (look_wring),
+    .check_stream      (check_stream),
+    .check_event       (check_event),
     .sweep_valid       (sweep_valid),
     .sweep_stream      (sweep_stream),
     .sweep_full        (sweep_full),
@@ -634,10 +635,10 @@ module rvb_line_cache #(
     .wdat_push         (wdat_push),
     .wdat_data         (wdat_wdata),
     .wdat_used         (wdat_used),
-    .rdat_valid        (!rdat_core_empty),
+    .rdat_valid        (rdat_core_valid),
     .rdat_data         (rdat_rdata),
     .rdat_pop          (rdat_pop),
-    .bresp_valid       (!bresp_core_empty),
+    .bresp_valid       (bresp_core_valid),
     .bresp_data        (bresp_rdata),
     .bresp_pop         (bresp_pop),
     .event_lost_read   (event_lost_read),
@@ -680,7 +681,9 @@ module rvb_line_cache #(
   assign reg_field = access_addr[2:0];
   assign reg_wdata = access_wdata;
 
-  // counters, which saturate and clear on any write
+  // counters, which saturate and restart on any write with the events of
+  // that cycle. the events are registered first, so the counts trail them by
+  // one cycle
   logic [15:0] count_underrun;
   logic [15:0] count_lost_read;
   logic [15:0] count_lost_write;
@@ -688,6 +691,11 @@ module rvb_line_cache #(
   logic [15:0] count_error;
   logic [2:0]  underrun_events;
   logic [2:0]  dropped_events;
+  logic [2:0]  underrun_seen;
+  logic [2:0]  dropped_seen;
+  logic        lost_read_seen;
+  logic        lost_write_seen;
+  logic        error_seen;
   logic        global_write;
 
   assign global_write = access_valid && access_we && access_global;
@@ -698,6 +706,22 @@ module rvb_line_cache #(
     for (int l = 0; l < LANES; l++) begin
       underrun_events = underrun_events + 3'(underrun_valid[l]);
       dropped_events = dropped_events + 3'(drop_valid[l]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      underrun_seen <= '0;
+      dropped_seen <= '0;
+      lost_read_seen <= 1'b0;
+      lost_write_seen <= 1'b0;
+      error_seen <= 1'b0;
+    end else begin
+      underrun_seen <= underrun_events;
+      dropped_seen <= dropped_events;
+      lost_read_seen <= event_lost_read;
+      lost_write_seen <= event_lost_write;
+      error_seen <= event_error;
     end
   end
 
@@ -721,16 +745,16 @@ module rvb_line_cache #(
         axi_cache <= access_wdata[3:0];
         axi_prot <= access_wdata[6:4];
       end
-      count_underrun <= (global_write && access_index == 3'd1) ? '0
-                        : saturate(count_underrun, underrun_events);
-      count_lost_read <= (global_write && access_index == 3'd2) ? '0
-                         : saturate(count_lost_read, 3'(event_lost_read));
-      count_lost_write <= (global_write && access_index == 3'd3) ? '0
-                          : saturate(count_lost_write, 3'(event_lost_write));
-      count_dropped <= (global_write && access_index == 3'd4) ? '0
-                       : saturate(count_dropped, dropped_events);
-      count_error <= (global_write && access_index == 3'd5) ? '0
-                     : saturate(count_error, 3'(event_error));
+      count_underrun <= (global_write && access_index == 3'd1) ? 16'(underrun_seen)
+                        : saturate(count_underrun, underrun_seen);
+      count_lost_read <= (global_write && access_index == 3'd2) ? 16'(lost_read_seen)
+                         : saturate(count_lost_read, 3'(lost_read_seen));
+      count_lost_write <= (global_write && access_index == 3'd3) ? 16'(lost_write_seen)
+                          : saturate(count_lost_write, 3'(lost_write_seen));
+      count_dropped <= (global_write && access_index == 3'd4) ? 16'(dropped_seen)
+                       : saturate(count_dropped, dropped_seen);
+      count_error <= (global_write && access_index == 3'd5) ? 16'(error_seen)
+                     : saturate(count_error, 3'(error_seen));
     end
   end
 

@@ -26,14 +26,13 @@ module rvb_line_engine #(
   input  logic [7:0]           look_mask,
   input  logic [13:0]          look_block,
   input  logic                 look_half,
-  input  logic                 look_restart,
-
   input  logic [1:0]           look_rbank,
   input  logic [4:0]           look_rring,
+  input  logic [1:0]           look_wbank,
+  input  logic [4:0]           look_wring,
+  output logic [SW-1:0]        check_stream,
+  input  logic                 check_event,
   input  logic [STREAMS-1:0]   changed,
-  output logic [SW-1:0]        drain_stream,
-  input  logic [1:0]           drain_wbank,
-  input  logic [4:0]           drain_wring,
 
   output logic                 sweep_valid,
   output logic [SW-1:0]        sweep_stream,
@@ -167,6 +166,7 @@ module rvb_line_engine #(
   logic       axi_rst_seen;
   logic       recover;
   logic [1:0] recover_id;
+  logic [1:0] bresp_id;
   logic       bresp_known;
 
   always_ff @(posedge clk) begin
@@ -188,11 +188,22 @@ module rvb_line_engine #(
     end
   end
 
-  assign lost_valid = (recover && entry_valid[recover_id])
-                      || (bresp_pop && bresp_known && bresp_data[0]);
-  assign lost_stream = recover ? entry_stream[recover_id] : entry_stream[bresp_data[4:3]];
-  assign lost_write = recover ? entry_write[recover_id] : 1'b1;
-  assign lost_half = entry_half[recover_id];
+  // lost transactions reach the stream table one cycle later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_valid <= 1'b0;
+      lost_stream <= '0;
+      lost_write <= 1'b0;
+      lost_half <= 1'b0;
+    end else begin
+      lost_valid <= (recover && entry_valid[recover_id])
+                    || (bresp_pop && bresp_known && bresp_data[0]);
+      lost_stream <= recover ? entry_stream[recover_id] : entry_stream[bresp_id];
+      lost_write <= recover ? entry_write[recover_id] : 1'b1;
+      lost_half <= entry_half[recover_id];
+    end
+  end
+
   assign event_lost_read = recover && entry_valid[recover_id] && !entry_write[recover_id];
   assign event_lost_write = recover && entry_valid[recover_id] && entry_write[recover_id];
 
@@ -244,75 +255,29 @@ module rvb_line_engine #(
     end
   end
 
-  // read data: the FIFO head is loaded into a register with its lookups
-  logic          head_valid;
-  logic [1:0]    head_id;
-  logic          head_last;
-  logic          head_error;
-  logic          head_known;
-  logic          head_good;
-  logic [127:0]  head_data;
-  logic [SW-1:0] head_stream;
-  logic          head_half;
-  logic          head_tag;
-  logic [1:0]    head_gen;
-  logic [1:0]    head_beat;
-  logic [1:0]    head_rbank;
-  logic [4:0]    head_rring;
-  logic [1:0]    fill_id;
-  logic          fill_known;
-  logic          fill_load;
-  logic          fill_take;
-  logic          fill_write;
+  // read data is taken from the FIFO head. a beat that no entry expects is
+  // dropped without a bank cycle
+  logic [1:0] fill_id;
+  logic       fill_last;
+  logic       fill_error;
+  logic       fill_known;
+  logic [1:0] fill_bank;
+  logic       fill_take;
+  logic       fill_write;
 
   assign fill_id = rdat_data[133:132];
+  assign fill_last = rdat_data[128];
+  assign fill_error = rdat_data[129];
   assign fill_known = entry_valid[fill_id] && !entry_write[fill_id]
                       && rdat_data[131:130] == entry_gen[fill_id];
-  assign fill_take = head_valid && !stop && !recover && !done_any && engine_owns[head_rbank];
-  assign fill_load = rdat_valid && !stop && !recover && (!head_valid || fill_take);
-  assign rdat_pop = fill_load;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 1'b0;
-      head_id <= '0;
-      head_last <= 1'b0;
-      head_error <= 1'b0;
-      head_known <= 1'b0;
-      head_good <= 1'b0;
-      head_data <= '0;
-      head_stream <= '0;
-      head_half <= 1'b0;
-      head_tag <= 1'b0;
-      head_gen <= '0;
-      head_beat <= '0;
-      head_rbank <= '0;
-      head_rring <= '0;
-    end else if (stop || recover) begin
-      head_valid <= 1'b0;
-    end else if (fill_load) begin
-      head_valid <= 1'b1;
-      head_id <= fill_id;
-      head_last <= rdat_data[128];
-      head_error <= rdat_data[129];
-      head_known <= fill_known;
-      head_good <= fill_known && !rdat_data[129];
-      head_data <= rdat_data[127:0];
-      head_stream <= entry_stream[fill_id];
-      head_half <= entry_half[fill_id];
-      head_tag <= entry_tag[fill_id];
-      head_gen <= entry_gen[fill_id];
-      head_beat <= entry_beat[fill_id];
-      head_rbank <= entry_rbank[fill_id];
-      head_rring <= entry_rring[fill_id];
-    end else if (fill_take) begin
-      head_valid <= 1'b0;
-    end
-  end
+  assign fill_bank = entry_rbank[fill_id];
+  assign fill_take = rdat_valid && !stop && !recover && !done_any
+                     && (!fill_known || engine_owns[fill_bank]);
+  assign rdat_pop = fill_take;
 
   // a stream that restarted or was reconfigured since the read was issued
   // marks the entry, and its data is not written
-  assign fill_write = head_good && !entry_bad[head_id];
+  assign fill_write = fill_take && fill_known && !fill_error && !entry_bad[fill_id];
 
   // table updates from the bank accesses are registered
   always_ff @(posedge clk) begin
@@ -325,13 +290,13 @@ module rvb_line_engine #(
       end_gen <= '0;
       end_error <= 1'b0;
     end else begin
-      end_valid <= fill_take && head_last && head_known;
-      end_stream <= head_stream;
-      end_half <= head_half;
+      end_valid <= fill_take && fill_known && fill_last;
+      end_stream <= entry_stream[fill_id];
+      end_half <= entry_half[fill_id];
       end_ready <= fill_write;
-      end_tag <= head_tag;
-      end_gen <= head_gen;
-      end_error <= head_error;
+      end_tag <= entry_tag[fill_id];
+      end_gen <= entry_gen[fill_id];
+      end_error <= fill_error;
     end
   end
 
@@ -341,15 +306,19 @@ module rvb_line_engine #(
   logic          drain_half;
   logic [25:0]   drain_line;
   logic [1:0]    drain_gen;
+  logic [1:0]    drain_wbank;
+  logic [4:0]    drain_wring;
   logic [2:0]    drain_read;
   logic [2:0]    drain_pushed;
   logic          drain_pending;
   logic          drain_take;
   logic          drain_request;
+  logic          drain_start;
+  logic          fetch_push;
 
   assign drain_take = drain_active && !stop && !done_any && !fill_take && drain_read != 3'd4
                       && engine_owns[drain_wbank];
-  assign drain_request = drain_active && !stop && drain_pushed == 3'd4 && !req_full;
+  assign drain_request = drain_active && !stop && drain_pushed == 3'd4 && !req_full && !fetch_push;
 
   always_comb begin
     engine_valid = 1'b0;
@@ -364,10 +333,10 @@ module rvb_line_engine #(
       engine_address = done_pick_address;
     end else if (fill_take) begin
       engine_valid = fill_write;
-      engine_bank = head_rbank;
+      engine_bank = fill_bank;
       engine_write = 1'b1;
-      engine_address = {head_rring, head_half, head_beat};
-      engine_wdata = head_data;
+      engine_address = {entry_rring[fill_id], entry_half[fill_id], entry_beat[fill_id]};
+      engine_wdata = rdat_data[127:0];
     end else if (drain_take) begin
       engine_valid = 1'b1;
     end
@@ -376,13 +345,22 @@ module rvb_line_engine #(
   assign wdat_push = drain_pending && !stop;
   assign wdat_data = engine_rdata;
 
-  // sweep: read a stream, compute in two stages, then write it back
+  // sweep: a stream takes four cycles. the stream table answers a lookup one
+  // cycle later, so the configuration of the next stream is asked for in
+  // step 3, and the decisions of step 3 are applied one cycle later, in step 0
+  // of the next stream, whose own registers are loaded only at its end. the
+  // visited stream follows the index one cycle late and so covers the apply
+  // cycle too
   logic [SW-1:0] sweep_index;
+  logic [SW-1:0] next_index;
   logic [1:0]    sweep_step;
+  logic [SW-1:0] visit;
 
   logic          s_enable;
   logic [1:0]    s_rbank;
   logic [4:0]    s_rring;
+  logic [1:0]    s_wbank;
+  logic [4:0]    s_wring;
   logic [25:0]   s_base;
   logic [13:0]   s_blocks;
   logic [17:0]   s_delay;
@@ -399,7 +377,8 @@ module rvb_line_engine #(
   logic [13:0]   block_prev;
   logic [5:0]    tap_pos;
   logic [19:0]   tap_frame;
-  logic [14:0]   back;
+  logic [14:0]   back_neg;
+  logic [13:0]   back_wrap;
   logic          full_now;
 
   logic [13:0]   tap_block;
@@ -414,29 +393,42 @@ module rvb_line_engine #(
   logic [19:0]   since_next;
   logic [5:0]    node_pos_next;
   logic [5:0]    tap_pos_next;
-  logic [18:0]   back_sum;
+  logic          back_round;
   logic [14:0]   tap_block_diff;
+  logic [13:0]   tap_block_wrap;
   logic [13:0]   block_next;
   logic [19:0]   last_frame;
 
-  assign look_stream = sweep_index;
+  assign next_index = (sweep_index == SW'(STREAMS - 1)) ? '0 : sweep_index + 1'b1;
+  assign look_stream = (sweep_step == 2'd3) ? next_index : sweep_index;
+  assign check_stream = visit;
+
   assign node_pos_next = frame_node[5:0] + 6'(sweep_index[SW-1:3]);
   assign age_next = {1'b0, s_delay} + 19'd1;
   assign since_next = frame_node - s_start;
   assign tap_pos_next = node_pos_next - age_next[5:0];
-  assign back_sum = age_next + 19'd15 - 19'(node_pos_next[3:0]);
+  // the tap's block is (delay + 16 - offset) / 16 blocks behind the node's,
+  // that is delay[17:4] and one more unless delay[3:0] is below the offset.
+  // step 1 keeps the negative distance and the line length less the
+  // distance, so that step 2 needs two plain adds
+  assign back_round = s_delay[3:0] < node_pos_next[3:0];
   assign block_next = (s_block == s_blocks - 14'd1) ? '0 : s_block + 14'd1;
-  assign tap_block_diff = {1'b0, block_now} - back;
+  assign tap_block_diff = {1'b0, block_now} + back_neg;
+  assign tap_block_wrap = block_now + back_wrap;
   assign last_frame = tap_frame + 20'(4'd15 - tap_pos[3:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_index <= '0;
       sweep_step <= '0;
+      visit <= '0;
     end else if (!stop && !recover) begin
       sweep_step <= sweep_step + 2'd1;
       if (sweep_step == 2'd3) begin
-        sweep_index <= (sweep_index == SW'(STREAMS - 1)) ? '0 : sweep_index + 1'b1;
+        sweep_index <= next_index;
+      end
+      if (sweep_step == 2'd0) begin
+        visit <= sweep_index;
       end
     end
   end
@@ -446,6 +438,8 @@ module rvb_line_engine #(
       s_enable <= 1'b0;
       s_rbank <= '0;
       s_rring <= '0;
+      s_wbank <= '0;
+      s_wring <= '0;
       s_base <= '0;
       s_blocks <= '0;
       s_delay <= '0;
@@ -462,7 +456,8 @@ module rvb_line_engine #(
       block_prev <= '0;
       tap_pos <= '0;
       tap_frame <= '0;
-      back <= '0;
+      back_neg <= '0;
+      back_wrap <= '0;
       full_now <= 1'b0;
       tap_block <= '0;
       cur_status <= '0;
@@ -476,6 +471,8 @@ module rvb_line_engine #(
           s_enable <= look_enable;
           s_rbank <= look_rbank;
           s_rring <= look_rring;
+          s_wbank <= look_wbank;
+          s_wring <= look_wring;
           s_base <= look_base;
           s_blocks <= {look_length, 2'b00};
           s_delay <= look_delay;
@@ -495,14 +492,15 @@ module rvb_line_engine #(
                         : ((s_block == '0) ? s_blocks - 14'd1 : s_block - 14'd1);
           tap_pos <= tap_pos_next;
           tap_frame <= frame_node - 20'(age_next);
-          back <= 15'(back_sum >> 4);
+          back_neg <= {1'b1, ~s_delay[17:4]} + 15'(back_round);
+          back_wrap <= s_blocks + ~s_delay[17:4] + 14'(back_round);
           full_now <= !since_next[19] && since_next[18:0] >= 19'h40000;
         end
         2'd2: begin
           cur_status <= look_status;
           cur_tag <= look_tag;
-          cur_stale <= look_gen != s_gen || changed[sweep_index];
-          tap_block <= tap_block_diff[14] ? tap_block_diff[13:0] + s_blocks : tap_block_diff[13:0];
+          cur_stale <= look_gen != s_gen;
+          tap_block <= tap_block_diff[14] ? tap_block_wrap : tap_block_diff[13:0];
           below[0] <= !s_full && (last_frame - s_start) >= 20'h80000;
           below[1] <= !s_full && (last_frame + 20'd16 - s_start) >= 20'h80000;
         end
@@ -511,24 +509,40 @@ module rvb_line_engine #(
     end
   end
 
-  // write-back stage
-  logic       cancel;
-  logic [1:0] lose;
-  logic [1:0] complete;
-  logic       drain_start;
-  logic       drain_pick;
-  logic [1:0] retarget;
-  logic [1:0] target_tag_bits;
-  logic       fetch_half;
-  logic       fetch_found;
-  logic       fetch_below;
+  // the configuration is read in the cycle before step 0 and the status in
+  // step 1, so a change of the stream up to step 0 shows in its generation.
+  // events from step 1 on are collected here, and those of the apply cycle
+  // are seen directly
+  logic touched;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      touched <= 1'b0;
+    end else if (sweep_step == 2'd0) begin
+      touched <= 1'b0;
+    end else begin
+      touched <= touched || check_event;
+    end
+  end
+
+  // decisions of step 3
+  logic        decide;
+  logic [1:0]  lose;
+  logic [1:0]  complete;
+  logic        drain_pick;
+  logic [1:0]  retarget;
+  logic [1:0]  target_tag_bits;
+  logic        fetch_half;
+  logic        fetch_found;
+  logic        fetch_below;
   logic [13:0] fetch_block;
-  logic       fetch_waits;
-  logic       fetch_read;
-  logic       write_in_flight;
-  logic       line_in_flight;
+  logic        fetch_waits;
+  logic        fetch_read;
+  logic        drain_decide;
+  logic        write_in_flight;
+  logic        line_in_flight;
   logic [13:0] drain_pick_block;
-  logic       tap_half;
+  logic        tap_half;
   logic [13:0] tap_block_next;
 
   assign tap_half = tap_pos[4];
@@ -541,10 +555,9 @@ module rvb_line_engine #(
     target_tag[1] = tap_half ? tap_pos[5] : (tap_pos[5] ^ tap_pos[4]);
   end
 
-  // status, tags and generation are read one cycle ahead, which is safe
-  // because only the sweep moves an empty half or a tag, and a restart in the
-  // last cycle is seen directly
-  assign cancel = sweep_step != 2'd3 || stop || recover || !s_enable || look_restart || cur_stale;
+  // status, tags and generation are read ahead, which is safe because only
+  // the sweep moves an empty half or a tag
+  assign decide = sweep_step == 2'd3 && !stop && !recover && s_enable && !cur_stale;
 
   // a half left incomplete, or still undrained when the node comes back to
   // it, is lost and the extent restarts
@@ -563,11 +576,11 @@ module rvb_line_engine #(
     write_in_flight = 1'b0;
     line_in_flight = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if (entry_valid[i] && entry_stream[i] == sweep_index && entry_block[i] == fetch_block
+      if (entry_valid[i] && entry_stream[i] == visit && entry_block[i] == fetch_block
           && entry_write[i]) begin
         write_in_flight = 1'b1;
       end
-      if (entry_valid[i] && entry_stream[i] == sweep_index && entry_block[i] == drain_pick_block) begin
+      if (entry_valid[i] && entry_stream[i] == visit && entry_block[i] == drain_pick_block) begin
         line_in_flight = 1'b1;
       end
     end
@@ -593,44 +606,96 @@ module rvb_line_engine #(
                        || (fetch_block == block_prev && s_mask[!cur_half] != 4'h0)
                        || write_in_flight;
 
-  assign drain_start = !cancel && lose == 2'b00 && (complete != 2'b00) && !drain_active
-                       && free_found && wdat_used == 3'd0 && !req_full && !line_in_flight;
-  assign fetch_read = !cancel && lose == 2'b00 && !drain_start && retarget == 2'b00
+  assign drain_decide = decide && lose == 2'b00 && (complete != 2'b00) && !drain_active
+                        && free_found && wdat_used == 3'd0 && !req_full && !line_in_flight;
+  assign fetch_read = decide && lose == 2'b00 && !drain_decide && retarget == 2'b00
                       && fetch_found && !fetch_below && !fetch_waits && free_found
                       && !req_full && !drain_request;
 
-  assign sweep_valid = !cancel;
-  assign sweep_stream = sweep_index;
+  // the decisions of step 3 are kept as a plan and applied in the next cycle.
+  // in between only the sweep allocates entries or starts a drain and only the
+  // reader empties the request FIFO, so the free ID and the FIFO space found
+  // in step 3 are still there
+  logic        plan_valid;
+  logic [1:0]  plan_lose;
+  logic        plan_drain;
+  logic        plan_pick;
+  logic        plan_read;
+  logic        plan_issue;
+  logic        plan_half;
+  logic        plan_below;
+  logic [1:0]  plan_retarget;
+  logic [1:0]  plan_id;
+  logic [13:0] plan_block;
+  logic        apply;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_valid <= 1'b0;
+      plan_lose <= '0;
+      plan_drain <= 1'b0;
+      plan_pick <= 1'b0;
+      plan_read <= 1'b0;
+      plan_issue <= 1'b0;
+      plan_half <= 1'b0;
+      plan_below <= 1'b0;
+      plan_retarget <= '0;
+      plan_id <= '0;
+      plan_block <= '0;
+    end else begin
+      plan_valid <= decide;
+      plan_lose <= lose;
+      plan_drain <= drain_decide;
+      plan_pick <= drain_pick;
+      plan_read <= fetch_read;
+      plan_issue <= decide && lose == 2'b00 && !drain_decide && retarget == 2'b00 && fetch_found
+                  && (fetch_below || fetch_read);
+      plan_half <= fetch_half;
+      plan_below <= fetch_below;
+      plan_retarget <= (lose == 2'b00 && !drain_decide) ? retarget : 2'b00;
+      plan_id <= free_id;
+      plan_block <= drain_decide ? drain_pick_block : fetch_block;
+    end
+  end
+
+  // the stream table drops a write-back hit by an event of the same cycle by
+  // itself, and the engine's own steps check the visited stream
+  assign sweep_valid = plan_valid && !touched && !stop && !recover;
+  assign apply = sweep_valid && !check_event;
+
+  assign sweep_stream = visit;
   assign sweep_full = full_now && !s_full;
-  assign sweep_restart = lose != 2'b00;
-  assign sweep_clear = lose | ((drain_start ? 2'b11 : 2'b00) & (drain_pick ? 2'b10 : 2'b01));
+  assign sweep_restart = plan_lose != 2'b00;
+  assign sweep_clear = plan_lose | ((plan_drain ? 2'b11 : 2'b00) & (plan_pick ? 2'b10 : 2'b01));
   assign sweep_block_write = s_half != cur_half;
   assign sweep_block = block_now;
   assign sweep_half = cur_half;
-  assign sweep_retarget = (lose == 2'b00 && !drain_start) ? retarget : 2'b00;
+  assign sweep_retarget = plan_retarget;
   assign sweep_new_tag = target_tag_bits;
-  assign sweep_issue = !cancel && lose == 2'b00 && !drain_start && retarget == 2'b00 && fetch_found
-                       && (fetch_below || fetch_read);
-  assign sweep_issue_half = fetch_half;
-  assign sweep_issue_ready = fetch_below;
-  assign event_restart = (sweep_valid && sweep_restart) || set_overrun;
+  assign sweep_issue = plan_issue;
+  assign sweep_issue_half = plan_half;
+  assign sweep_issue_ready = plan_below;
+  assign event_restart = (apply && sweep_restart) || set_overrun;
 
-  assign allocate = drain_start || fetch_read;
-  assign allocate_write = drain_start;
-  assign allocate_half = fetch_half;
-  assign allocate_tag = target_tag[fetch_half];
-  assign allocate_block = drain_start ? drain_pick_block : fetch_block;
+  assign drain_start = apply && plan_drain;
+  assign fetch_push = apply && plan_read;
+  assign allocate = drain_start || fetch_push;
+  assign allocate_write = plan_drain;
+  assign allocate_half = plan_half;
+  assign allocate_tag = target_tag[plan_half];
+  assign allocate_block = plan_block;
 
-  // request FIFO: the write request of a drain goes first
+  // request FIFO: a read-ahead of the apply stage goes first, and a waiting
+  // write request follows in the next cycle
   always_comb begin
     req_push = 1'b0;
     req_data = '0;
-    if (drain_request) begin
+    if (fetch_push) begin
+      req_push = 1'b1;
+      req_data = {1'b0, plan_id, s_gen, axi_cache, axi_prot, s_base + 26'(plan_block)};
+    end else if (drain_request) begin
       req_push = 1'b1;
       req_data = {1'b1, drain_id, drain_gen, axi_cache, axi_prot, drain_line};
-    end else if (fetch_read) begin
-      req_push = 1'b1;
-      req_data = {1'b0, free_id, s_gen, axi_cache, axi_prot, s_base + 26'(fetch_block)};
     end
   end
 
@@ -641,23 +706,25 @@ module rvb_line_engine #(
       drain_half <= 1'b0;
       drain_line <= '0;
       drain_gen <= '0;
+      drain_wbank <= '0;
+      drain_wring <= '0;
       drain_read <= '0;
       drain_pushed <= '0;
       drain_pending <= 1'b0;
-      drain_stream <= '0;
     end else if (recover || stop) begin
       drain_active <= 1'b0;
       drain_pending <= 1'b0;
     end else if (drain_start) begin
       drain_active <= 1'b1;
-      drain_id <= free_id;
-      drain_half <= drain_pick;
-      drain_line <= s_base + 26'(drain_pick_block);
+      drain_id <= plan_id;
+      drain_half <= plan_pick;
+      drain_line <= s_base + 26'(plan_block);
       drain_gen <= s_gen;
+      drain_wbank <= s_wbank;
+      drain_wring <= s_wring;
       drain_read <= '0;
       drain_pushed <= '0;
       drain_pending <= 1'b0;
-      drain_stream <= sweep_index;
     end else begin
       drain_pending <= drain_take;
       if (drain_take) begin
@@ -673,10 +740,24 @@ module rvb_line_engine #(
   end
 
   // write responses
+  assign bresp_id = bresp_data[4:3];
   assign bresp_pop = bresp_valid && !stop && !recover;
-  assign bresp_known = entry_valid[bresp_data[4:3]] && entry_write[bresp_data[4:3]]
-                       && entry_gen[bresp_data[4:3]] == bresp_data[2:1];
-  assign event_error = (bresp_pop && bresp_data[0]) || (fill_take && head_error);
+  assign bresp_known = entry_valid[bresp_id] && entry_write[bresp_id]
+                       && entry_gen[bresp_id] == bresp_data[2:1];
+  assign event_error = (bresp_pop && bresp_data[0]) || (fill_take && fill_error);
+
+  // entries are marked one cycle after their stream changed. a beat taken in
+  // that cycle still cannot make its half ready, because the generation has
+  // already moved on
+  logic [STREAMS-1:0] changed_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      changed_seen <= '0;
+    end else begin
+      changed_seen <= changed;
+    end
+  end
 
   // table updates
   always_ff @(posedge clk) begin
@@ -698,10 +779,10 @@ module rvb_line_engine #(
       for (int i = 0; i < 4; i++) begin
         if (recover && recover_id == 2'(i)) begin
           entry_valid[i] <= 1'b0;
-        end else if (allocate && free_id == 2'(i)) begin
+        end else if (allocate && plan_id == 2'(i)) begin
           entry_valid[i] <= 1'b1;
           entry_write[i] <= allocate_write;
-          entry_stream[i] <= sweep_index;
+          entry_stream[i] <= visit;
           entry_half[i] <= allocate_half;
           entry_tag[i] <= allocate_tag;
           entry_block[i] <= allocate_block;
@@ -710,14 +791,15 @@ module rvb_line_engine #(
           entry_bad[i] <= 1'b0;
           entry_rbank[i] <= s_rbank;
           entry_rring[i] <= s_rring;
-        end else if (fill_take && head_last && head_known && head_id == 2'(i)) begin
-          entry_valid[i] <= 1'b0;
-        end else if (fill_load && fill_known && fill_id == 2'(i)) begin
+        end else if (fill_take && fill_known && fill_id == 2'(i)) begin
           entry_beat[i] <= entry_beat[i] + 2'd1;
-          entry_bad[i] <= entry_bad[i] || rdat_data[129] || changed[entry_stream[i]];
-        end else if (bresp_pop && bresp_known && bresp_data[4:3] == 2'(i)) begin
+          entry_bad[i] <= entry_bad[i] || fill_error || changed_seen[entry_stream[i]];
+          if (fill_last) begin
+            entry_valid[i] <= 1'b0;
+          end
+        end else if (bresp_pop && bresp_known && bresp_id == 2'(i)) begin
           entry_valid[i] <= 1'b0;
-        end else if (changed[entry_stream[i]]) begin
+        end else if (changed_seen[entry_stream[i]]) begin
           entry_bad[i] <= 1'b1;
         end
       end

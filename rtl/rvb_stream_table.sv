@@ -42,14 +42,13 @@ module rvb_stream_table #(
   output logic [7:0]           look_mask,
   output logic [13:0]          look_block,
   output logic                 look_half,
-  output logic                 look_restart,
   output logic [1:0]           look_rbank,
   output logic [4:0]           look_rring,
+  output logic [1:0]           look_wbank,
+  output logic [4:0]           look_wring,
+  input  logic [SW-1:0]        check_stream,
+  output logic                 check_event,
   output logic [STREAMS-1:0]   changed,
-
-  input  logic [SW-1:0]        drain_stream,
-  output logic [1:0]           drain_wbank,
-  output logic [4:0]           drain_wring,
 
   input  logic                 sweep_valid,
   input  logic [SW-1:0]        sweep_stream,
@@ -115,7 +114,6 @@ module rvb_stream_table #(
   logic        error    [STREAMS];
 
   logic [STREAMS-1:0] restart;
-  logic [STREAMS-1:0] outside;
   logic [STREAMS-1:0] reconfigure;
   logic [19:0]        restart_frame;
 
@@ -133,11 +131,13 @@ module rvb_stream_table #(
     logic       drop_hit;
     logic       underrun_hit;
     logic       overrun;
+    logic       outside;
     logic [2:0] node_word;
     logic [3:0] set_bit;
 
     assign reg_hit = reg_write && reg_stream == SW'(i);
-    assign sweep_hit = sweep_valid && sweep_stream == SW'(i);
+    // a write-back is dropped when an event hits its stream in the same cycle
+    assign sweep_hit = sweep_valid && sweep_stream == SW'(i) && !outside;
     assign end_hit = end_valid && end_stream == SW'(i);
     assign set_hit = set_valid && set_stream == SW'(i);
     assign lost_hit = lost_valid && lost_stream == SW'(i);
@@ -149,7 +149,7 @@ module rvb_stream_table #(
 
     assign reconfigure[i] = reg_hit && (reg_field == 3'd0 || reg_field == 3'd2
                                         || reg_field == 3'd3 || reg_field == 3'd5);
-    assign outside[i] = reconfigure[i] || overrun || drop_hit || lost_hit;
+    assign outside = reconfigure[i] || overrun || drop_hit || lost_hit;
     assign changed[i] = restart[i] || lost_hit;
     assign restart[i] = reconfigure[i] || (sweep_hit && sweep_restart) || overrun || drop_hit
                         || (lost_hit && lost_write);
@@ -310,21 +310,22 @@ module rvb_stream_table #(
       end
     end
 
-    // sticky status
+    // sticky status. an event in the cycle of the clearing write is kept
+    logic status_write;
+    logic lost_event;
+
+    assign status_write = reg_hit && reg_field == 3'd1;
+    assign lost_event = overrun || drop_hit || (sweep_hit && sweep_restart) || (lost_hit && lost_write);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         underrun[i] <= 1'b0;
         lost[i] <= 1'b0;
         error[i] <= 1'b0;
-      end else if (reg_hit && reg_field == 3'd1) begin
-        underrun[i] <= underrun[i] && !reg_wdata[0];
-        lost[i] <= lost[i] && !reg_wdata[1];
-        error[i] <= error[i] && !reg_wdata[2];
       end else begin
-        underrun[i] <= underrun[i] || underrun_hit;
-        lost[i] <= lost[i] || overrun || drop_hit || (sweep_hit && sweep_restart)
-                   || (lost_hit && lost_write);
-        error[i] <= error[i] || (end_hit && end_error);
+        underrun[i] <= (underrun[i] && !(status_write && reg_wdata[0])) || underrun_hit;
+        lost[i] <= (lost[i] && !(status_write && reg_wdata[1])) || lost_event;
+        error[i] <= (error[i] && !(status_write && reg_wdata[2])) || (end_hit && end_error);
       end
     end
 
@@ -354,25 +355,70 @@ module rvb_stream_table #(
     assign node_wring[5*l +: 5] = wring[node_index];
   end
 
-  // line engine lookups
-  assign look_enable = en[look_stream];
-  assign look_base = base[look_stream];
-  assign look_length = length[look_stream];
-  assign look_delay = delay[look_stream];
-  assign look_gen = gen[look_stream];
-  assign look_start = start[look_stream];
-  assign look_full = full[look_stream];
-  assign look_status = {status[look_stream][1], status[look_stream][0]};
-  assign look_tag = {tag[look_stream][1], tag[look_stream][0]};
-  assign look_mask = {wmask[look_stream][1], wmask[look_stream][0]};
-  assign look_block = wblk[look_stream];
-  assign look_half = whalf[look_stream];
-  assign look_restart = outside[look_stream];
+  // line engine lookups, registered because the sweep may read any stream
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_enable <= 1'b0;
+      look_base <= '0;
+      look_length <= '0;
+      look_delay <= '0;
+      look_gen <= '0;
+      look_start <= '0;
+      look_full <= 1'b0;
+      look_status <= '0;
+      look_tag <= '0;
+      look_mask <= '0;
+      look_block <= '0;
+      look_half <= 1'b0;
+      look_rbank <= '0;
+      look_rring <= '0;
+      look_wbank <= '0;
+      look_wring <= '0;
+    end else begin
+      look_enable <= en[look_stream];
+      look_base <= base[look_stream];
+      look_length <= length[look_stream];
+      look_delay <= delay[look_stream];
+      look_gen <= gen[look_stream];
+      look_start <= start[look_stream];
+      look_full <= full[look_stream];
+      look_status <= {status[look_stream][1], status[look_stream][0]};
+      look_tag <= {tag[look_stream][1], tag[look_stream][0]};
+      look_mask <= {wmask[look_stream][1], wmask[look_stream][0]};
+      look_block <= wblk[look_stream];
+      look_half <= whalf[look_stream];
+      look_rbank <= rbank[look_stream];
+      look_rring <= rring[look_stream];
+      look_wbank <= wbank[look_stream];
+      look_wring <= wring[look_stream];
+    end
+  end
 
-  assign look_rbank = rbank[look_stream];
-  assign look_rring = rring[look_stream];
-  assign drain_wbank = wbank[drain_stream];
-  assign drain_wring = wring[drain_stream];
+  // an event of this cycle that restarts or marks the checked stream, found
+  // by comparing stream numbers rather than through the per-stream flags.
+  // the overrun test reads the checked stream's own mask, away from the
+  // word decode that every stream loads
+  logic       check_drop;
+  logic [7:0] check_mask;
+  logic       check_overrun;
+
+  assign check_mask = {wmask[check_stream][1], wmask[check_stream][0]};
+  assign check_overrun = set_valid && set_stream == check_stream && check_mask[set_word];
+
+  always_comb begin
+    check_drop = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (drop_valid[l] && check_stream == SW'(8 * l) + SW'(drop_stream[3*l +: 3])) begin
+        check_drop = 1'b1;
+      end
+    end
+  end
+
+  assign check_event = (reg_write && reg_stream == check_stream
+                        && (reg_field == 3'd0 || reg_field == 3'd2 || reg_field == 3'd3 || reg_field == 3'd5))
+                       || check_overrun
+                       || (lost_valid && lost_stream == check_stream)
+                       || check_drop;
 
   assign set_overrun = set_valid && (wmask[set_stream][set_word[2]] & (4'b0001 << set_word[1:0])) != 4'b0000;
 

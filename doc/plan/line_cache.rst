@@ -23,7 +23,7 @@ AXI4 master on ``clk_axi``.
      - the units below, the FIFO reset handshake, register decode and counters
    * - ``rvb_crossbar``
      - ``clk_core``
-     - tap request registers, tap lookup, bank address multiplexers, response registers
+     - tap request registers, tap lookup, bank address multiplexers, check registers, response registers
    * - ``rvb_stream_table``
      - ``clk_core``
      - configuration and state of every stream
@@ -35,7 +35,7 @@ AXI4 master on ``clk_axi``.
      - frame counters, sweep, transaction table, bank accesses of the engine
    * - ``rvb_async_fifo``
      - both
-     - request, write data, read data and write response FIFOs (4 entries each)
+     - request, write data, read data and write response FIFOs (4 entries each, and a head register on the reading side)
    * - ``rvb_axi_master``
      - ``clk_axi``
      - burst buffer, AXI4 channels, outstanding IDs
@@ -89,10 +89,10 @@ All frame cycles below are for the slot ``n`` that issues the access.
      - the lane's tap request register (``ext_rd_*``), wire through the corridor
    * - ``n + 5``
      - lookup
-     - cache-end request register, stream lookup, extent and ring checks, bank address multiplexer, macro read
+     - cache-end request register, stream lookup, ring word address, bank address multiplexer, macro read; the stream's entry is registered
    * - ``n + 6``
      - read
-     - macro output, bank and sample select
+     - macro output, bank and sample select; extent and ring-half checks on the registered entry
    * - ``n + 7``
      - E0
      - response register at the cache end (``ext_rd_data``, ``ext_rd_miss``), wire to the lane
@@ -108,7 +108,12 @@ cycle 5) and node frames when slot 0 reaches the gather stage (frame cycle 16),
 so a slot's tap and node both belong to the frame in which the slot was issued.
 Between the lane registers and the cache-end registers there is only wire, and
 there is only the response register between the macro outputs and the wire
-back to the lane.
+back to the lane. In the lookup cycle the request registers are followed only by
+the stream table's multiplexers, the 6-bit add of the ring word and the bank
+address multiplexers, which leaves most of the cycle to the wires to and from
+the stream table. The checks of the read cycle see the stream as it was when
+its bank was read, and an underrun reaches the counters one cycle after the
+response.
 
 Crossbar
 --------
@@ -153,15 +158,30 @@ older sample of that position, and a missed last sample of a word leaves the
 word unwritten, so the half is incomplete and handled as below. A stream should
 be disabled together with the context that writes it.
 
+Sweep
+-----
+
+The line engine's sweep visits every stream once in ``4 * 8 * LANES`` cycles
+(64 at ``LANES`` = 2), four cycles a stream, and decides at most one of these
+for the stream in that order: a lost half, a write-behind, a retarget, a
+read-ahead. The stream table answers a lookup in the next cycle. The sweep
+reads the stream's configuration and write masks in the cycle before its first
+step and the ring halves' status and tags in its second step, decides in its
+fourth step and applies the decision in the following cycle. A change of the
+stream in between (a reconfiguring write, an overrun, a dropped word or a lost
+transaction) cancels the decision, and the stream is taken again at its next
+visit. The status read ahead is safe because only the sweep moves an empty half
+or a tag. A read-ahead request goes into the request FIFO in the apply cycle,
+before a write request that is waiting.
+
 Write-behind
 ------------
 
-The line engine's sweep visits every stream once in ``4 * 8 * LANES`` cycles
-(64 at ``LANES`` = 2). It drains a write-ring half whose four mask bits are all
-set, the other half first and the node's own half only in the last frame of its
-block. The drain reads the four words in the engine's phases, pushes them into
-the write data FIFO (which must be empty when the drain starts) and then pushes
-the write request. The half's mask is cleared when the drain starts.
+The sweep drains a write-ring half whose four mask bits are all set, the other
+half first and the node's own half only in the last frame of its block. The
+drain reads the four words in the engine's phases, pushes them into the write
+data FIFO (which must be empty when the drain starts) and then pushes the write
+request. The half's mask is cleared when the drain starts.
 
 A half is lost, its mask cleared and the stream's extent restarted, when
 
@@ -212,8 +232,9 @@ The tap delay must satisfy both bounds below, with ``N = 4 L`` samples in the li
   the ring (``2 P`` cycles), the sweep must find it and drain it
   (``32 LANES + 8 P`` cycles), the write must complete (``T_W``), the sweep must
   issue the read (``32 LANES`` cycles) and the read must complete and fill the
-  ring (``T_R`` + ``8 P`` cycles). The on-chip parts add up to less than 600 cycles
-  at any allowed ``LANES`` (182 at two lanes), well under one frame,
+  ring (``T_R`` + ``8 P`` cycles), with one more cycle to apply each decision.
+  The on-chip parts add up to less than 600 cycles at any allowed ``LANES``
+  (184 at two lanes), well under one frame,
   so ``delay >= 17 + N_W + N_R``, where ``N_W`` and ``N_R`` are the write and read
   latencies in whole frames (20.8 us). The specified minimum is **32 samples**,
   which leaves 15 frames (312 us) for both latencies together.
@@ -271,10 +292,12 @@ pointers only after the far side has stopped with its pointers at zero, which it
 signals through a synchronized acknowledge. The acknowledge is used only after
 8 cycles of the side's own reset, so that it cannot be a late copy from an earlier
 reset. While a side is stopped, its synchronized copies of the far pointers are
-held at zero. FIFO storage has no reset, because the far side may still read
-entries written before it saw the reset. The two acknowledge synchronizers have
-no reset either, because they must carry the far side's acknowledge while their
-own side is in reset.
+held at zero. The reading side loads each entry from the storage into a head
+register and works only from that copy, which empties whenever its side stops.
+FIFO storage has no reset, because the far side may still read entries written
+before it saw the reset. The two acknowledge synchronizers have no reset either,
+because they must carry the far side's acknowledge while their own side is in
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +341,9 @@ register reconfigures the stream: its generation advances, its ring halves are
 emptied, its extent restarts and its block count restarts at 0. A write to the
 delay register takes effect at once, and the ring halves are retargeted by the
 sweep, so taps may underrun until they are filled. Addresses up to 0x1FF that
-hold no register read zero and ignore writes.
+hold no register read zero and ignore writes. The counters take their events
+one cycle late, and a write that clears a counter or a status bit keeps the
+events of its own cycle.
 
 Protocol models
 ---------------
@@ -338,25 +363,25 @@ read of a FIFO slot or ring word that was never written.
      - time (2 threads)
    * - ``line_axi``
      - two streams, one version each, one reset of each kind
-     - 2,149,968
-     - 36 s
+     - 4,551,132
+     - 101 s
    * - ``line_axi_versions``
      - one stream, two versions, two resets of each kind
-     - 1,625,275
-     - 23 s
+     - 2,618,637
+     - 43 s
    * - ``cache_pipeline``
      - one lane, two streams, AXI latency up to one frame
-     - 11,231
+     - 12,266
      - under 1 s
    * - ``cache_pipeline_stall``
      - as above, one transaction stalled for any time, 400 cycles deep
-     - 7,949,411
-     - 38 s
+     - 9,793,727
+     - 47 s
 
 The message model (``line_axi.m``) has the line engine, the four FIFOs with
-their Gray pointers, synchronized copies and reset handshake, the AXI master with
-its burst buffer and ID table, and a slave that serves IDs in any order and
-applies a write only after all its beats. Both resets may be asserted at any
+their Gray pointers, synchronized copies, head registers and reset handshake,
+the AXI master with its burst buffer and ID table, and a slave that serves IDs
+in any order and applies a write only after all its beats. Both resets may be asserted at any
 point and held until the handshake has cleared the pointers (the minimum
 length). A message that its receiver does not expect is an error. It checks that
 every read-ahead returns exactly the line as last written before it was issued,
@@ -371,7 +396,8 @@ The pipeline model (``cache_pipeline.m``) runs the cache cycle by cycle with one
 lane and the line engine (``P`` = 2, two banks), the lane program chosen per
 frame from three schedules, the gather, completed-word register, write masks,
 write-behind, ring halves and tags, the transaction table, the sweep with its
-one-cycle read and write-back, and the engine's bank priorities. It checks that a
+read and its write-back two cycles later in the RTL's order of decisions, and
+the engine's bank priorities. It checks that a
 tap returns exactly the sample written ``delay`` frames earlier whenever it
 reports data, that the lane and the engine never share a bank, and that no ring
 word is read before it was written. It uses words of 2 samples, halves of 2
