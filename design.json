@@ -81,7 +81,17 @@
     ],
     "inc": [],
     "data": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=wb_depth",
+      "+test=bank_collide",
+      "+test=datapath",
+      "+test=inputs",
+      "+test=registers",
+      "+test=reset_alone",
+      "+test=reset_cycles",
+      "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rvb_model.py",

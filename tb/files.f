@@ -1,0 +1,14 @@
+-y sim/macros
+-y sim/cells
++libext+.sv+.v
+tb/bench_pkg.sv
+tb/tb_axi_slave.sv
+tb/tb_becrux_rvb.sv
+tb/tb_case.sv
+tb/tb_lane_model.sv
+tb/tb_reg_port.sv
+tb/tb_sample_in.sv
+tb/tb_sample_out.sv
+tb/tb_tests_external.sv
+tb/tb_tests_lane.sv
+tb/tb_tests_reset.sv
