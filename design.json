@@ -80,7 +80,9 @@
       "tb/*.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=wb_depth",
