@@ -35,10 +35,24 @@ vt-share: $(FLOW_PLACED)
 	$(PYTHON) scripts/check_vt_share.py $(FLOW_PLACED) --max-slvt-pct $(SLVT_SHARE_MAX)
 
 # the command that CI runs
-test: front place early floorplan-check
+test: front bench-long place early floorplan-check
 
 front:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/front
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/front
+
+# bench runs beyond the sign-off bench budget: the other cases, external lines, AXI reset
+BENCH_LONG := cases external axi_reset
+BENCH_DIR := build/bench_long
+.PHONY: bench-long
+bench-long:
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module tb_becrux_rvb -Mdir $(BENCH_DIR)/obj \
+		-o simv -f rtl/files.f -f tb/files.f > $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+	for run in $(BENCH_LONG); do \
+		$(BENCH_DIR)/obj/simv +test=$$run +period_ns=0.868 > $(BENCH_DIR)/$$run.log 2>&1; \
+		tail -n 1 $(BENCH_DIR)/$$run.log | grep -qx "BENCH PASS" || { echo "$$run failed"; tail -n 5 $(BENCH_DIR)/$$run.log; exit 1; }; \
+		echo "$$run passed"; \
+	done
 
 early: $(FLOW_PLACED)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
