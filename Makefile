@@ -40,7 +40,8 @@ test: front bench-long place early floorplan-check
 front:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/front
 
-# bench runs beyond the sign-off bench budget: the other cases, external lines, AXI reset
+# bench runs beyond the sign-off bench budget: the other cases, external lines, AXI reset.
+# The simulator's own report lines start with '- ' and follow the verdict.
 BENCH_LONG := cases external axi_reset
 BENCH_DIR := build/bench_long
 .PHONY: bench-long
@@ -50,7 +51,7 @@ bench-long:
 		-o simv -f rtl/files.f -f tb/files.f > $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 	for run in $(BENCH_LONG); do \
 		$(BENCH_DIR)/obj/simv +test=$$run +period_ns=0.868 > $(BENCH_DIR)/$$run.log 2>&1; \
-		tail -n 1 $(BENCH_DIR)/$$run.log | grep -qx "BENCH PASS" || { echo "$$run failed"; tail -n 5 $(BENCH_DIR)/$$run.log; exit 1; }; \
+		grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1 | grep -qx "BENCH PASS" || { echo "$$run failed"; tail -n 5 $(BENCH_DIR)/$$run.log; exit 1; }; \
 		echo "$$run passed"; \
 	done
 
