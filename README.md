@@ -1,0 +1,72 @@
+# Becrux-RVB
+
+Becrux-RVB is the time-multiplexed delay and reverb engine of a console DSP
+chip, built as one flat block on ASAP7 at 1.152 GHz (`clk_core`, 0.868 ns).
+It has two lanes. Each lane runs a 512-instruction microcode program over up
+to 16 effect contexts, one slot per cycle or 24,000 slots in a 48 kHz frame,
+with six SEC-DED delay banks of 2048 x 39 and a multiply-accumulate datapath
+with linear interpolation. A line cache of four 256 x 128 banks keeps long
+comb lines in DRAM over a 128-bit AXI4 master (`clk_axi`, 1.0 GHz). Samples
+enter and leave on 64-bit valid/ready streams, and a request/acknowledge
+register port (`clk_reg`, 200 MHz) loads microcode, contexts and stream
+settings. The design has 20 SRAM macros and about 99,000 synthesized cells.
+
+![Placed layout](runs/layout.png)
+
+The specification is `doc/plan.rst`, the ports and registers are in
+`doc/interface.rst`, the integration notes in `doc/integration.rst`, the test
+plan in `doc/verification.rst` and the design review in
+`doc/design_review.rst`. The runs are recorded in `runs/`, and the tools and
+their versions in `tools/README.rst`.
+
+## Status
+
+The block is **not signed off**. The RTL, the testbench, the constraints and
+the flow through detailed placement are in place and pass their checks; the
+clock trees, routing, GDS and the whole sign-off run are not done yet, so the
+layout targets below are open. Open items are listed in `signoff/pending` and
+`tb/pending`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup at SS with OCV | 0.868 ns, 26 ps uncertainty | +69 ps WNS after placement (estimated wires) | First placements, commit 32fc2b8 |
+| hold at FF, 8 ps uncertainty | met | not measured (no clock tree yet) | |
+| fabric and register clocks | 1.0 and 5.0 ns | met after placement | First placements |
+| throughput | 24,000 slots a lane a frame | 24,000 (`bench_lane_slots_per_frame`) | sign-off bench, commit f55fe2c |
+| lanes | 2 to 5 | 2, set by the first synthesis | Synthesis with the line cache |
+| instances | about 85,000 | 99,368 at synthesis (99,348 cells and 20 macros) | Synthesis with the line cache, commit 32fc2b8 |
+| outline | L, notch 40% x 35% at the northeast, 62% starting utilization | box 304.9 x 400.1 um, L 104,910 um2, 62.0% | First placements |
+| pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | First placements |
+| layers | signals M1 to M7 | signals M2 to M7 set; not routed yet | |
+| SLVT share | at most 28% of cells | 6.2% after placement | First placements |
+| static IR drop | 3% per rail | 1.2% VDD, 1.7% VSS (placement estimate at default activity) | First placements |
+| full scan | every functional flop | 36 chains, 27,913 flops; shift simulation passes | First placements |
+| sign-off | SIGNOFF PASS | lock, design, bench and the early check pass; the rest not run | |
+
+## Building and testing
+
+`make test` is the test command that CI runs. It runs the sign-off command on
+the front end (lock, design, bench and mutants), the long bench runs in the
+simulator, synthesis and the flow at full size through detailed placement, the
+sign-off early check on the placed design, and the floorplan and scan check.
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make tech` | derives the run-time libraries and macro views under `build/tech` |
+| `make synth` | synthesis into `build/synth` |
+| `make place` | floorplan through detailed placement into `build/flow` |
+| `make early` | sign-off early check on the placed design |
+| `make floorplan-check` | floorplan and scan targets on the placed design |
+| `make vt-share` | SLVT share of the placed design |
+| `make reset-x-rtl`, `make reset-x-netlist` | four-state reset simulation |
+| `make scan-shift` | shift simulation through every chain |
+| `make equiv-synth`, `make equiv` | equivalence of the netlists with the RTL |
+| `make cases` | regenerates `tests/cases` from the reference model |
+| `make model` | the Murphi models of the line cache (needs the Debian package rumur) |
+| `make signoff` | the whole sign-off run |
+
+The project needs the sign-off command `signoff`, the synthesis,
+place-and-route, simulation and equivalence tools named in
+`tools/README.rst`, OpenROAD (for pictures), Verilator, KLayout and Python 3
+with pytest. `build/` may be a link to a folder elsewhere.
