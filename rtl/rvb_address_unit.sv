@@ -57,29 +57,47 @@ module rvb_address_unit (
   localparam logic [2:0] NO_BANK = 3'd7;
   localparam logic [1:0] INPUT_OPERAND = 2'd2;
 
+  logic [12:0] depth_padded_0;
+  logic [12:0] depth_padded_1;
+  logic        f1_start;
   logic [10:0] f1_base;
   logic [2:0]  f1_stream;
   logic [14:0] f1_wave_0;
-  logic [10:0] f1_depth_0;
   logic [14:0] f1_wave_1;
-  logic [10:0] f1_depth_1;
-  logic [20:0] low_0;
-  logic [19:0] high_0;
-  logic [20:0] low_1;
-  logic [19:0] high_1;
+  logic [2:0]  depth_triple_0;
+  logic [2:0]  depth_triple_1;
+  logic [5:0]  plus_one_0;
+  logic [5:0]  plus_two_0;
+  logic [5:0]  minus_one_0;
+  logic [5:0]  minus_two_0;
+  logic [5:0]  plus_one_1;
+  logic [5:0]  plus_two_1;
+  logic [5:0]  minus_one_1;
+  logic [5:0]  minus_two_1;
+  logic [5:0]  f1_plus_one_0;
+  logic [5:0]  f1_plus_two_0;
+  logic [5:0]  f1_minus_one_0;
+  logic [5:0]  f1_minus_two_0;
+  logic [5:0]  f1_plus_one_1;
+  logic [5:0]  f1_plus_two_1;
+  logic [5:0]  f1_minus_one_1;
+  logic [5:0]  f1_minus_two_1;
+  logic [5:0][25:0] lfo_rows_0;
+  logic [5:0][25:0] lfo_rows_1;
+  logic [1:0][25:0] lfo_pair_0;
+  logic [1:0][25:0] lfo_pair_1;
 
   logic [10:0] d0_base;
   logic [2:0]  d0_stream;
-  logic [20:0] d0_low_0;
-  logic [19:0] d0_high_0;
-  logic [20:0] d0_low_1;
-  logic [19:0] d0_high_1;
-  logic [20:0] lfo_low;
-  logic [19:0] lfo_high;
-  logic [25:0] lfo_product;
-  logic [10:0] index_step;
-  logic [10:0] tap_part;
-  logic [10:0] node_part;
+  logic [1:0][25:0] d0_lfo_0;
+  logic [1:0][25:0] d0_lfo_1;
+  logic [1:0][10:0] lfo_high;
+  logic [15:0] lfo_low_0;
+  logic [15:0] lfo_low_1;
+  logic [15:0] lfo_low;
+  logic [3:0][10:0] step_rows;
+  logic [1:0][10:0] tap_pair;
+  logic [1:0][10:0] node_pair;
 
   logic        a0_valid;
   logic [3:0]  a0_context;
@@ -98,10 +116,8 @@ module rvb_address_unit (
   logic        a0_out_en;
   logic        a0_out_chan;
   logic [2:0]  a0_ext_stream;
-  logic [10:0] a0_base;
-  logic [10:0] a0_tap_part;
-  logic [10:0] a0_lfo_integer;
-  logic [10:0] a0_node_part;
+  logic [1:0][10:0] a0_tap;
+  logic [1:0][10:0] a0_node;
   logic [14:0] a0_fraction;
   logic [14:0] fraction;
   logic [10:0] tap_address;
@@ -118,47 +134,122 @@ module rvb_address_unit (
     end
   end
 
-  // run values sampled at the first slot of a context
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      f1_base <= '0;
-      f1_stream <= '0;
-      f1_wave_0 <= '0;
-      f1_depth_0 <= '0;
-      f1_wave_1 <= '0;
-      f1_depth_1 <= '0;
-    end else if (start) begin
-      f1_base <= pointer + start_base;
-      f1_stream <= start_ext_base;
-      f1_wave_0 <= start_phase_0[15] ? ~start_phase_0[14:0] : start_phase_0[14:0];
-      f1_depth_0 <= start_depth_0;
-      f1_wave_1 <= start_phase_1[15] ? ~start_phase_1[14:0] : start_phase_1[14:0];
-      f1_depth_1 <= start_depth_1;
+  // F0, run values sampled at the first slot of a context
+  // The depth is zero-extended, so its top Booth digit is never negative.
+  assign depth_padded_0 = {1'b0, start_depth_0, 1'b0};
+  assign depth_padded_1 = {1'b0, start_depth_1, 1'b0};
+
+  always_comb begin
+    for (int group = 0; group < 6; group++) begin
+      depth_triple_0 = depth_padded_0[2 * group +: 3];
+      depth_triple_1 = depth_padded_1[2 * group +: 3];
+      plus_one_0[group] = !depth_triple_0[2] && (depth_triple_0[1] != depth_triple_0[0]);
+      plus_two_0[group] = depth_triple_0 == 3'b011;
+      minus_one_0[group] = depth_triple_0[2] && (depth_triple_0[1] != depth_triple_0[0]);
+      minus_two_0[group] = depth_triple_0 == 3'b100;
+      plus_one_1[group] = !depth_triple_1[2] && (depth_triple_1[1] != depth_triple_1[0]);
+      plus_two_1[group] = depth_triple_1 == 3'b011;
+      minus_one_1[group] = depth_triple_1[2] && (depth_triple_1[1] != depth_triple_1[0]);
+      minus_two_1[group] = depth_triple_1 == 3'b100;
     end
   end
 
-  // The LFO product t * depth is formed in two halves of the depth in F1 and summed in D0, to
-  // keep each stage within the period. The offset is twice the product.
-  assign low_0 = {6'd0, f1_wave_0} * {15'd0, f1_depth_0[5:0]};
-  assign high_0 = {5'd0, f1_wave_0} * {15'd0, f1_depth_0[10:6]};
-  assign low_1 = {6'd0, f1_wave_1} * {15'd0, f1_depth_1[5:0]};
-  assign high_1 = {5'd0, f1_wave_1} * {15'd0, f1_depth_1[10:6]};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f1_start <= 1'b0;
+      f1_base <= '0;
+      f1_stream <= '0;
+      f1_wave_0 <= '0;
+      f1_wave_1 <= '0;
+      f1_plus_one_0 <= '0;
+      f1_plus_two_0 <= '0;
+      f1_minus_one_0 <= '0;
+      f1_minus_two_0 <= '0;
+      f1_plus_one_1 <= '0;
+      f1_plus_two_1 <= '0;
+      f1_minus_one_1 <= '0;
+      f1_minus_two_1 <= '0;
+    end else begin
+      f1_start <= start;
+      if (start) begin
+        f1_base <= start_base;
+        f1_stream <= start_ext_base;
+        f1_wave_0 <= start_phase_0[15] ? ~start_phase_0[14:0] : start_phase_0[14:0];
+        f1_wave_1 <= start_phase_1[15] ? ~start_phase_1[14:0] : start_phase_1[14:0];
+        f1_plus_one_0 <= plus_one_0;
+        f1_plus_two_0 <= plus_two_0;
+        f1_minus_one_0 <= minus_one_0;
+        f1_minus_two_0 <= minus_two_0;
+        f1_plus_one_1 <= plus_one_1;
+        f1_plus_two_1 <= plus_two_1;
+        f1_minus_one_1 <= minus_one_1;
+        f1_minus_two_1 <= minus_two_1;
+      end
+    end
+  end
 
+  // F1, LFO products t x depth in carry-save form
+  rvb_dp_booth_rows #(
+    .MULTIPLICAND_WIDTH (16),
+    .GROUPS             (6),
+    .PRODUCT_WIDTH      (26)
+  ) u_lfo_rows_0 (
+    .multiplicand  ({6{1'b0, f1_wave_0}}),
+    .plus_one      (f1_plus_one_0),
+    .plus_two      (f1_plus_two_0),
+    .minus_one     (f1_minus_one_0),
+    .minus_two     (f1_minus_two_0),
+    .rows          (lfo_rows_0),
+    .last_negative ()
+  );
+
+  rvb_dp_csa_tree #(
+    .ROWS    (6),
+    .WIDTH   (26),
+    .OUTPUTS (2)
+  ) u_lfo_tree_0 (
+    .rows    (lfo_rows_0),
+    .reduced (lfo_pair_0)
+  );
+
+  rvb_dp_booth_rows #(
+    .MULTIPLICAND_WIDTH (16),
+    .GROUPS             (6),
+    .PRODUCT_WIDTH      (26)
+  ) u_lfo_rows_1 (
+    .multiplicand  ({6{1'b0, f1_wave_1}}),
+    .plus_one      (f1_plus_one_1),
+    .plus_two      (f1_plus_two_1),
+    .minus_one     (f1_minus_one_1),
+    .minus_two     (f1_minus_two_1),
+    .rows          (lfo_rows_1),
+    .last_negative ()
+  );
+
+  rvb_dp_csa_tree #(
+    .ROWS    (6),
+    .WIDTH   (26),
+    .OUTPUTS (2)
+  ) u_lfo_tree_1 (
+    .rows    (lfo_rows_1),
+    .reduced (lfo_pair_1)
+  );
+
+  // The pointer is added here, one cycle after the start. It never changes between the two cycles,
+  // because no start falls on frame cycle 23,999 and a pointer write is dropped while running.
   always_ff @(posedge clk) begin
     if (rst) begin
       d0_base <= '0;
       d0_stream <= '0;
-      d0_low_0 <= '0;
-      d0_high_0 <= '0;
-      d0_low_1 <= '0;
-      d0_high_1 <= '0;
+      d0_lfo_0 <= '0;
+      d0_lfo_1 <= '0;
     end else begin
-      d0_base <= f1_base;
+      if (f1_start) begin
+        d0_base <= pointer + f1_base;
+      end
       d0_stream <= f1_stream;
-      d0_low_0 <= low_0;
-      d0_high_0 <= high_0;
-      d0_low_1 <= low_1;
-      d0_high_1 <= high_1;
+      d0_lfo_0 <= lfo_pair_0;
+      d0_lfo_1 <= lfo_pair_1;
     end
   end
 
@@ -172,26 +263,52 @@ module rvb_address_unit (
   // D0 offsets, L is bits 25:15 of the product
   always_comb begin
     case (d0_fields[29:28])
-      2'd1: begin
-        lfo_low = d0_low_0;
-        lfo_high = d0_high_0;
-      end
-      2'd2: begin
-        lfo_low = d0_low_1;
-        lfo_high = d0_high_1;
-      end
-      default: begin
-        lfo_low = '0;
-        lfo_high = '0;
-      end
+      2'd1: lfo_high = {d0_lfo_0[1][25:15], d0_lfo_0[0][25:15]};
+      2'd2: lfo_high = {d0_lfo_1[1][25:15], d0_lfo_1[0][25:15]};
+      default: lfo_high = '0;
     endcase
   end
 
-  assign lfo_product = {5'd0, lfo_low} + {lfo_high, 6'd0};
-  assign index_step = {3'd0, d0_index} * {7'd0, d0_stride};
-  assign tap_part = d0_fields[13:3] + index_step;
-  assign node_part = d0_fields[27:17] + index_step;
+  // the lower rows are added for both LFOs and selected after, to keep the select out of the add
+  assign lfo_low_0 = {1'b0, d0_lfo_0[0][14:0]} + {1'b0, d0_lfo_0[1][14:0]};
+  assign lfo_low_1 = {1'b0, d0_lfo_1[0][14:0]} + {1'b0, d0_lfo_1[1][14:0]};
 
+  always_comb begin
+    case (d0_fields[29:28])
+      2'd1: lfo_low = lfo_low_0;
+      2'd2: lfo_low = lfo_low_1;
+      default: lfo_low = '0;
+    endcase
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      step_rows[bit_index] = d0_stride[bit_index] ? 11'({3'd0, d0_index} << bit_index) : '0;
+    end
+  end
+
+  // Base, offset, loop step and the upper LFO rows are summed in carry-save form. The LFO rows come
+  // last, after their select. The carry out of the lower LFO rows takes bit 0 of the carry row,
+  // which the tree leaves zero.
+  rvb_dp_csa_tree #(
+    .ROWS    (8),
+    .WIDTH   (11),
+    .OUTPUTS (2)
+  ) u_tap_tree (
+    .rows    ({lfo_high, step_rows, d0_fields[13:3], d0_base}),
+    .reduced (tap_pair)
+  );
+
+  rvb_dp_csa_tree #(
+    .ROWS    (6),
+    .WIDTH   (11),
+    .OUTPUTS (2)
+  ) u_node_tree (
+    .rows    ({step_rows, d0_fields[27:17], d0_base}),
+    .reduced (node_pair)
+  );
+
+  // A0 registers load in every cycle, since the slot bundle holds its fields for idle slots
   always_ff @(posedge clk) begin
     if (rst) begin
       a0_valid <= 1'b0;
@@ -211,36 +328,30 @@ module rvb_address_unit (
       a0_out_en <= 1'b0;
       a0_out_chan <= 1'b0;
       a0_ext_stream <= '0;
-      a0_base <= '0;
-      a0_tap_part <= '0;
-      a0_lfo_integer <= '0;
-      a0_node_part <= '0;
+      a0_tap <= '0;
+      a0_node <= '0;
       a0_fraction <= '0;
     end else begin
       a0_valid <= d0_valid;
-      if (d0_valid) begin
-        a0_context <= d0_context;
-        a0_tap_bank <= d0_fields[2:0];
-        a0_node_bank <= d0_fields[16:14];
-        a0_interp <= d0_fields[30];
-        a0_mul_src <= d0_fields[32:31];
-        a0_mul_acc <= d0_fields[34:33];
-        a0_coef <= coef;
-        a0_acc_dst <= d0_fields[38:37];
-        a0_add_src <= d0_fields[40:39];
-        a0_acc_we <= d0_fields[41];
-        a0_node_acc <= d0_fields[43:42];
-        a0_in_sample <= input_sample;
-        a0_in_present <= input_present;
-        a0_out_en <= d0_fields[45];
-        a0_out_chan <= d0_fields[46];
-        a0_ext_stream <= d0_stream + d0_fields[49:47];
-        a0_base <= d0_base;
-        a0_tap_part <= tap_part;
-        a0_lfo_integer <= lfo_product[25:15];
-        a0_node_part <= node_part;
-        a0_fraction <= lfo_product[14:0];
-      end
+      a0_context <= d0_context;
+      a0_tap_bank <= d0_fields[2:0];
+      a0_node_bank <= d0_fields[16:14];
+      a0_interp <= d0_fields[30];
+      a0_mul_src <= d0_fields[32:31];
+      a0_mul_acc <= d0_fields[34:33];
+      a0_coef <= coef;
+      a0_acc_dst <= d0_fields[38:37];
+      a0_add_src <= d0_fields[40:39];
+      a0_acc_we <= d0_fields[41];
+      a0_node_acc <= d0_fields[43:42];
+      a0_in_sample <= input_sample;
+      a0_in_present <= input_present;
+      a0_out_en <= d0_fields[45];
+      a0_out_chan <= d0_fields[46];
+      a0_ext_stream <= d0_stream + d0_fields[49:47];
+      a0_tap <= {tap_pair[1][10:1], lfo_low[15], tap_pair[0]};
+      a0_node <= node_pair;
+      a0_fraction <= lfo_low[14:0];
     end
   end
 
@@ -248,8 +359,8 @@ module rvb_address_unit (
   assign slot_frac = {fraction, 1'b0};
 
   // A0 address add, the second slot of a pair follows the previous slot's tap
-  assign tap_address = a0_interp ? slot_tap_addr + 11'd1 : a0_base + a0_tap_part + a0_lfo_integer;
-  assign node_address = a0_base + a0_node_part;
+  assign tap_address = a0_interp ? slot_tap_addr + 11'd1 : a0_tap[0] + a0_tap[1];
+  assign node_address = a0_node[0] + a0_node[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -36,7 +36,6 @@ module rvb_datapath (
   localparam int I0 = 3;
   localparam int I1 = 4;
   localparam int I2 = 5;
-  localparam int X0 = 6;
   localparam int X1 = 7;
   localparam int W0 = 9;
 
@@ -45,11 +44,11 @@ module rvb_datapath (
   // slot control, carried from A1 to the stage that uses it
   logic               external_at [E0 + 1];
   logic               interp_at   [I0 + 1];
-  logic [15:0]        frac_at     [I1 + 1];
-  logic [1:0]         mul_src_at  [I2 + 1];
-  logic [1:0]         mul_acc_at  [I2 + 1];
-  logic [23:0]        coef_at     [X0 + 1];
-  logic [31:0]        input_at    [X0 + 1];
+  logic [15:0]        frac_at     [I0 + 1];
+  logic [1:0]         mul_src_at  [I1 + 1];
+  logic [1:0]         mul_acc_at  [I1 + 1];
+  logic [23:0]        coef_at     [I2 + 1];
+  logic [31:0]        input_at    [I2 + 1];
   logic [1:0]         acc_dst_at  [X1 + 1];
   logic [1:0]         add_src_at  [X1 + 1];
   logic               acc_we_at   [X1 + 1];
@@ -67,31 +66,50 @@ module rvb_datapath (
   logic [31:0]        base_next;
   logic [32:0]        step;
   logic [32:0]        difference_next;
+  logic [16:0]        frac_padded;
+  logic [2:0]         frac_triple;
+  logic [7:0]         frac_plus_one_next;
+  logic [7:0]         frac_plus_two_next;
+  logic [7:0]         frac_minus_one_next;
+  logic [7:0]         frac_minus_two_next;
   logic [31:0]        base;
   logic [32:0]        difference;
-  logic [9:0][47:0]   interp_rows;
-  logic [47:0]        interp_sum_next;
-  logic [47:0]        interp_carry_next;
-  logic [47:0]        interp_sum;
-  logic [47:0]        interp_carry;
+  logic [7:0]         frac_plus_one;
+  logic [7:0]         frac_plus_two;
+  logic [7:0]         frac_minus_one;
+  logic [7:0]         frac_minus_two;
+  logic [7:0][47:0]   interp_rows;
+  logic               interp_last_negative;
+  logic [47:0]        base_row;
+  logic [1:0][47:0]   interp_pair_next;
+  logic [1:0][47:0]   interp_pair;
   logic [31:0]        interp_result;
   logic [15:0]        unused_fraction;
 
-  logic [31:0]        tap_x0;
-  logic [31:0]        tap_x1;
   logic               select_tap;
   logic [3:0]         select_acc;
   logic               select_input;
-  logic [31:0]        operand;
-  logic [12:0][55:0]  product_rows;
-  logic [55:0]        product_sum_next;
-  logic [55:0]        product_carry_next;
-  logic [55:0]        product_sum;
-  logic [55:0]        product_carry;
+  logic               bypass;
+  logic [31:0]        operand_next;
+  logic [1:0][31:0]   operand;
+  logic [31:0]        tap_x0;
+  logic               add_tap;
+  logic [24:0]        coef_padded;
+  logic [2:0]         coef_triple;
+  logic [11:0]        coef_plus_one_next;
+  logic [11:0]        coef_plus_two_next;
+  logic [11:0]        coef_minus_one_next;
+  logic [11:0]        coef_minus_two_next;
+  logic [11:0]        coef_plus_one;
+  logic [11:0]        coef_plus_two;
+  logic [11:0]        coef_minus_one;
+  logic [11:0]        coef_minus_two;
+  logic [11:0][55:0]  product_rows;
+  logic               product_last_negative;
   logic [55:0]        tap_row;
-  logic [55:0]        final_sum;
-  logic [54:0]        final_majority;
-  logic [55:0]        final_carry;
+  logic [2:0][55:0]   product_partial_next;
+  logic [2:0][55:0]   product_partial;
+  logic [1:0][55:0]   product_pair;
   logic [55:0]        product;
 
   logic [3:0]         addend_select;
@@ -116,15 +134,15 @@ module rvb_datapath (
         add_src_at[stage] <= '0;
         acc_we_at[stage] <= 1'b0;
       end
-      for (int stage = 0; stage <= I2; stage++) begin
+      for (int stage = 0; stage <= I1; stage++) begin
         mul_src_at[stage] <= '0;
         mul_acc_at[stage] <= '0;
       end
-      for (int stage = 0; stage <= X0; stage++) begin
-        coef_at[stage] <= '0;
+      for (int stage = 0; stage <= I2; stage++) begin
         input_at[stage] <= '0;
+        coef_at[stage] <= '0;
       end
-      for (int stage = 0; stage <= I1; stage++) begin
+      for (int stage = 0; stage <= I0; stage++) begin
         frac_at[stage] <= '0;
       end
       for (int stage = 0; stage <= I0; stage++) begin
@@ -159,15 +177,15 @@ module rvb_datapath (
         add_src_at[stage] <= add_src_at[stage - 1];
         acc_we_at[stage] <= acc_we_at[stage - 1];
       end
-      for (int stage = 1; stage <= I2; stage++) begin
+      for (int stage = 1; stage <= I1; stage++) begin
         mul_src_at[stage] <= mul_src_at[stage - 1];
         mul_acc_at[stage] <= mul_acc_at[stage - 1];
       end
-      for (int stage = 1; stage <= X0; stage++) begin
-        coef_at[stage] <= coef_at[stage - 1];
+      for (int stage = 1; stage <= I2; stage++) begin
         input_at[stage] <= input_at[stage - 1];
+        coef_at[stage] <= coef_at[stage - 1];
       end
-      for (int stage = 1; stage <= I1; stage++) begin
+      for (int stage = 1; stage <= I0; stage++) begin
         frac_at[stage] <= frac_at[stage - 1];
       end
       for (int stage = 1; stage <= I0; stage++) begin
@@ -203,116 +221,192 @@ module rvb_datapath (
     end
   end
 
-  // I0, base and difference
-  assign base_next = interp_at[I0] ? previous_sample : tap_sample;
+  // I0, base, difference and fraction digits
+  // The unsigned fraction's top Booth digit is bit 15 at weight 2^16. Its row is folded into the
+  // base, which becomes b instead of a when the bit is set, and the other eight digits read the
+  // fraction as signed.
+  assign base_next = interp_at[I0] && !frac_at[I0][15] ? previous_sample : tap_sample;
   assign step = {tap_sample[31], tap_sample} - {previous_sample[31], previous_sample};
   assign difference_next = interp_at[I0] ? step : '0;
+  assign frac_padded = {frac_at[I0], 1'b0};
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      frac_triple = frac_padded[2 * group +: 3];
+      frac_plus_one_next[group] = !frac_triple[2] && (frac_triple[1] != frac_triple[0]);
+      frac_plus_two_next[group] = frac_triple == 3'b011;
+      frac_minus_one_next[group] = frac_triple[2] && (frac_triple[1] != frac_triple[0]);
+      frac_minus_two_next[group] = frac_triple == 3'b100;
+    end
+  end
 
   always_ff @(posedge back_clk) begin
     if (rst) begin
       base <= '0;
       difference <= '0;
+      frac_plus_one <= '0;
+      frac_plus_two <= '0;
+      frac_minus_one <= '0;
+      frac_minus_two <= '0;
     end else begin
       base <= base_next;
       difference <= difference_next;
+      frac_plus_one <= frac_plus_one_next;
+      frac_plus_two <= frac_plus_two_next;
+      frac_minus_one <= frac_minus_one_next;
+      frac_minus_two <= frac_minus_two_next;
     end
   end
 
-  // I1, carry-save interpolation with the base at 2^16
+  // I1, difference times fraction plus the base at 2^16, in carry-save form
   rvb_dp_booth_rows #(
     .MULTIPLICAND_WIDTH (33),
-    .MULTIPLIER_WIDTH   (18),
+    .GROUPS             (8),
     .PRODUCT_WIDTH      (48)
   ) u_interp_rows (
-    .multiplicand (difference),
-    .multiplier   ({2'b00, frac_at[I1]}),
-    .rows         (interp_rows)
+    .multiplicand  ({8{difference}}),
+    .plus_one      (frac_plus_one),
+    .plus_two      (frac_plus_two),
+    .minus_one     (frac_minus_one),
+    .minus_two     (frac_minus_two),
+    .rows          (interp_rows),
+    .last_negative (interp_last_negative)
   );
 
+  always_comb begin
+    base_row = {base, 16'd0};
+    base_row[14] = interp_last_negative;
+  end
+
   rvb_dp_csa_tree #(
-    .ROWS  (11),
-    .WIDTH (48)
+    .ROWS    (9),
+    .WIDTH   (48),
+    .OUTPUTS (2)
   ) u_interp_tree (
-    .rows  ({interp_rows, {base, 16'd0}}),
-    .sum   (interp_sum_next),
-    .carry (interp_carry_next)
+    .rows    ({base_row, interp_rows}),
+    .reduced (interp_pair_next)
   );
 
   always_ff @(posedge back_clk) begin
     if (rst) begin
-      interp_sum <= '0;
-      interp_carry <= '0;
+      interp_pair <= '0;
     end else begin
-      interp_sum <= interp_sum_next;
-      interp_carry <= interp_carry_next;
+      interp_pair <= interp_pair_next;
     end
   end
 
-  // I2, the result lies between the two samples, so bits 47:16 hold it exactly
-  assign {interp_result, unused_fraction} = interp_sum + interp_carry;
+  // I2, final add, the result lies between the two samples so bits 47:16 hold it exactly
+  assign {interp_result, unused_fraction} = interp_pair[0] + interp_pair[1];
 
-  // operand select decoded one stage early
+  // operand selects decoded one stage early
   always_ff @(posedge back_clk) begin
     if (rst) begin
-      tap_x0 <= '0;
       select_tap <= 1'b0;
       select_acc <= '0;
       select_input <= 1'b0;
     end else begin
-      tap_x0 <= interp_result;
-      select_tap <= (mul_src_at[I2] == 2'd0);
+      select_tap <= (mul_src_at[I1] == 2'd0);
       for (int index = 0; index < 4; index++) begin
-        select_acc[index] <= (mul_src_at[I2] == 2'd1) && (mul_acc_at[I2] == 2'(index));
+        select_acc[index] <= (mul_src_at[I1] == 2'd1) && (mul_acc_at[I1] == 2'(index));
       end
-      select_input <= (mul_src_at[I2] == 2'd2);
+      select_input <= (mul_src_at[I1] == 2'd2);
     end
   end
 
-  // X0, operand select and carry-save product
+  // The operand is selected in I2, which is the C0 cycle of the slot three ahead. An accumulator
+  // that C0 writes in this cycle is taken from its adder, so slot m + 3 sees the value of slot m
+  // and slots m + 1 and m + 2 the value before it.
+  assign bypass = |(select_acc & accumulate);
+
   always_comb begin
-    operand = ({32{select_tap}} & tap_x0) | ({32{select_input}} & input_at[X0]);
+    operand_next = ({32{select_tap}} & interp_result) | ({32{select_input}} & input_at[I2]);
     for (int index = 0; index < 4; index++) begin
-      operand = operand | ({32{select_acc[index]}} & saturated[index]);
+      operand_next = operand_next | ({32{select_acc[index] && !accumulate[index]}} & saturated[index]);
+    end
+    operand_next = operand_next | ({32{bypass}} & clamped_saturated);
+  end
+
+  // operand, tap addend and coefficient digits for X0, with one operand copy for each half of the rows
+  assign coef_padded = {coef_at[I2], 1'b0};
+
+  always_comb begin
+    for (int group = 0; group < 12; group++) begin
+      coef_triple = coef_padded[2 * group +: 3];
+      coef_plus_one_next[group] = !coef_triple[2] && (coef_triple[1] != coef_triple[0]);
+      coef_plus_two_next[group] = coef_triple == 3'b011;
+      coef_minus_one_next[group] = coef_triple[2] && (coef_triple[1] != coef_triple[0]);
+      coef_minus_two_next[group] = coef_triple == 3'b100;
     end
   end
 
+  always_ff @(posedge back_clk) begin
+    if (rst) begin
+      operand <= '0;
+      tap_x0 <= '0;
+      add_tap <= 1'b0;
+      coef_plus_one <= '0;
+      coef_plus_two <= '0;
+      coef_minus_one <= '0;
+      coef_minus_two <= '0;
+    end else begin
+      operand <= {2{operand_next}};
+      tap_x0 <= interp_result;
+      add_tap <= (add_src_at[I2] == 2'd1);
+      coef_plus_one <= coef_plus_one_next;
+      coef_plus_two <= coef_plus_two_next;
+      coef_minus_one <= coef_minus_one_next;
+      coef_minus_two <= coef_minus_two_next;
+    end
+  end
+
+  // X0, product and tap sample addend, reduced to three rows
   rvb_dp_booth_rows #(
     .MULTIPLICAND_WIDTH (32),
-    .MULTIPLIER_WIDTH   (24),
+    .GROUPS             (12),
     .PRODUCT_WIDTH      (56)
   ) u_product_rows (
-    .multiplicand (operand),
-    .multiplier   (coef_at[X0]),
-    .rows         (product_rows)
+    .multiplicand  ({{6{operand[1]}}, {6{operand[0]}}}),
+    .plus_one      (coef_plus_one),
+    .plus_two      (coef_plus_two),
+    .minus_one     (coef_minus_one),
+    .minus_two     (coef_minus_two),
+    .rows          (product_rows),
+    .last_negative (product_last_negative)
   );
 
+  // The tap sample times 2^23 (zero unless add_src is 1) stays within 56 bits with the product, so
+  // no saturation is lost. Its free bit 22 takes the last digit's +1.
+  always_comb begin
+    tap_row = add_tap ? {tap_x0[31], tap_x0, 23'd0} : '0;
+    tap_row[22] = product_last_negative;
+  end
+
   rvb_dp_csa_tree #(
-    .ROWS  (13),
-    .WIDTH (56)
+    .ROWS    (13),
+    .WIDTH   (56),
+    .OUTPUTS (3)
   ) u_product_tree (
-    .rows  (product_rows),
-    .sum   (product_sum_next),
-    .carry (product_carry_next)
+    .rows    ({tap_row, product_rows}),
+    .reduced (product_partial_next)
   );
 
   always_ff @(posedge back_clk) begin
     if (rst) begin
-      product_sum <= '0;
-      product_carry <= '0;
-      tap_x1 <= '0;
+      product_partial <= '0;
     end else begin
-      product_sum <= product_sum_next;
-      product_carry <= product_carry_next;
-      tap_x1 <= (add_src_at[X0] == 2'd1) ? tap_x0 : '0;
+      product_partial <= product_partial_next;
     end
   end
 
-  // X1, final add with the tap sample addend (zero unless add_src is 1)
-  // the product plus the tap sample times 2^23 stays within 56 bits, so no saturation is lost
-  assign tap_row = {tap_x1[31], tap_x1, 23'd0};
-  assign final_sum = product_sum ^ product_carry ^ tap_row;
-  assign final_majority = (product_sum[54:0] & product_carry[54:0]) | (product_sum[54:0] & tap_row[54:0]) | (product_carry[54:0] & tap_row[54:0]);
-  assign final_carry = {final_majority, 1'b0};
+  // X1, last level and final add
+  rvb_dp_csa_tree #(
+    .ROWS    (3),
+    .WIDTH   (56),
+    .OUTPUTS (2)
+  ) u_product_final (
+    .rows    (product_partial),
+    .reduced (product_pair)
+  );
 
   // accumulator selects decoded one stage early, out of the C0 loop
   always_ff @(posedge back_clk) begin
@@ -321,7 +415,7 @@ module rvb_datapath (
       addend_select <= '0;
       accumulate <= '0;
     end else begin
-      product <= final_sum + final_carry;
+      product <= product_pair[0] + product_pair[1];
       for (int index = 0; index < 4; index++) begin
         addend_select[index] <= (add_src_at[X1] == 2'd0) && (acc_dst_at[X1] == 2'(index));
         accumulate[index] <= acc_we_at[X1] && (acc_dst_at[X1] == 2'(index));

@@ -1,13 +1,14 @@
 module rvb_dp_csa_tree #(
-  parameter int ROWS  = 13,
-  parameter int WIDTH = 56
+  parameter int ROWS    = 13,
+  parameter int WIDTH   = 56,
+  parameter int OUTPUTS = 2
 ) (
-  input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]           sum,
-  output logic [WIDTH-1:0]           carry
+  input  logic [ROWS-1:0][WIDTH-1:0]    rows,
+  output logic [OUTPUTS-1:0][WIDTH-1:0] reduced
 );
 
-  // each level replaces every group of three rows by a sum row and a carry row
+  // Each level replaces every group of three rows by a sum row and a carry row. Rows left over
+  // pass to the next level, so a late row placed last joins the tree one level later.
   function automatic int rows_after(int levels);
     int count;
     count = ROWS;
@@ -20,13 +21,14 @@ module rvb_dp_csa_tree #(
   function automatic int level_count();
     int levels;
     levels = 0;
-    while (rows_after(levels) > 2) begin
+    while (rows_after(levels) > OUTPUTS) begin
       levels++;
     end
     return levels;
   endfunction
 
   localparam int LEVELS = level_count();
+  localparam int LEFT = rows_after(LEVELS);
 
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     localparam int COUNT = rows_after(level);
@@ -61,7 +63,12 @@ module rvb_dp_csa_tree #(
     end
   end
 
-  assign sum = g_level[LEVELS].row[0];
-  assign carry = g_level[LEVELS].row[1];
+  for (genvar index = 0; index < OUTPUTS; index++) begin : g_output
+    if (index < LEFT) begin : g_row
+      assign reduced[index] = g_level[LEVELS].row[index];
+    end else begin : g_zero
+      assign reduced[index] = '0;
+    end
+  end
 
 endmodule

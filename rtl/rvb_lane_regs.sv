@@ -56,7 +56,6 @@ module rvb_lane_regs (
   logic        code_select;
   logic        low_write;
   logic        code_drop;
-  logic        code_read;
   logic [31:0] low_half;
 
   logic        request;
@@ -64,6 +63,7 @@ module rvb_lane_regs (
   logic [11:0] request_address;
   logic [23:0] request_data;
   logic        write;
+  logic        read;
   logic        early_read;
   logic        late_read;
   logic        held;
@@ -78,7 +78,16 @@ module rvb_lane_regs (
   logic [5:0]  second_bit;
   logic        flip_first;
   logic        flip_second;
-  logic [31:0] read_value;
+  logic        read_code_low;
+  logic        read_code_high;
+  logic        read_control;
+  logic        read_pointer;
+  logic        read_flags;
+  logic        read_corrected;
+  logic        read_uncorrectable;
+  logic        read_dropped;
+  logic        read_inject;
+  logic        read_slots;
 
   function automatic logic [15:0] counted(logic [15:0] count, logic clear, logic event_pulse);
     if (clear) begin
@@ -103,12 +112,8 @@ module rvb_lane_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       low_half <= '0;
-      code_read <= 1'b0;
-    end else begin
-      if (low_write && !running) begin
-        low_half <= bus_wdata;
-      end
-      code_read <= code_select && !bus_we && !running;
+    end else if (low_write && !running) begin
+      low_half <= bus_wdata;
     end
   end
 
@@ -138,18 +143,21 @@ module rvb_lane_regs (
   assign context_data = request_data;
 
   // Context reads use the row multiplexer in the cycle of bus_valid, or one cycle later when a
-  // context start holds it. Starts are at least 2P cycles apart, so one of the two is free.
-  assign early_read = bus_valid && !bus_we && bus_addr[11:8] == 4'h4 && !start;
-  assign late_read = request && !request_write && request_address[11:8] == 4'h4 && !held;
+  // context start holds it. Starts are at least 2P cycles apart, so one of the two is free. The late
+  // read is decided in the cycle of bus_valid and registered, so that only flops select the row.
+  assign read = bus_valid && !bus_we;
+  assign early_read = read && bus_addr[11:8] == 4'h4 && !start;
   assign row_read_context = late_read ? request_address[7:4] : bus_addr[7:4];
   assign row_read_field = late_read ? request_address[3:0] : bus_addr[3:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= 1'b0;
+      late_read <= 1'b0;
       held_data <= '0;
     end else begin
       held <= early_read;
+      late_read <= read && bus_addr[11:8] == 4'h4 && start;
       if (early_read) begin
         held_data <= context_read_data;
       end
@@ -212,38 +220,51 @@ module rvb_lane_regs (
     end
   end
 
-  // read data, zero outside the answer cycle
-  always_comb begin
-    if (request_address[11:10] == 2'd0) begin
-      if (!code_read) begin
-        read_value = '0;
-      end else if (request_address[0]) begin
-        read_value = code_read_data[63:32];
-      end else begin
-        read_value = code_read_data[31:0];
-      end
-    end else if (request_address[11:8] == 4'h4) begin
-      read_value = {8'd0, held ? held_data : context_read_data};
+  // Read selects are decoded from the bus in the cycle of bus_valid, so the answer cycle only
+  // chooses among registers and the late context read.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_code_low <= 1'b0;
+      read_code_high <= 1'b0;
+      read_control <= 1'b0;
+      read_pointer <= 1'b0;
+      read_flags <= 1'b0;
+      read_corrected <= 1'b0;
+      read_uncorrectable <= 1'b0;
+      read_dropped <= 1'b0;
+      read_inject <= 1'b0;
+      read_slots <= 1'b0;
     end else begin
-      case (request_address)
-        CONTROL: read_value = {29'd0, clear_busy, running, run_request};
-        POINTER: read_value = {21'd0, pointer};
-        FLAGS: read_value = {24'd0, flags};
-        CORRECTED: read_value = {16'd0, corrected_count};
-        UNCORRECTABLE: read_value = {16'd0, uncorrectable_count};
-        DROPPED: read_value = {16'd0, dropped_count};
-        INJECT: read_value = {17'd0, inject_armed, flip_second, flip_first, second_bit, first_bit};
-        SLOTS: read_value = {17'd0, slots_last_frame};
-        default: read_value = '0;
-      endcase
+      read_code_low <= read && code_select && !running && !bus_addr[0];
+      read_code_high <= read && code_select && !running && bus_addr[0];
+      read_control <= read && bus_addr == CONTROL;
+      read_pointer <= read && bus_addr == POINTER;
+      read_flags <= read && bus_addr == FLAGS;
+      read_corrected <= read && bus_addr == CORRECTED;
+      read_uncorrectable <= read && bus_addr == UNCORRECTABLE;
+      read_dropped <= read && bus_addr == DROPPED;
+      read_inject <= read && bus_addr == INJECT;
+      read_slots <= read && bus_addr == SLOTS;
     end
   end
 
+  // read data, zero outside the answer cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       bus_rdata <= '0;
     end else begin
-      bus_rdata <= request && !request_write ? read_value : '0;
+      bus_rdata <= ({32{read_code_low}} & code_read_data[31:0])
+                 | ({32{read_code_high}} & code_read_data[63:32])
+                 | ({32{held}} & {8'd0, held_data})
+                 | ({32{late_read}} & {8'd0, context_read_data})
+                 | ({32{read_control}} & {29'd0, clear_busy, running, run_request})
+                 | ({32{read_pointer}} & {21'd0, pointer})
+                 | ({32{read_flags}} & {24'd0, flags})
+                 | ({32{read_corrected}} & {16'd0, corrected_count})
+                 | ({32{read_uncorrectable}} & {16'd0, uncorrectable_count})
+                 | ({32{read_dropped}} & {16'd0, dropped_count})
+                 | ({32{read_inject}} & {17'd0, inject_armed, flip_second, flip_first, second_bit, first_bit})
+                 | ({32{read_slots}} & {17'd0, slots_last_frame});
     end
   end
 

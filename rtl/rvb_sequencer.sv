@@ -56,6 +56,8 @@ module rvb_sequencer #(
 
   logic        run_started;
   logic        run_active;
+  logic        run_ends;
+  logic        start_due;
   logic [14:0] run_left;
   logic [3:0]  run_context;
   logic        resume;
@@ -143,7 +145,7 @@ module rvb_sequencer #(
       start = running && first_valid;
       start_context = first_context;
     end else begin
-      start = running && run_started && !run_active && next_valid && aligned;
+      start = start_due;
       start_context = next_context;
     end
   end
@@ -153,7 +155,21 @@ module rvb_sequencer #(
   assign fetch_address = start ? start_entry : jump ? jump_address : f1_address + 9'd1;
 
   // Run state, cut at the frame boundary. An aligned slot after a run that finds no next context
-  // ends the schedule of the frame.
+  // ends the schedule of the frame. run_left holds one more than the slots still to issue, so a
+  // start loads the length without arithmetic behind the row multiplexer.
+  assign run_ends = frame_start || !run_active && aligned;
+
+  // An aligned start is decided one cycle ahead, from the run state that follows this cycle. The
+  // state after a start is left out, because the cycle after a start is never aligned.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_due <= 1'b0;
+    end else begin
+      start_due <= running && next_found && align_now == 4'(ALIGN - 1) && !run_ends && run_started
+                   && !(resume ? run_left != 15'd2 : run_active);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       run_started <= 1'b0;
@@ -166,13 +182,13 @@ module rvb_sequencer #(
       if (start) begin
         run_started <= 1'b1;
         run_active <= start_length != 15'd1;
-        run_left <= start_length - 15'd1;
+        run_left <= start_length;
         run_context <= start_context;
-      end else if (frame_start || !run_active && aligned) begin
+      end else if (run_ends) begin
         run_started <= 1'b0;
         run_active <= 1'b0;
       end else if (resume) begin
-        run_active <= run_left != 15'd1;
+        run_active <= run_left != 15'd2;
         run_left <= run_left - 15'd1;
       end
     end

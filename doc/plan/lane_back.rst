@@ -16,7 +16,8 @@ name.
    * - ``rvb_datapath``
      - SEC-DED correction (``rvb_secded_decode``), interpolation, the 32 x 24 multiplier, the four accumulators, the node value and the output word
    * - ``rvb_dp_booth_rows``, ``rvb_dp_csa_tree``
-     - radix-4 Booth partial products and 3:2 carry-save reduction, used by both multipliers
+     - radix-4 Booth partial products from encoded digits and 3:2 carry-save reduction, used by
+       both multipliers and by the LFO product of the address unit
    * - ``rvb_secded_encode``, ``rvb_secded_decode``
      - the Hsiao (39,32) code
 
@@ -90,23 +91,24 @@ and a register named after a stage is loaded at the end of that stage.
    * - I0
      - 8
      -
-     - base a and difference b - a
+     - base, difference b - a and the Booth digits of the fraction
    * - I1
      - 9
      -
-     - difference times fraction plus a x 2^16, in carry-save form
+     - difference times fraction plus the base x 2^16, reduced to two rows
    * - I2
      - 10
      -
-     - final add, the tap value is bits 47:16
+     - final add, the tap value is bits 47:16; multiplier operand select with the C0 bypass, Booth
+       digits of the coefficient
    * - X0
      - 11
      -
-     - operand select and the 32 x 24 product in carry-save form
+     - partial products of the 32 x 24 multiply and the tap addend row, reduced to three rows
    * - X1
      - 12
      -
-     - tap value x 2^23 added as a third row when ``add_src`` is 1, final add
+     - last carry-save level and final add
    * - C0
      - 13
      -
@@ -141,17 +143,43 @@ a and a difference of zero, so its tap value is its sample. The result
 a + ((b - a) x f) >>> 16 lies between a and b, so it is computed modulo 2^48
 and bits 47:16 hold it exactly.
 
-The tap sample as an addend (``add_src`` = 1) joins the product in X1 instead
+Both multiplies use radix-4 Booth digits that are encoded one stage before the
+partial products (the fraction in I0, the coefficient in I2), each digit as four
+one-hot selects of +x, +2x, -x and -2x. Sign extension is folded into the rows,
+so there is no constant row, and the +1 of a negative digit goes into a free low
+bit of the next row. The interpolation has 8 digit rows, because the top digit
+of the unsigned fraction (bit 15 at weight 2^16) is folded into the base, which
+is then b instead of a. Its 9 rows are reduced to two in I1. The product has 12
+digit rows and the tap addend row, reduced to three in X0 and to two in X1
+before the final add.
+
+The tap sample as an addend (``add_src`` = 1) joins the product in X0 instead
 of C0. Because the magnitude of x x c is at most 2^54 and that of tap x 2^23 is
 below 2^54, their sum stays inside 56 bits, and the accumulate of C0 gives the
 same result as clamp(tap x 2^23 + p) of section Arithmetic.
 
 The accumulate loop in C0 selects the destination accumulator by a one-hot
 select registered in X1. Each accumulator has a 32-bit saturated copy, written
-in the same cycle from the clamped sum. The multiplier reads the copy in X0,
-which is the cycle after the C0 of the slot three earlier, so an accumulator
-written by slot m is an operand from slot m + 3 on. The node value in W0 sees
-the slot's own accumulate, and the C0 of the next slot sees it as an addend.
+in the same cycle from the clamped sum. The multiplier operand is selected in
+I2, which is the C0 cycle of the slot three earlier. When that C0 writes the
+accumulator that the operand names, the operand is taken from the clamped sum
+instead of the copy, so an accumulator written by slot m is an operand from
+slot m + 3 on and slots m + 1 and m + 2 see its value before slot m. The
+operand register has two copies, one for each half of the digit rows, to halve
+its fan-out. The node value in W0 sees the slot's own accumulate, and the C0 of
+the next slot sees it as an addend.
+
+Timing
+------
+
+The stages from I0 to X1 are balanced so that none holds more than about
+700 ps of logic at the slow corner, which leaves the rest of the 868 ps period
+for wire, setup and uncertainty. The digit selects and the operand come
+straight from registers, and each of I1 and X0 holds a digit select of four
+terms and four carry-save levels. I2 holds the 48-bit add and the operand
+select, X1 one carry-save level and the 56-bit add. The C0 bypass puts one
+select behind the saturation, on the path from the accumulate loop to the
+operand register.
 
 Write buffer
 ------------

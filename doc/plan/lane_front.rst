@@ -133,13 +133,14 @@ the phases in use at that time:
    * - stage of the start slot
      - work
    * - F0
-     - read phase and depth, form t, and ``ptr + base`` modulo 2048
+     - read phase and depth, form t and the Booth digits of the depth
    * - F1
-     - t x depth[5:0] and t x depth[10:6]
+     - t x depth as two carry-save rows for each LFO, and ``ptr + base`` modulo 2048
    * - D0
-     - sum of the two products for the LFO that ``lfo_sel`` names
+     - the upper rows of the LFO that ``lfo_sel`` names join the tap address sum, and the lower
+       rows are added to give the fraction and the carry into L
    * - A0
-     - integer part L added to the tap address
+     - final add of the tap address
 
 Because the phases in use change only at frame boundaries, every context of a
 frame uses the offsets of the phases at that frame's start.
@@ -157,13 +158,19 @@ address unit forms these values:
    * - stage
      - work
    * - D0
-     - i x ``stride``, then ``tap_offset`` + i x ``stride`` and ``node_offset`` + i x ``stride``
+     - ``ptr + base``, ``tap_offset``, i x ``stride`` as four shifted rows and the upper LFO rows
+       reduced to two rows, and the same without the LFO rows for ``node_offset``
    * - D0
      - context read of ``coef[coef_sel]``, input register read, ``(ext_base + ext_stream)`` modulo 8
    * - A0
-     - tap address (``ptr + base`` + tap part + L) and node address (``ptr + base`` + node part), modulo 2048
+     - final adds of the tap address (with the carry out of the fraction) and the node address,
+       modulo 2048
    * - A0, end
      - slot bundle registered for A1
+
+``ptr + base`` is formed in F1 of the start slot and kept for the run. The
+pointer cannot change between F0 and F1 of a start, because no start falls on
+frame cycle 23,999 and a pointer write is dropped while the lane runs.
 
 A slot with ``interp`` = 1 takes the previous valid slot's tap address plus 1
 and its fraction. Its own ``lfo_sel``, ``tap_offset`` and ``stride`` do not
@@ -218,6 +225,10 @@ every other cycle. Two requests must be at least two cycles apart.
 * Context reads use the row multiplexer that also serves the context start.
   The read takes it in cycle 0, or in cycle 1 when a start holds it in cycle
   0. Starts are at least 2P cycles apart, so one of the two cycles is free.
+  The choice is made in cycle 0 and registered.
+* The read is decoded from the bus in cycle 0 into one-hot selects, which are
+  registered. In cycle 1 ``bus_rdata`` takes the selected register, the held
+  context value of an early read or the row multiplexer of a late one.
 * A pointer write while the lane runs is dropped and sets ``ptr_drop``.
 * A status event in the cycle of a write that clears its flag or counter is
   kept. The flag stays set, and the counter restarts at 1. The counters stop at
@@ -230,6 +241,19 @@ Timing
 
 Two paths set the structure at 0.868 ns. The branch decision runs from the
 macro output (218 ps clock to output) through the loop counter test to the
-macro address of the next F0. The LFO product is split over F1 and D0, and its
-integer part is added in A0, so that no stage holds the whole 15 x 11 product
-and an address add.
+macro address of the next F0. The context start drives the row multiplexer,
+whose outputs feed the macro address, the run counter, the F1 registers of the
+address unit and the register reads.
+
+To keep the row multiplexer path short, its select comes from flops through
+few gates. An aligned start is decided one cycle ahead into a register, so only
+a frame start is decided in its own cycle. The register block registers which
+of its two cycles a context read takes. The run counter loads ``length``
+without arithmetic, the F1 registers take the phase and depth with one level of
+encoding, and ``ptr + base`` is added in F1.
+
+No stage holds a whole product and an address add. The LFO product is in
+carry-save form after F1, its integer part is summed with base, offset and loop
+step in carry-save form in D0, and A0 holds only the final adds. The A0
+registers load in every cycle, without the enable of a valid slot, because the
+slot bundle keeps its own fields for idle slots.
