@@ -32,12 +32,14 @@ Tree structure
 The trees are built from LVT buffers of the BUFx12 class (``BUFx8``,
 ``BUFx12`` and ``BUFx12f``, with ``BUFx12f`` at the root). The builder sizes each
 cell by its load and groups the register clock pins into clusters under their
-leaf buffers. Clock gates (``rvb_clock_gate``) are sinks of their parent tree
+leaf buffers. Its slew aim is scaled by a load ratio of 0.45 (0.6 is neutral),
+which keeps the long nets inside the tree under the slew limit as well as the
+register pins. Clock gates (``rvb_clock_gate``) are sinks of their parent tree
 and the root of a subtree of their own, and the builder balances the gated
 subtrees against the free branches. A gate therefore sees its clock well
-before the registers it feeds (about 240 ps on ``clk_core``), which the timer
-reports as gating skew. This is expected and costs no slack, because the
-enable of each gate comes from a register one cycle earlier.
+before the registers it feeds (up to 240 ps on ``clk_core``). The enable of a
+gate comes from a register on the late end of the tree, so its path loses that
+much of the cycle, and timing repair treats it as any other path.
 
 The estimates of the clock stages price clock wires as M5 (19 ohm/um), in
 place of the platform's figure for clock wires of 51 ohm/um. Trunks that reach
@@ -47,19 +49,18 @@ layers, M2 to M7. M8 and M9 carry only the supply.
 SRAM clock pins
 ---------------
 
-Every SRAM is clocked from the register tree, with the registers around it.
-Left to itself, the tree builder puts the macros on a tree of their own, whose
+Every SRAM is clocked from the register tree, with the registers around it. Left
+to itself, the tree builder puts the macros on a tree of their own, whose
 arrivals can differ from the registers' by over 100 ps. Depending on the sign,
 that cuts the setup time of the macro inputs or costs hold buffers on the read
-data. The clock
-stage therefore takes every macro clock pin off its net before the trees are
-built. Afterwards each macro gets a copy of the nearest leaf buffer of its own
-clock (the lane's gated back-pipeline clock for the delay memory, ``clk_core``
-for the microcode and the line cache). The copy is fed from the leaf's input,
-so the macro sees the same number of stages as the registers beside it. The
-copy is placed at the macro clock pin, which faces the band 1.9 um from the
-macro's end. Where the nearest leaf is over 40 um away, the copy is placed
-halfway, so that neither wire slows the edge.
+data. The clock stage therefore takes every macro clock pin off its net before
+the trees are built. Afterwards each macro gets a copy of the nearest leaf
+buffer of its own clock (the lane's gated back-pipeline clock for the delay
+memory, ``clk_core`` for the microcode and the line cache). The copy is fed from
+the leaf's input, so the macro sees the same number of stages as the registers
+beside it. The copy is placed at the macro clock pin, which faces the band 1.9
+um from the macro's end. Where the nearest leaf is over 40 um away, the copy is
+placed halfway, so that neither wire slows the edge.
 
 The macros' own inputs then need about 50 ps of hold at every corner, which
 hold repair meets with a few buffers for each input at the channel mouths.
@@ -86,7 +87,7 @@ Targets
      - 43 ps (``clk_core``), 50 ps (``clk_axi``), 250 ps (``clk_reg``)
      - sign-off clock check, 5% of the period or 30 ps
    * - insertion delay of ``clk_core``
-     - about 400 ps
+     - about 350 ps at SS
      - measured, see below
 
 The window for the port registers is the larger of 5% of the period and 30 ps.
@@ -94,10 +95,19 @@ A skew bound of 40 ps keeps every register within it with room for routing.
 Port delays count from the mean clock arrival at the registers, so the SDC is
 read again once the tree stands (``clock_tree_built``), before timing repair.
 
-Timing repair after the tree loads the SS and FF libraries in one session.
-Setup is repaired first, at the SS corner, with the margin that the later kit
-update needs, and hold afterwards, at the FF corner, with a margin of 5 ps over
-the SDC's hold uncertainty.
+Timing repair after the tree, and again on the global routes, loads the SS and
+FF libraries in one session. Setup is repaired first, at the SS corner, with the
+45 ps margin that the later kit update needs, and hold afterwards, at the FF
+corner, with a margin of 10 ps. The macro clock pins carry a hold uncertainty of
+30 ps during repair, in place of the SDC's 8 ps, because the hold slack of the
+SRAM inputs fell by up to 17 ps from the global to the detailed routes, several
+times more than elsewhere. A margin of 20 ps on every end covered that too, but
+took 14,900 hold buffers at the first repair, against 5,700 with the wider
+uncertainty at the macros alone.
+
+The functional SDC holds ``scan_en`` low, which removes the paths from each
+flop's ``QN`` to the next flop's ``SI``. The repair stages release it, so that
+these shift paths get hold repair in the same session.
 
 Clock slew check
 ----------------
@@ -113,10 +123,10 @@ TT. ``make clock-slew`` runs it and writes ``build/flow/final/clock_slew.tsv``.
 Measured
 --------
 
-These figures come from the trial run of the four-lane trial netlist (LANES = 4,
-36 macros, 41,600 ``clk_core`` sinks) through the stages of this document. They
-rest on the typical-only SRAM views and are estimates. The design at LANES = 2
-has half the sinks and a smaller outline, so its insertion delay will be lower.
+The figures below come from run route-2 of the LANES = 2 netlist (26,333
+``clk_core`` sinks, 20 macros), from the placement through detailed routing.
+They rest on the typical-only SRAM views and are estimates. The insertion
+delay and skew are the tree builder's at SS, on the placement.
 
 .. list-table::
    :header-rows: 1
@@ -124,37 +134,67 @@ has half the sinks and a smaller outline, so its insertion delay will be lower.
    * - clock
      - sinks
      - buffers
-     - insertion (ps, SS)
+     - insertion (ps)
      - tree skew (ps)
-     - worst register clock-pin slew (ps, SS)
+     - worst register clock-pin slew (ps)
    * - ``clk_core``
-     - 41,348
-     - 3,936
-     - 383 to 406
-     - 23.1
-     - 33.7
+     - 26,333
+     - 2,805
+     - 335 to 354
+     - 19.3
+     - 25.3
    * - ``clk_axi``
-     - 132
-     - 15
-     - 249 to 251
-     - 2.3
-     - 29.6
+     - 1,495
+     - 121
+     - 176 to 178
+     - 2.5
+     - 24.6
    * - ``clk_reg``
      - 91
-     - 8
-     - 90 to 92
-     - 1.6
-     - 23.4
+     - 9
+     - 85 to 86
+     - 0.8
+     - 18.5
 
-With the derates, the timer placed the ``clk_core`` registers within 83.5 ps
-of each other over all paths and edges. The 36 macro clock copies were placed
-between 1.8 and 117 um from their leaves. On the routed and extracted trial
-layout, the worst slew at TT was 51.3 ps at a macro clock pin, 25.4 ps at a
-register clock pin and 56.9 ps inside the tree (the input of a lane 3 leaf
-buffer), all under 60 ps, in both modes.
+With the derates, the timer placed the ``clk_core`` registers within 72.2 ps
+of each other over all paths and edges. The 20 macro clock copies stand 2.5 to
+16.1 um from the leaves they copy. On the routed layout, extracted in each mode
+at each corner, the slews were as follows. The router had left 212 violations
+at the AXI4 pins and the microcode macros, and the supply wires were left out of
+that extraction.
 
-A bound of 50 um between tree buffers cut the worst slew inside the tree from
-78 ps to 62 ps at SS on the placement estimates, but raised the ``clk_core``
-insertion to 519 to 539 ps and the spread by the timer to 99.7 ps. More
-latency also means more hold buffers under the 5% derates, so the bound is not
-used.
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - worst at TT (ps)
+     - worst at SS (ps)
+   * - register clock pins
+     - 18.7
+     - 26.0
+   * - macro clock pins
+     - 24.7
+     - 36.0
+   * - clock gate pins
+     - 32.7
+     - 45.6
+   * - inside the trees
+     - 55.9
+     - 61.3
+
+The sign-off clock check passed on this layout in both modes at all three
+corners (22 items). It measured a mean ``clk_core`` arrival of 327 ps at SS,
+245 ps at TT and 200 ps at FF, a clock skew of 40.4 ps, registers on port paths
+within 27.4 ps of the mean arrival, and a worst clock-pin slew of 18.5 ps at TT.
+
+On run route-5, with the margins above, the routed layout met hold in mode
+``func`` at FF by 1.8 ps, and the SRAM inputs by 20.6 ps. In mode ``shift`` every
+path from a register to the next flop's ``SI`` met hold.
+
+The load ratio was chosen on run route-1, which built the tree with the neutral
+ratio. There the worst slew inside the tree was 72.6 ps at SS on the placement
+estimates, and 61.6 ps at TT on the routed layout, over the limit at two
+buffer inputs of a line cache subtree. A ratio of 0.45 brought the estimate down
+to 49.1 ps for 28 ps more insertion on ``clk_core`` and 10% more clock wire. A
+bound of 100 um between tree buffers, tried on the same placement, left the
+worst slew at 69.7 ps.

@@ -1,0 +1,68 @@
+source [file join [file dirname [info script]] common.tcl]
+set started [clock milliseconds]
+
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib [concat [read_list $::env(TECH_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs]] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $out_root/cts_repair/$design.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# The functional SDC holds scan_en low, which would leave the shift paths from each QN
+# to the next SI without hold repair. It is freed here, and the modes' own SDCs hold
+# it again at sign-off.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+
+# Hold at the SRAM inputs lost up to 17 ps between the global and the detailed
+# routes, more than anywhere else, so the macro clock pins carry a wider hold
+# uncertainty while repairing.
+set macro_clocks [get_pins -of_objects [get_cells -filter "is_memory == 1" *] -filter "is_register_clock == 1"]
+set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY_PS) $macro_clocks
+
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# M8 and M9 carry the supply alone
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+
+# route, keeping the congestion report
+set reports $out_root/global_route
+file mkdir $reports
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+# repair on the global routes
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+global_route -end_incremental
+
+# antennas
+if {[check_antennas -report_file $reports/antenna.txt] > 0} {
+    repair_antennas -jumper_only
+    check_antennas -report_file $reports/antenna.txt
+}
+
+estimate_parasitics -global_routing
+check_placement -verbose
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+
+save_stage global_route
+puts [format "global_route: %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]

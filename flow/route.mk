@@ -1,0 +1,69 @@
+# clock tree
+export CLOCK_WIRE_LAYER ?= M5
+export CTS_BUFFERS ?= BUFx8 BUFx12 BUFx12f
+export CTS_MAX_SKEW ?= 40
+export CTS_MAX_SLEW ?= 60
+export CTS_LOAD_RATIO ?= 0.45
+export CTS_MAX_WIRE ?= 40
+
+# repair
+export SETUP_MARGIN_PS ?= $(ECO_MARGIN_PS)
+export HOLD_MARGIN_PS ?= 10
+export MACRO_HOLD_UNCERTAINTY_PS ?= 30
+export SLEW_MARGIN_PCT ?= 20
+export SLVT_SHARE_MAX ?= 28
+
+# routing
+export ROUTE_ADJUSTMENT ?= 0.3
+export ROUTE_ITERATIONS ?= 64
+
+# final
+export FILL_CELLS ?= DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS ?= $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+export MACRO_GDS ?=
+export GDS_ALLOW_EMPTY ?= fakeram.*
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# hand-off
+HANDOFF_CORNERS ?= SS TT FF
+FLOW_FINAL := $(FLOW_OUT)/final/$(DESIGN_NAME)
+FLOW_HANDOFF := $(FLOW_OUT)/handoff/$(DESIGN_NAME)
+
+$(eval $(call flow_stage,cts,$(FLOW_OUT)/detail_place/$(DESIGN_NAME).odb))
+$(eval $(call flow_stage,cts_repair,$(FLOW_OUT)/cts/$(DESIGN_NAME).odb))
+$(eval $(call flow_stage,global_route,$(FLOW_OUT)/cts_repair/$(DESIGN_NAME).odb))
+$(eval $(call flow_stage,detail_route,$(FLOW_OUT)/global_route/$(DESIGN_NAME).odb))
+$(eval $(call flow_stage,final,$(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb))
+
+$(FLOW_FINAL).def $(FLOW_FINAL).v: $(FLOW_FINAL).odb
+
+$(FLOW_FINAL).gds: $(FLOW_FINAL).def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+		--gds $(CELL_GDS) $(MACRO_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_OUT)/final/gds.log 2>&1 \
+		|| { tail -n 20 $(FLOW_OUT)/final/gds.log; exit 1; }
+
+# one session for each corner's timing view, and one for the rest
+$(FLOW_HANDOFF)_%.lib: $(FLOW_FINAL).odb flow/handoff.tcl $(FLOW_COMMON)
+	mkdir -p $(FLOW_OUT)/handoff
+	HANDOFF_VIEW=$* $(OPENROAD_EXE) -no_init -exit flow/handoff.tcl > $(FLOW_OUT)/handoff/$*.log 2>&1 \
+		|| { tail -n 40 $(FLOW_OUT)/handoff/$*.log; exit 1; }
+
+$(FLOW_HANDOFF).lef: $(FLOW_FINAL).odb flow/handoff.tcl $(FLOW_COMMON)
+	mkdir -p $(FLOW_OUT)/handoff
+	HANDOFF_VIEW=abstract $(OPENROAD_EXE) -no_init -exit flow/handoff.tcl > $(FLOW_OUT)/handoff/abstract.log 2>&1 \
+		|| { tail -n 40 $(FLOW_OUT)/handoff/abstract.log; exit 1; }
+
+$(FLOW_HANDOFF).v $(FLOW_HANDOFF).spef $(FLOW_HANDOFF).sdc: $(FLOW_HANDOFF).lef
+
+$(FLOW_OUT)/final/clock_slew.tsv: $(FLOW_FINAL).def scripts/check_clock_slew.py scripts/check_clock_slew.tcl $(FLOW_COMMON)
+	$(PYTHON) scripts/check_clock_slew.py --def $< --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
+		--corner SS --corner TT:typical --corner FF --executable $(OPENROAD_EXE) --out $@
+
+.PHONY: cts route final gds handoff clock-slew
+cts: $(FLOW_OUT)/cts_repair/$(DESIGN_NAME).odb
+route: $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb
+final: $(FLOW_FINAL).def $(FLOW_FINAL).v
+gds: $(FLOW_FINAL).gds
+handoff: $(FLOW_FINAL).gds $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_HANDOFF)_$(corner).lib) $(FLOW_HANDOFF).lef
+clock-slew: $(FLOW_OUT)/final/clock_slew.tsv
