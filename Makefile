@@ -5,8 +5,10 @@ export TMPDIR ?= /tmp
 include flow/config.mk
 include tools/tools.mk
 include flow/flow.mk
--include flow/route.mk
+include flow/route.mk
 include tools/sim.mk
+# equivalence of the last netlist of the flow, the routed one
+EQUIV_LAYOUT_DEF := $(FLOW_OUT)/detail_route/$(DESIGN_NAME).def
 include tools/equiv.mk
 
 SIGNOFF ?= signoff
@@ -34,8 +36,16 @@ model:
 vt-share: $(FLOW_PLACED)
 	$(PYTHON) scripts/check_vt_share.py $(FLOW_PLACED) --max-slvt-pct $(SLVT_SHARE_MAX)
 
+# routed design against the open items
+ROUTE_CHECK := $(FLOW_OUT)/detail_route/check.txt
+$(ROUTE_CHECK): $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb scripts/route_check.tcl
+	$(OPENROAD_EXE) -no_init -exit scripts/route_check.tcl > $(FLOW_OUT)/detail_route/check.log 2>&1 || { tail -n 30 $(FLOW_OUT)/detail_route/check.log; exit 1; }
+.PHONY: route-check
+route-check: $(ROUTE_CHECK)
+	$(PYTHON) scripts/check_route.py $(ROUTE_CHECK) --pending signoff/pending
+
 # the command that CI runs
-test: front bench-long place early floorplan-check
+test: front bench-long place early floorplan-check route-check equiv
 
 front:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/front

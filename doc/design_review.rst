@@ -67,13 +67,15 @@ First review
      - Either reset clears each FIFO as a whole after the other side has
        stopped. Whole bursts are held before AW, and responses outstanding at a
        core reset are discarded.
-     - message-level Murphi model; bench run ``reset_cycles``
+     - message-level Murphi model; bench runs ``external`` (core reset with W
+       beats held) and ``axi_reset`` (R in flight), outside the sign-off bench
+       budget (``make bench-long``)
    * - R7
      - An AXI reset alone left the line engine waiting for a B that was dropped.
      - serious
      - The line engine clears its in-flight table, counts lost transfers,
        releases waiting read-aheads and bumps the stream generations.
-     - message-level Murphi model; bench run ``axi_reset``
+     - message-level Murphi model; bench run ``axi_reset`` (``make bench-long``)
    * - R8
      - Scan flops have no reset pin, so resets are synchronous; valid outputs
        stayed high into reset, and gated registers missed the reset.
@@ -105,7 +107,7 @@ First review
      - Stopping a lane mid-frame shifts its external accesses onto other banks.
      - minor
      - Start and stop at a frame boundary only.
-     - bench run ``registers``
+     - bench runs ``inputs`` and ``registers``
    * - R13
      - A register write to an LFO phase could be lost to the frame update.
      - minor
