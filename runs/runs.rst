@@ -53,3 +53,21 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - 15,976 (synthesis)
      - First placements
+   * - 672cfc2
+     - detailed placement
+     - +73.2
+     - 0
+     - -
+     - -
+     - -
+     - 15,964 (synthesis)
+     - First placements
+   * - 5aa251d
+     - detailed routing (extracted, SS setup, FF hold)
+     - +48.6
+     - 0
+     - +9.3
+     - none over real capacity (500 edges over the adjusted capacity)
+     - 156
+     - 69,103 (with taps and buffers)
+     - First route
