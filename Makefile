@@ -68,8 +68,10 @@ bench-long:
 early: $(FLOW_PLACED)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
 
-signoff: place
+# the whole sign-off run and the project's own checks
+signoff: gds
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) floorplan-check vt-share route-check clock-slew scan-shift reset-x-rtl reset-x-netlist equiv
 
 clean:
 	rm -rf build/*
