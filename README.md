@@ -22,33 +22,39 @@ their versions in `tools/README.rst`.
 ## Status
 
 The block is **not signed off**. The RTL, the testbench, the constraints and
-the flow through detailed placement are in place and pass their checks; the
-clock trees, routing, GDS and the whole sign-off run are not done yet, so the
-layout targets below are open. Open items are listed in `signoff/pending` and
-`tb/pending`.
+the flow run at full size through detailed routing, where timing meets at both
+corners with extracted wires but the router leaves violations at the south
+edge. The GDS, the whole sign-off run, coverage and the RTL freeze are not done
+yet. Open items stand in `signoff/pending`, with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.868 ns, 26 ps uncertainty | +69 ps WNS after placement (estimated wires) | First placements, commit 32fc2b8 |
-| hold at FF, 8 ps uncertainty | met | not measured (no clock tree yet) | |
-| fabric and register clocks | 1.0 and 5.0 ns | met after placement | First placements |
-| throughput | 24,000 slots a lane a frame | 24,000 (`bench_lane_slots_per_frame`) | sign-off bench, commit f55fe2c |
+| core clock, setup at SS with 5% OCV | 0.868 ns, 26 ps uncertainty | +48.6 ps WNS, extracted after detailed routing | First route, commit 5aa251d |
+| hold at FF, 8 ps uncertainty | met | +9.3 ps WNS, extracted after detailed routing | First route |
+| fabric and register clocks | 1.0 and 5.0 ns | met (in the WNS above) | First route |
+| throughput | 24,000 slots a lane a frame | 24,000 (`bench_lane_slots_per_frame`) | sign-off bench, commit 5aa251d |
 | lanes | 2 to 5 | 2, set by the first synthesis | Synthesis with the line cache |
-| instances | about 85,000 | 99,368 at synthesis (99,348 cells and 20 macros) | Synthesis with the line cache, commit 32fc2b8 |
+| instances | about 85,000 | 99,235 at synthesis (99,215 cells and 20 macros) | commit 672cfc2 |
 | outline | L, notch 40% x 35% at the northeast, 62% starting utilization | box 304.9 x 400.1 um, L 104,910 um2, 62.0% | First placements |
 | pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | First placements |
-| layers | signals M1 to M7 | signals M2 to M7 set; not routed yet | |
-| SLVT share | at most 28% of cells | 6.2% after placement | First placements |
+| layers | signals M1 to M7, M8 and M9 for power | signals routed on M2 to M7 | First route |
+| SLVT share | at most 28% of cells | 4.7% after placement | commit 672cfc2 |
 | static IR drop | 3% per rail | 1.2% VDD, 1.7% VSS (placement estimate at default activity) | First placements |
 | full scan | every functional flop | 36 chains, 27,913 flops; shift simulation passes | First placements |
-| sign-off | SIGNOFF PASS | lock, design, bench and the early check pass; the rest not run | |
+| equivalence | routed netlist equal to the RTL | equivalent | First route |
+| router violations | none | 156 (open) | First route |
+| mutants | 85% of 30, 70% of 20 in control | 53% and 35% (open) | CI run of commit 5aa251d |
+| sign-off | SIGNOFF PASS | lock, design, bench and the early check pass; the whole run not yet done | |
 
 ## Building and testing
 
 `make test` is the test command that CI runs. It runs the sign-off command on
 the front end (lock, design, bench and mutants), the long bench runs in the
-simulator, synthesis and the flow at full size through detailed placement, the
-sign-off early check on the placed design, and the floorplan and scan check.
+simulator, synthesis and the flow at full size through detailed routing, the
+sign-off early check on the placed design, the floorplan and scan check, the
+routed design's check against `signoff/pending` (router violations, unrouted
+nets, unconstrained endpoints, setup and hold with extracted wires) and the
+equivalence of the routed netlist with the RTL.
 Other targets:
 
 | target | what it does |
@@ -56,6 +62,9 @@ Other targets:
 | `make tech` | derives the run-time libraries and macro views under `build/tech` |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan through detailed placement into `build/flow` |
+| `make route` | clock trees through detailed routing |
+| `make route-check` | the routed design's figures against `signoff/pending` |
+| `make bench-long` | the bench runs beyond the sign-off budget |
 | `make early` | sign-off early check on the placed design |
 | `make floorplan-check` | floorplan and scan targets on the placed design |
 | `make vt-share` | SLVT share of the placed design |
@@ -64,7 +73,7 @@ Other targets:
 | `make equiv-synth`, `make equiv` | equivalence of the netlists with the RTL |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the line cache (needs the Debian package rumur) |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the whole sign-off run and the own checks on the final layout |
 
 The project needs the sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in
