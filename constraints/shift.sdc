@@ -19,14 +19,46 @@ set_case_analysis 1 [get_ports {rst_core_n rst_axi_n rst_reg_n}]
 source [file join [file dirname [info script]] common.tcl]
 
 # scan ports
-# A chain belongs to the clock domain that stitching gives it, so the scan ports are timed against all
-# three clocks, which share one waveform in this mode.
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-foreach clock {clk_core clk_axi clk_reg} {
+# Each chain holds the flops of one clock domain, and the stitching gives the domains fixed blocks of
+# port indices: chains 0 to 31 shift on clk_core, 32 to 34 on clk_axi and 35 on clk_reg. Each port is
+# timed against its own chain's clock, at that tree's mean arrival.
+foreach {clock first last} {clk_core 0 31 clk_axi 32 34 clk_reg 35 35} {
+    set scan_inputs {}
+    set scan_outputs {}
+    for {set index $first} {$index <= $last} {incr index} {
+        lappend scan_inputs "scan_in\[$index\]"
+        lappend scan_outputs "scan_out\[$index\]"
+    }
     set edge [at_mean_arrival $clock]
-    set_input_delay {*}$edge -add_delay -max 4000 $scan_inputs
-    set_input_delay {*}$edge -add_delay -min 0 $scan_inputs
-    set_output_delay {*}$edge -add_delay -max 4000 $scan_outputs
-    set_output_delay {*}$edge -add_delay -min 0 $scan_outputs
+    set_input_delay {*}$edge -max 4000 [get_ports $scan_inputs]
+    set_input_delay {*}$edge -min 0 [get_ports $scan_inputs]
+    set_output_delay {*}$edge -max 4000 [get_ports $scan_outputs]
+    set_output_delay {*}$edge -min 0 [get_ports $scan_outputs]
 }
+
+# line cache FIFO crossings
+# The shared constraints bound the other crossings in every mode. These FIFO crossings are bounded in
+# the functional constraints alone, and in this mode their clocks share the tester's waveform while
+# each comes through its own tree, so the timer would count the difference between the trees as hold
+# time. None of them captures data while shifting, because scan_en selects SI at every scan flop, the
+# synchronizer stages and FIFO heads included. Hold is therefore not checked at their functional
+# endpoints. Setup stays timed at the shift period, and every chain stays inside one domain, so the
+# shift paths from QN to SI keep their hold checks.
+set core_registers [all_registers -clock clk_core]
+set axi_registers [all_registers -clock clk_axi]
+set fifo_into_core [get_pins {u_line_cache.u_rdat_fifo.u_wr_ptr_sync.first_stage*/D
+    u_line_cache.u_bresp_fifo.u_wr_ptr_sync.first_stage*/D
+    u_line_cache.u_req_fifo.u_rd_ptr_sync.first_stage*/D
+    u_line_cache.u_wdat_fifo.u_rd_ptr_sync.first_stage*/D
+    u_line_cache.u_axi_ack_sync.first_stage*/D}]
+set_false_path -hold -from $axi_registers -to $fifo_into_core
+set fifo_into_axi [get_pins {u_line_cache.u_req_fifo.u_wr_ptr_sync.first_stage*/D
+    u_line_cache.u_wdat_fifo.u_wr_ptr_sync.first_stage*/D
+    u_line_cache.u_rdat_fifo.u_rd_ptr_sync.first_stage*/D
+    u_line_cache.u_bresp_fifo.u_rd_ptr_sync.first_stage*/D
+    u_line_cache.u_core_ack_sync.first_stage*/D}]
+set_false_path -hold -from $core_registers -to $fifo_into_axi
+set_false_path -hold -from [get_cells {u_line_cache.u_rdat_fifo.memory* u_line_cache.u_bresp_fifo.memory*}] \
+    -to [get_cells {u_line_cache.u_rdat_fifo.rd_data* u_line_cache.u_bresp_fifo.rd_data*}]
+set_false_path -hold -from [get_cells {u_line_cache.u_req_fifo.memory* u_line_cache.u_wdat_fifo.memory*}] \
+    -to [get_cells {u_line_cache.u_req_fifo.rd_data* u_line_cache.u_wdat_fifo.rd_data*}]

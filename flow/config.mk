@@ -2,6 +2,7 @@
 export DESIGN_NAME ?= becrux_rvb
 export FLOW_NETLIST ?= build/synth/becrux_rvb.v
 export FLOW_SDC ?= constraints/func.sdc
+export SHIFT_SDC ?= constraints/shift.sdc
 export FLOW_OUT ?= build/flow
 export TECH_DIR ?= build/tech
 export FLOW_THREADS ?= 4
@@ -21,6 +22,7 @@ export PLACED_UTILIZATION_MAX ?= 0.70
 export NOTCH_WIDTH_SHARE ?= 0.40
 export NOTCH_HEIGHT_SHARE ?= 0.35
 export BAND_HEIGHT ?= 60
+export CORE_MARGIN ?= 0.27
 
 # floorplan: macros
 export DELAY_MACRO ?= fakeram7_2048x39
@@ -28,7 +30,9 @@ export MICROCODE_MACRO ?= fakeram_256x64
 export CACHE_MACRO ?= fakeram_256x128
 export MACRO_CHANNEL ?= 14
 export CACHE_OFFSET ?= 20
+export CACHE_LIFT ?= 20
 export MACRO_HALO ?= 1.0
+export MACRO_GAP ?= 1.0
 
 # floorplan: keep-outs and taps
 export CHANNEL_OPEN_DEPTH ?= 30
@@ -41,6 +45,7 @@ export PIN_LAYER_HORIZONTAL ?= M4
 export PIN_LAYER_VERTICAL ?= M5 M7
 export AXI_EDGE ?= 30
 export PIN_MARGIN ?= 5
+export PIN_STRAP_CLEARANCE ?= 0.1
 export WEST_PORTS ?= clk_core clk_reg rst_core_n rst_reg_n sin_* sout_* reg_* scan_en test_mode scan_in* scan_out*
 export SOUTH_PORTS ?= clk_axi rst_axi_n m_axi_*
 
@@ -51,6 +56,7 @@ export SUPPLY_VOLTAGE ?= 0.63
 
 # scan
 export SCAN_CHAINS ?= 36
+export SCAN_DOMAIN_CHAINS ?= clk_core 32 clk_axi 3 clk_reg 1
 export SCAN_ENABLE ?= scan_en
 export SCAN_IN ?= scan_in
 export SCAN_OUT ?= scan_out

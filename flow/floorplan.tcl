@@ -47,7 +47,18 @@ set height [expr {ceil($height / $row_height) * $row_height}]
 set notch_x [expr {round((1.0 - $::env(NOTCH_WIDTH_SHARE)) * $width / $site_width) * $site_width}]
 set notch_y [expr {round((1.0 - $::env(NOTCH_HEIGHT_SHARE)) * $height / $row_height) * $row_height}]
 set outline [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
-initialize_floorplan -die_area $outline -core_area $outline -site $::env(SITE)
+
+# The rows stop short of the die edge, because the rails on the outer rows and
+# their via stacks are centered on the row edge and would reach outside the die.
+# Macros still stand flush with the die edge.
+set core_margin $::env(CORE_MARGIN)
+set core_right [expr {$width - $core_margin}]
+set core_top [expr {$height - $core_margin}]
+set core_notch_x [expr {$notch_x - $core_margin}]
+set core_notch_y [expr {$notch_y - $core_margin}]
+set core [list $core_margin $core_margin $core_right $core_margin $core_right $core_notch_y $core_notch_x $core_notch_y \
+    $core_notch_x $core_top $core_margin $core_top]
+initialize_floorplan -die_area $outline -core_area $core -site $::env(SITE)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
@@ -123,7 +134,7 @@ foreach a $boxes {
 
 # The grid drops the rail that lies on the notch's south edge, which would leave
 # the row below it without supply, so that row is not used.
-keep_out $notch_x [expr {$notch_y - $row_height}] $width $notch_y
+keep_out $core_notch_x [expr {$core_notch_y - $row_height}] $core_right $core_notch_y
 
 # taps and end caps
 set halo $::env(MACRO_HALO)

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-open_stage pdn
+open_stage pins
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -7,7 +7,7 @@ foreach corner {SS FF} {
         read_liberty -corner $corner $lib
     }
 }
-read_db $out_root/cts_repair/$design.odb
+read_db $out_root/shift_repair/$design.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

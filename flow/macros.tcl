@@ -92,35 +92,48 @@ if {$row_width > $notch_x || $notch_y - $row_b_top < $::env(BAND_HEIGHT)} {
     error "rows of delay macros do not fit the outline: row width $row_width, notch at $notch_x, $notch_y"
 }
 
-# microcode: back to back against the middle of each lane's row, pins facing the channel mouths
+# microcode: back to back under the middle of each lane's row, pins facing the channel mouths
+# Every macro carries a full obstruction on M1 to M4, and a microcode pair is narrower
+# than the delay pair above it, so abutting them leaves obstruction corners closer than
+# the spacing rules allow. The pair therefore stands one gap away from its row.
+set gap $::env(MACRO_GAP)
 set microcode_master [[lindex [dict get $microcode 0] 0] getMaster]
 set microcode_width [microns [$microcode_master getWidth]]
 set microcode_height [microns [$microcode_master getHeight]]
 lassign [dict get $microcode 0] left right
 set center [slot_x 0 4]
-place_at $left [expr {$center - $microcode_width}] [expr {$row_a_y - $microcode_height}] MX
+set y [expr {$row_a_y - $gap - $microcode_height}]
+place_at $left [expr {$center - $microcode_width}] $y MX
 put_on_track $left down
-place_at $right $center [expr {$row_a_y - $microcode_height}] R180
+place_at $right $center $y R180
 put_on_track $right down
 lassign [dict get $microcode 1] left right
 set center [slot_x $row_b_x 2]
-place_at $left [expr {$center - $microcode_width}] $row_b_top R0
+set y [expr {$row_b_top + $gap}]
+place_at $left [expr {$center - $microcode_width}] $y R0
 put_on_track $left up
-place_at $right $center $row_b_top MY
+place_at $right $center $y MY
 put_on_track $right up
 
-# line cache: two back-to-back pairs on the south edge, west of row B, pins facing out and across a channel
+# line cache: two back-to-back pairs west of row B, pins facing out and across a channel
+# The pairs stand above a strip along the south edge, which holds the AXI4 pins and
+# port registers, so that the pins spread over the whole edge west of row B.
 set cache_width [microns [[[lindex $cache 0] getMaster] getWidth]]
 set cache_height [microns [[[lindex $cache 0] getMaster] getHeight]]
 set cache_start [expr {$row_b_x - $::env(CACHE_OFFSET) - 4 * $cache_width - $channel}]
+set cache_bottom $::env(CACHE_LIFT)
 set x $cache_start
 foreach inst $cache orient {R0 MY R0 MY} {
-    place_at $inst $x 0 $orient
+    place_at $inst $x $cache_bottom $orient
     put_on_track $inst up
     set x [expr {$x + $cache_width + ($orient eq "MY" ? $channel : 0)}]
 }
+set cache_bottom [microns [[[lindex $cache 0] getBBox] yMin]]
 if {$cache_start < $::env(AXI_EDGE) + 2 * $::env(PIN_MARGIN)} {
-    error "the cache leaves [format %.1f $cache_start] um of the south edge for the AXI4 pins"
+    error "the cache leaves [format %.1f $cache_start] um west of it for the AXI4 master"
+}
+if {$cache_bottom < $::env(MIN_STRIP)} {
+    error "the strip under the cache is [format %.1f $cache_bottom] um high"
 }
 
 # channels, and the strip between row A and the notch, each kept open only near the band
@@ -133,7 +146,7 @@ foreach pair {0 1 2} {
     lappend keep_outs [list $x1 0 [expr {$x1 + $channel}] [expr {$row_b_top - $depth}]]
 }
 set x1 [expr {$cache_start + 2 * $cache_width}]
-lappend keep_outs [list $x1 0 [expr {$x1 + $channel}] [expr {$cache_height - $depth}]]
+lappend keep_outs [list $x1 $cache_bottom [expr {$x1 + $channel}] [expr {$cache_bottom + $cache_height - $depth}]]
 lappend keep_outs [list $row_width [expr {$row_a_y + $depth}] $notch_x $height]
 
 foreach inst [$block getInsts] {

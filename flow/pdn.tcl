@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-open_stage pins
+open_stage scan_swap
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-open_stage scan_swap
+open_stage pdn
 
 # band edges from the placed macros
 set block [ord::get_db_block]
@@ -35,10 +35,46 @@ set margin $::env(PIN_MARGIN)
 set west [port_names $::env(WEST_PORTS)]
 set_io_pin_constraint -pin_names $west -region left:[expr {$band_bottom + $margin}]-[expr {$band_top - $margin}]
 
-# AXI4 on the south edge, west of the cache
+# AXI4 along the south edge west of row B, under and beside the cache
 set south [port_names $::env(SOUTH_PORTS)]
-set_io_pin_constraint -pin_names $south -region bottom:$margin-[expr {$south_end - $margin}]
+set south_low $margin
+set south_high [expr {$south_end - $margin}]
+set_io_pin_constraint -pin_names $south -region bottom:$south_low-$south_high
 
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+# The pin layers of the south edge also carry supply straps, and a pin on a strap
+# shorts to it. The span of every strap on those layers is excluded, with a clearance,
+# whether or not it reaches the edge, because the pin's wire leaves along the strap's track.
+set clearance $::env(PIN_STRAP_CLEARANCE)
+set spans {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [lsearch $::env(PIN_LAYER_VERTICAL) [[$wire getTechLayer] getName]] < 0} {
+                continue
+            }
+            set low [expr {[microns [$wire xMin]] - $clearance}]
+            set high [expr {[microns [$wire xMax]] + $clearance}]
+            if {$high > $south_low && $low < $south_high} {
+                lappend spans [list $low $high]
+            }
+        }
+    }
+}
+set excluded {}
+foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {[llength $excluded] && $low <= [lindex $excluded end 1]} {
+        lset excluded end 1 [expr {max([lindex $excluded end 1], $high)}]
+    } else {
+        lappend excluded [list $low $high]
+    }
+}
+set exclude_args {}
+foreach span $excluded {
+    lappend exclude_args -exclude [format "bottom:%.3f-%.3f" {*}$span]
+}
+puts "pins: [llength $excluded] strap spans excluded from the south edge"
+
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) {*}$exclude_args
 
 save_stage pins

@@ -7,6 +7,7 @@ estimate_parasitics -placement
 # The functional constraints hold scan_en by case analysis, which would keep its net
 # from being buffered, so the repair runs with the enable free.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 

@@ -32,7 +32,8 @@ FLOW_HANDOFF := $(FLOW_OUT)/handoff/$(DESIGN_NAME)
 
 $(eval $(call flow_stage,cts,$(FLOW_OUT)/detail_place/$(DESIGN_NAME).odb))
 $(eval $(call flow_stage,cts_repair,$(FLOW_OUT)/cts/$(DESIGN_NAME).odb))
-$(eval $(call flow_stage,global_route,$(FLOW_OUT)/cts_repair/$(DESIGN_NAME).odb))
+$(eval $(call flow_stage,shift_repair,$(FLOW_OUT)/cts_repair/$(DESIGN_NAME).odb,$(SHIFT_SDC)))
+$(eval $(call flow_stage,global_route,$(FLOW_OUT)/shift_repair/$(DESIGN_NAME).odb))
 $(eval $(call flow_stage,detail_route,$(FLOW_OUT)/global_route/$(DESIGN_NAME).odb))
 $(eval $(call flow_stage,final,$(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb))
 
@@ -61,7 +62,7 @@ $(FLOW_OUT)/final/clock_slew.tsv: $(FLOW_FINAL).def scripts/check_clock_slew.py 
 		--corner SS --corner TT:typical --corner FF --executable $(OPENROAD_EXE) --out $@
 
 .PHONY: cts route final gds handoff clock-slew
-cts: $(FLOW_OUT)/cts_repair/$(DESIGN_NAME).odb
+cts: $(FLOW_OUT)/shift_repair/$(DESIGN_NAME).odb
 route: $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb
 final: $(FLOW_FINAL).def $(FLOW_FINAL).v
 gds: $(FLOW_FINAL).gds

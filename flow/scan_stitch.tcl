@@ -108,27 +108,19 @@ foreach {domain flops} $domains {
     }
 }
 
-# one chain for each domain, the others shared out in proportion to the flops
+# chains of each domain, a fixed count so that the shift constraints can name the ports
+set shares $::env(SCAN_DOMAIN_CHAINS)
 set total 0
-dict for {domain flops} $domains {
-    incr total [llength $flops]
+foreach {domain count} $shares {
+    incr total $count
 }
-set spare [expr {$::env(SCAN_CHAINS) - [dict size $domains]}]
-set chains_left $spare
-set shares {}
-set remainders {}
-dict for {domain flops} $domains {
-    set exact [expr {double($spare) * [llength $flops] / $total}]
-    dict set shares $domain [expr {1 + int($exact)}]
-    lappend remainders [list $domain [expr {$exact - int($exact)}]]
-    incr chains_left [expr {-int($exact)}]
+if {$total != $::env(SCAN_CHAINS)} {
+    error "SCAN_DOMAIN_CHAINS gives $total chains, not $::env(SCAN_CHAINS)"
 }
-foreach item [lsort -real -decreasing -index 1 $remainders] {
-    if {$chains_left <= 0} {
-        break
+foreach domain [dict keys $domains] {
+    if {![dict exists $shares $domain]} {
+        error "no chains are given for the scan flops of $domain"
     }
-    dict incr shares [lindex $item 0]
-    incr chains_left -1
 }
 
 proc flop_count {units} {
@@ -183,32 +175,37 @@ proc order_units {units} {
     return $ordered
 }
 
-set chains {}
-foreach domain [lsort [dict keys $domains]] {
-    foreach region [split_units [dict get $units $domain] [dict get $shares $domain]] {
-        set flops {}
-        foreach unit [order_units $region] {
-            lappend flops {*}[lindex $unit 2]
-        }
-        lappend chains [list $domain $flops]
-    }
-}
-
-# chains to port indices, both sorted from south to north
+# Each domain takes the next block of port indices, in the order of SCAN_DOMAIN_CHAINS.
+# Inside a block, chains and ports are both sorted from south to north.
 proc port_y {name} {
     set box [[[ord::get_db_block] findBTerm $name] getBBox]
     return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+set chains {}
 set indices {}
-for {set index 0} {$index < [llength $chains]} {incr index} {
-    lappend indices [list $index [port_y $::env(SCAN_IN)\[$index\]]]
+set first 0
+foreach {domain count} $shares {
+    set by_start {}
+    if {[dict exists $domains $domain]} {
+        foreach region [split_units [dict get $units $domain] $count] {
+            set flops {}
+            foreach unit [order_units $region] {
+                lappend flops {*}[lindex $unit 2]
+            }
+            lappend by_start [list [lindex [center [lindex $flops 0]] 1] [list $domain $flops]]
+        }
+    }
+    if {[llength $by_start] != $count} {
+        error "$domain fills [llength $by_start] of its $count chains"
+    }
+    lappend chains {*}[lmap item [lsort -integer -index 0 $by_start] {lindex $item 1}]
+    set ports {}
+    for {set index $first} {$index < $first + $count} {incr index} {
+        lappend ports [list $index [port_y $::env(SCAN_IN)\[$index\]]]
+    }
+    lappend indices {*}[lmap item [lsort -integer -index 1 $ports] {lindex $item 0}]
+    incr first $count
 }
-set indices [lmap item [lsort -integer -index 1 $indices] {lindex $item 0}]
-set by_start {}
-foreach chain $chains {
-    lappend by_start [list [lindex [center [lindex $chain 1 0]] 1] $chain]
-}
-set chains [lmap item [lsort -integer -index 0 $by_start] {lindex $item 1}]
 
 # Removes the cells that drove a net nothing reads any more, back to the tie cell.
 proc remove_dangling {net} {

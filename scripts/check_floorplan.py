@@ -10,7 +10,7 @@ from collections import defaultdict
 
 SETTINGS = (
     "TECH_LEF CELL_LEFS MACRO_LEFS CORE_UTILIZATION PLACED_UTILIZATION_MAX NOTCH_WIDTH_SHARE "
-    "NOTCH_HEIGHT_SHARE DELAY_MACRO MICROCODE_MACRO CACHE_MACRO MACRO_CHANNEL MACRO_HALO "
+    "NOTCH_HEIGHT_SHARE DELAY_MACRO MICROCODE_MACRO CACHE_MACRO MACRO_CHANNEL MACRO_HALO MACRO_GAP "
     "CHANNEL_OPEN_DEPTH MIN_STRIP WEST_PORTS SOUTH_PORTS SCAN_CHAINS SCAN_IN SCAN_OUT "
     "SYNC_FIRST_STAGE CLOCK_PORTS SIGNAL_LAYERS CLOCK_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL"
 ).split()
@@ -236,6 +236,22 @@ def check_macros(report, settings, design, lefs, shape):
                 faults.append(f"{name} overlaps {other}")
     report.check("macros placed", faults, f"{len(macros)} macros inside the L, none overlapping")
 
+    # macros either share a whole edge (back-to-back pairs) or keep the gap that the spacing rules need
+    faults = []
+    gap = float(settings["MACRO_GAP"])
+    for index, name in enumerate(names):
+        a = macros[name][0]
+        for other in names[index + 1:]:
+            b = macros[other][0]
+            apart_x = max(b[0] - a[2], a[0] - b[2])
+            apart_y = max(b[1] - a[3], a[1] - b[3])
+            if max(apart_x, apart_y) >= gap - 1e-3:
+                continue
+            whole_side = abs(apart_x) < 1e-3 and abs(a[1] - b[1]) < 1e-3 and abs(a[3] - b[3]) < 1e-3
+            if not whole_side:
+                faults.append(f"{name} and {other} are {max(apart_x, apart_y):.3f} um apart")
+    report.check("macro spacing", faults, f"back-to-back pairs abut, all other macros at least {gap} um apart")
+
     faults = []
     channel = float(settings["MACRO_CHANNEL"])
     delay = {name: item for name, item in macros.items() if item[2] == settings["DELAY_MACRO"]}
@@ -353,7 +369,7 @@ def check_pins(report, settings, design, shape, macros):
     width, height, notch = shape
     west_low = max((box[3] for box, _, _ in macros.values() if box[1] < 1e-6), default=0)
     west_high = min((box[1] for box, _, _ in macros.values() if box[0] < 1e-6 and box[1] > 1e-6), default=height)
-    south_high = min((box[0] for box, _, _ in macros.values() if box[1] < 1e-6), default=width)
+    south_high = min((box[0] for box, _, master in macros.values() if box[1] < 1e-6 and master == settings["DELAY_MACRO"]), default=width)
     west = settings["WEST_PORTS"].split()
     south = settings["SOUTH_PORTS"].split()
     faults = []
@@ -374,7 +390,7 @@ def check_pins(report, settings, design, shape, macros):
                 faults.append(f"{name} at ({x:.2f}, {y:.2f}) is not on the west edge between the rows")
         elif any(fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(base, pattern) for pattern in south):
             if y > 0.1 or not 0 <= x <= south_high:
-                faults.append(f"{name} at ({x:.2f}, {y:.2f}) is not on the south edge west of the cache")
+                faults.append(f"{name} at ({x:.2f}, {y:.2f}) is not on the south edge west of row B")
         else:
             faults.append(f"{name} has no side")
     report.check("pins", faults, f"west edge {west_low:.1f} to {west_high:.1f} um, south edge to {south_high:.1f} um, none on the notch, M1 to M7")
@@ -462,18 +478,23 @@ class Netlist:
         return found
 
     def reaches_data(self, net, target, levels=3):
-        frontier = [net]
-        for _ in range(levels):
-            following = []
-            for current in frontier:
-                for inst, pin in self.loads(current):
-                    if inst == target and pin == "D":
-                        return True
-                    if not self.is_scan_flop(inst):
-                        following.extend(self.pin_net[(inst, out)] for out, direction in
-                                         self.lefs[self.master(inst)]["pins"].items()
-                                         if direction == "OUTPUT" and (inst, out) in self.pin_net)
-            frontier = following
+        # repair buffers and inverters count as no level
+        frontier = [(net, 0)]
+        seen = set()
+        while frontier:
+            current, level = frontier.pop()
+            if (current, level) in seen or level >= levels:
+                continue
+            seen.add((current, level))
+            for inst, pin in self.loads(current):
+                if inst == target and pin == "D":
+                    return True
+                if self.is_scan_flop(inst):
+                    continue
+                step = 0 if self.is_buffer(inst) else 1
+                frontier.extend((self.pin_net[(inst, out)], level + step) for out, direction in
+                                self.lefs[self.master(inst)]["pins"].items()
+                                if direction == "OUTPUT" and (inst, out) in self.pin_net)
         return False
 
 

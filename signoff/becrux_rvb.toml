@@ -1,4 +1,4 @@
-include = "signoff/becrux_rvb.limits.toml"
+include = ["signoff/becrux_rvb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 

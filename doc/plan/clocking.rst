@@ -107,7 +107,44 @@ uncertainty at the macros alone.
 
 The functional SDC holds ``scan_en`` low, which removes the paths from each
 flop's ``QN`` to the next flop's ``SI``. The repair stages release it, so that
-these shift paths get hold repair in the same session.
+these shift paths get hold repair in the same session. The functional SDC also
+leaves the scan ports without hold checks, so a stage after the clock tree
+repair reads the shift SDC alone and repairs hold from each ``scan_in`` to the
+first flop of its chain.
+
+Shift mode
+----------
+
+In mode ``shift`` the tester drives all three clock ports with one 100 MHz
+waveform, but each port still feeds its own tree, and the insertion delays of
+the trees differ by up to 260 ps at SS. Every chain therefore holds the flops
+of a single domain, and the domains take fixed blocks of chains, so that each
+scan port is timed against the clock of its own chain. Timed against all three
+clocks, the scan ports had missed hold by up to 289 ps on run route-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``scan_in`` and ``scan_out`` indices
+   * - ``clk_core``
+     - 0 to 31
+   * - ``clk_axi``
+     - 32 to 34
+   * - ``clk_reg``
+     - 35
+
+The functional crossings remain in the netlist, and in this mode the timer
+sees their clocks as one. The shared constraints bound the reset and register
+port crossings in both modes. The line cache FIFO crossings are bounded in the
+functional SDC alone, and without an exception in shift their synchronizer
+first stages missed hold by up to 109 ps on run route-5, which is the
+difference between the trees. While shifting, ``scan_en`` selects ``SI`` at
+every scan flop, the synchronizer stages and FIFO heads included, so no
+crossing captures data. The shift SDC therefore waives hold from the far
+clock's registers at the FIFO pointer and acknowledge synchronizers and from
+the FIFO storage into the head registers. Setup stays timed at the shift
+period, and the paths from ``QN`` to ``SI`` keep their hold checks.
 
 Clock slew check
 ----------------
@@ -123,7 +160,7 @@ TT. ``make clock-slew`` runs it and writes ``build/flow/final/clock_slew.tsv``.
 Measured
 --------
 
-The figures below come from run route-2 of the LANES = 2 netlist (26,333
+The figures below come from run route-8 of the LANES = 2 netlist (26,971
 ``clk_core`` sinks, 20 macros), from the placement through detailed routing.
 They rest on the typical-only SRAM views and are estimates. The insertion
 delay and skew are the tree builder's at SS, on the placement.
@@ -138,30 +175,31 @@ delay and skew are the tree builder's at SS, on the placement.
      - tree skew (ps)
      - worst register clock-pin slew (ps)
    * - ``clk_core``
-     - 26,333
-     - 2,805
-     - 335 to 354
-     - 19.3
-     - 25.3
+     - 26,971
+     - 2,435
+     - 361 to 384
+     - 22.9
+     - 28.5
    * - ``clk_axi``
-     - 1,495
-     - 121
-     - 176 to 178
-     - 2.5
-     - 24.6
+     - 1,663
+     - 99
+     - 213 to 226
+     - 12.8
+     - 28.1
    * - ``clk_reg``
      - 91
-     - 9
-     - 85 to 86
+     - 6
+     - 91
      - 0.8
-     - 18.5
+     - 21.6
 
-With the derates, the timer placed the ``clk_core`` registers within 72.2 ps
+With the derates, the timer placed the ``clk_core`` registers within 78.6 ps
 of each other over all paths and edges. The 20 macro clock copies stand 2.5 to
-16.1 um from the leaves they copy. On the routed layout, extracted in each mode
-at each corner, the slews were as follows. The router had left 212 violations
-at the AXI4 pins and the microcode macros, and the supply wires were left out of
-that extraction.
+26.5 um from the leaves they copy.
+
+The slew check (``make clock-slew``) passed on the routed layout of run
+route-8 in both modes at SS, TT and FF, over 35,199 clock pins. The two modes
+gave the same slews.
 
 .. list-table::
    :header-rows: 1
@@ -170,26 +208,44 @@ that extraction.
      - worst at TT (ps)
      - worst at SS (ps)
    * - register clock pins
-     - 18.7
-     - 26.0
+     - 22.6
+     - 29.9
    * - macro clock pins
-     - 24.7
-     - 36.0
+     - 26.0
+     - 37.2
    * - clock gate pins
-     - 32.7
-     - 45.6
+     - 44.5
+     - 55.3
    * - inside the trees
-     - 55.9
-     - 61.3
+     - 45.9
+     - 53.8
 
-The sign-off clock check passed on this layout in both modes at all three
-corners (22 items). It measured a mean ``clk_core`` arrival of 327 ps at SS,
+The sign-off clock check passed on the routed layout of run route-2 in both
+modes at all three corners (22 items). It measured a mean ``clk_core`` arrival of 327 ps at SS,
 245 ps at TT and 200 ps at FF, a clock skew of 40.4 ps, registers on port paths
 within 27.4 ps of the mean arrival, and a worst clock-pin slew of 18.5 ps at TT.
 
-On run route-5, with the margins above, the routed layout met hold in mode
-``func`` at FF by 1.8 ps, and the SRAM inputs by 20.6 ps. In mode ``shift`` every
-path from a register to the next flop's ``SI`` met hold.
+On run route-8 the routed layout, extracted and timed in each mode with the
+SS and FF libraries loaded, gave the slacks below. The SRAM inputs met hold at
+FF by 23.9 ps. The stage after the clock tree repair had found the paths from
+``scan_in`` to the first flops 31 ps short of hold in mode ``shift`` and added
+82 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - ``func``
+     - 61.5
+     - 16.2
+     - 10.0
+   * - ``shift``
+     - 471.1
+     - 16.2
+     - 8.5
 
 The load ratio was chosen on run route-1, which built the tree with the neutral
 ratio. There the worst slew inside the tree was 72.6 ps at SS on the placement

@@ -8,27 +8,27 @@ Each lane's six delay macros stand upright in one row of three pairs. Row A
 holds lane 0 and hangs from the north edge at the west end. Row B holds lane 1
 and stands on the south edge at the east end, under the notch. Each row's clock
 and address end faces the open middle of the block, where lane 0's logic sits
-below row A and lane 1's above row B. The line cache's four macros stand on the
-south edge west of row B, with the line cache, the AXI4 master and the AXI4
-pins beside them. Stream and register pins are on the west edge.
+below row A and lane 1's above row B. The line cache's four macros stand west
+of row B, 20 um above the south edge, with the line cache logic and the AXI4
+master beside and below them. The AXI4 pins take the south edge west of row B,
+and the stream and register pins are on the west edge.
 
 .. code-block:: text
 
-   399.9 +------------------------------------+---+
+   401.5 +------------------------------------+---+
          | row A: lane 0, 6 macros            |   |              notch
          | clock ends down                    |   |
-   233.3 +--------------------+------+--------+   +--------------------------+ 260.0
+   234.8 +--------------------+------+--------+   +--------------------------+ 261.1
          |                    |ucode |                                       |
          |                    +------+                                       |
          | lane 0's band                             lane 1's band           |
-         |                                       +------+                    |
-         |                                       |ucode |                    |
-   166.6 |                              +--------+------+--------------------+
-         |                              | row B: lane 1, 6 macros            |
-         |                              | clock ends up                      |
-         |        +-----------------+   |                                    |
-         |        | cache, 2 pairs  |   |                                    |
-       0 +-AXI----+-----------------+---+------------------------------------+
+         |        +-----------------+            +------+                    |
+         |        | cache, 2 pairs  |            |ucode |                    |
+   166.6 |        |                 |   +--------+------+--------------------+
+         |        |                 |   | row B: lane 1, 6 macros            |
+         |        +-----------------+   | clock ends up                      |
+    20.0 |        AXI4 master           |                                    |
+       0 +-AXI4 pins--------------------+------------------------------------+
          0        40               121  141       183                    304.9
 
 Outline
@@ -63,33 +63,38 @@ synthesis until it is frozen.
      - 20
      - 49,070.6
 
-The south edge sets W. It carries row B (6 x 20.33 + 3 x 14 = 163.98 um), a
-20 um gap, the cache block (4 x 16.72 + 14 = 80.88 um), 30 um of AXI4 pins and a
-5 um margin at each end of those pins, 304.86 um in all, rounded up to the
-0.054 um site. H then gives the L its area, H = area / (W (1 - 0.4 x 0.35)),
-rounded up to the 0.27 um row. The notch corner (x_n, y_n) is at 0.6 W and
-0.65 H, rounded to the nearest site and row.
+The south edge sets W. It carries row B (6 x 20.33 + 3 x 14 = 163.98 um), a 20
+um gap, the cache block (4 x 16.72 + 14 = 80.88 um) and 40 um west of it for
+the AXI4 master, 304.86 um in all, rounded up to the 0.054 um site. H then
+gives the L its area, H = area / (W (1 - 0.4 x 0.35)), rounded up to the 0.27
+um row. The notch corner (x_n, y_n) is at 0.6 W and 0.65 H, rounded to the
+nearest site and row.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - cell area of the latest synthesis
-     - 15,917 um2
+   * - cell area of the latest synthesis (run route-8)
+     - 16,180 um2
    * - L area
-     - 104,861 um2
+     - 105,289 um2
    * - box W x H
-     - 304.884 x 399.870 um
+     - 304.884 x 401.490 um
    * - notch corner (x_n, y_n)
-     - (182.952, 260.010) um
+     - (182.952, 261.090) um
    * - starting utilization
      - 61.97%
 
 The rows set the limits of this outline. Row A, 163.98 um wide, fits under
 x_n = 182.95 um with a 19 um strip to spare. Lane 1's band above row B is
-y_n - 166.6 = 93.4 um high, and the flow stops if it falls under 60 um, which
+y_n - 166.6 = 94.5 um high, and the flow stops if it falls under 60 um, which
 happens below 7,600 um2 of cells.
+
+The die is the L, and the core is the same L drawn 0.27 um (one row, five
+sites) inside it. The rails of the outer rows and the via stacks on them are
+centered on the row edge, so with the core equal to the die they reached up to
+17 nm outside it. The macros stand flush with the die edge, over that margin.
 
 Delay macro rows
 ----------------
@@ -131,19 +136,25 @@ floorplan stops with an error for any other number of lanes or macros.
 Microcode and cache macros
 --------------------------
 
-Each lane's two microcode macros stand back to back against the middle of its
+Each lane's two microcode macros stand back to back under the middle of its
 row, between the third and fourth delay macros of row A for lane 0 and between
-the second and third of row B for lane 1. They are turned like their row
-(MX and R180 under row A, R0 and MY on row B), so that their clock and address
-ends face the band, and their pins face the channel mouths on either side. A
-pair is 33.44 um wide against a 40.66 um pair of delay macros, so each mouth
-opens into a placement area 21.2 um wide.
+the second and third of row B for lane 1. They are turned like their row (MX
+and R180 under row A, R0 and MY on row B), so that their clock and address ends
+face the band, and their pins face the channel mouths on either side. A pair is
+33.44 um wide against a 40.66 um pair of delay macros, so each mouth opens into
+a placement area 21.2 um wide. The pair stands 1 um (``MACRO_GAP``) away from
+its row. Every macro carries a full obstruction on M1 to M4, and a microcode
+pair is narrower than the delay pair beside it, so an abutted pair left
+obstruction corners closer than the spacing rules allow. Only the back-to-back
+pairs, whose whole edges meet, abut.
 
-The four cache macros stand on the south edge in two back-to-back pairs (R0,
-MY), 14 um apart, so that the inner pin edges face a channel like the delay
-macros' and the outer ones face open area. Their clocks face north. The block
-ends 20 um west of row B, which leaves the gap beside row B's first macro wide
-enough for a tapped row. The AXI4 pins take the south edge west of the cache.
+The four cache macros stand in two back-to-back pairs (R0, MY), 14 um apart,
+so that the inner pin edges face a channel like the delay macros' and the
+outer ones face open area. Their clocks face north. The block ends 20 um west
+of row B, which leaves the gap beside row B's first macro wide enough for a
+tapped row. It stands 20 um (``CACHE_LIFT``) above the south edge, and the
+strip below it holds the AXI4 port registers, so that the AXI4 pins can spread
+along the whole edge west of row B.
 
 Keep-outs
 ---------
@@ -162,16 +173,19 @@ not placed in the blocked parts either.
      - extent
    * - channels of row A
      - from 30 um above the row's lower edge to the north edge
-   * - channels of row B and of the cache
+   * - channels of row B
      - from the south edge to 30 um below the macros' top
+   * - channel of the cache
+     - from the cache's lower edge to 30 um below its top
    * - strip between row A and the notch
      - beyond 30 um from the band
    * - narrow strip
-     - any gap under 14 um between two macros, or between a macro and the edge
+     - any gap under 14 um between two macros (such as the 1 um between a
+       microcode pair and its row), or between a macro and the edge
    * - macro halo
      - 1 um around every macro
    * - row under the notch
-     - the row directly below the notch's south edge, east of x_n
+     - the row directly below the core's notch edge
 
 The last entry is a workaround. The grid drops the rail that lies on the
 notch's south edge, which would leave that row's cells without supply.
@@ -191,14 +205,17 @@ Pins
      - M4
      - 294
    * - ``m_axi_*``, ``clk_axi``, ``rst_axi_n``
-     - south edge, from 5 um to 5 um short of the cache
+     - south edge, from 5 um to 5 um short of row B, off the M5 and M7 straps
      - M5, M7
      - 412
 
-At two tracks a pin, the west extent (57 um) holds about 590 pins. The AXI4
-extent holds 312 pins on M5 (96 nm apart) and 234 on M7 (128 nm), 546 in all.
-No pin is placed on the notch's edges. The pin placer orders the pins by a
-trial placement of the cells.
+At two tracks a pin, the west extent (58 um) holds about 600 pins. The south
+edge carries M5 and M7 supply straps, and a pin on a strap shorts to it, so
+the pins are placed after the power grid and the span of every strap on those
+layers, widened by 0.1 um on each side, is excluded. Of the 130.9 um of the
+AXI4 extent, 69.5 um remain, which hold 723 pins on M5 (96 nm apart) or 542 on
+M7 (128 nm). No pin is placed on the notch's edges. The pin placer orders the
+pins by a trial placement of the cells.
 
 Routing layers
 --------------
@@ -318,36 +335,37 @@ synchronizers' stages, have no scan twin and stay out of the chains. The stage
 lists them in ``build/flow/scan_swap/unscanned.txt``.
 
 After the first global placement the chains are stitched by location. Each
-clock domain gets one chain, and the other chains are shared out in proportion
-to the flops, so that the chains of a domain differ by at most one flop. A
-domain's flops are split across the longer side, again and again, into regions
-of equal count, and each region is walked in stripes that run east and west in
-turn. A synchronizer's two stages (the ``first_stage`` register of ``rvb_sync``
-and the flop that it feeds) stay next to each other, first stage first, so no
-chain ends on a first stage. The chains are numbered from south to north in
-the order of their ``scan_in`` pins, and chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. ``SDFH`` has only QN, so every flop inverts the shifted data.
-The stage writes each chain's flops, in shift order, to
-``build/flow/scan_stitch/chains.txt``.
+clock domain has a fixed number of chains (``SCAN_DOMAIN_CHAINS``), close to
+its share of the flops, so that the shift constraints can name each domain's
+scan ports. The chains of a domain differ by at most one flop. A domain's flops
+are split across the longer side, again and again, into regions of equal count,
+and each region is walked in stripes that run east and west in turn. A
+synchronizer's two stages (the ``first_stage`` register of ``rvb_sync`` and the
+flop that it feeds) stay next to each other, first stage first, so no chain
+ends on a first stage. Each domain takes a block of port indices, and inside
+the block the chains are numbered from south to north in the order of their
+``scan_in`` pins. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ``SDFH``
+has only QN, so every flop inverts the shifted data. The stage writes each
+chain's flops, in shift order, to ``build/flow/scan_stitch/chains.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - domain
-     - scan flops
      - chains
+     - scan flops (run route-8)
      - flops a chain
    * - ``clk_core``
-     - 26,331
-     - 32
-     - 822 or 823
+     - 0 to 31
+     - 26,969
+     - 842 or 843
    * - ``clk_axi``
-     - 1,493
-     - 3
-     - 497 or 498
+     - 32 to 34
+     - 1,661
+     - 553 or 554
    * - ``clk_reg``
+     - 35
      - 89
-     - 1
      - 89
 
 ``scan_en`` gets its buffer tree in the design repair after stitching. The
@@ -357,17 +375,18 @@ enable free. The clock gates' test enables are ``scan_en`` already in the RTL.
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.6 on the
-functional constraints at the slow corner. Cells that it draws toward the far
-ends of the channels stand where no row is left, so they are legalized at once,
-before the chains are stitched. The design repair then fixes slew,
-capacitance and fanout, and the setup repair aims at 45 ps of slack, the delay
-that the kit update's 15% of wire capacitance adds to the longest nets. A final
-detailed placement follows. The placed cells, taps and macros must stay under
-70% of the L, which leaves room for the clock tree, the hold buffers and the
-kit update's resizing. The last stage lists every path with less than 45 ps of
-slack in ``build/flow/detail_place/margin.txt``, as a macro, wire or logic path
-with its wire length.
+Global placement is timing driven at a target density of 0.6 on the functional
+constraints at the slow corner. Cells that it draws toward the far ends of the
+channels stand where no row is left, so they are legalized at once, before the
+chains are stitched. Every port then gets a buffer of its own, so that no port
+meets logic directly. The design repair fixes slew, capacitance and fanout, and
+the setup repair aims at 45 ps of slack, the delay that the kit update's 15% of
+wire capacitance adds to the longest nets. A final detailed placement follows.
+The placed cells, taps and macros must stay under 70% of the L, which leaves
+room for the clock tree, the hold buffers and the kit update's resizing. The
+last stage lists every path with less than 45 ps of slack in
+``build/flow/detail_place/margin.txt``, as a macro, wire or logic path with its
+wire length.
 
 Checks
 ------
@@ -375,9 +394,10 @@ Checks
 ``scripts/check_floorplan.py`` holds the floorplan and placed DEFs and the
 flow's settings to this section. It checks the L and its proportions, the
 starting and placed utilization, the macro rows, orientations, channels and
-tracks, the keep-outs, the pin edges and layers and the routing layers. Of the
-chains it checks that there is one for each ``scan_in`` and ``scan_out`` pair,
-that each stays within one clock domain, that every scan flop is in one chain
-and no plain flop is left, that synchronizer stages stay together and that the
-listing equals the stitched order. ``tests/cases/floorplan_bad`` keeps a
-faulty placement that it fails on.
+tracks, the gap between macros that do not abut, the keep-outs, the pin edges
+and layers and the routing layers. Of the chains it checks that there is one
+for each ``scan_in`` and ``scan_out`` pair, that each stays within one clock
+domain, that every scan flop is in one chain and no plain flop is left, that
+synchronizer stages stay together (repair buffers and inverters between them
+are passed over) and that the listing equals the stitched order.
+``tests/cases/floorplan_bad`` keeps a faulty placement that it fails on.
