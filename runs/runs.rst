@@ -71,3 +71,12 @@ otherwise. A dash means the figure does not exist at that stage.
      - 156
      - 69,103 (with taps and buffers)
      - First route
+   * - 0bfb9a5
+     - GDS (route-8)
+     - +61.5
+     - 0
+     - +10.0
+     - none over real capacity
+     - 0
+     - 69,463 (with taps and buffers)
+     - Clean route
