@@ -11,7 +11,7 @@ enter and leave on 64-bit valid/ready streams, and a request/acknowledge
 register port (`clk_reg`, 200 MHz) loads microcode, contexts and stream
 settings. The design has 20 SRAM macros and about 99,000 synthesized cells.
 
-![Placed layout](runs/layout.png)
+![Routed layout, route-8](runs/layout.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the test
@@ -22,27 +22,29 @@ their versions in `tools/README.rst`.
 ## Status
 
 The block is **not signed off**. The RTL, the testbench, the constraints and
-the flow run at full size through detailed routing, where timing meets at both
-corners with extracted wires but the router leaves violations at the south
-edge. The GDS, the whole sign-off run, coverage and the RTL freeze are not done
-yet. Open items stand in `signoff/pending`, with their figures.
+the flow run at full size through a clean detailed route and a GDS, with setup
+met at SS and hold at FF after extraction, but the whole sign-off run,
+coverage, DRC and LVS, the hand-off views and the RTL freeze are not done yet,
+and the mutation check is below its bars. Open items stand in
+`signoff/pending`, with their figures. Figures below name the record in
+`runs/` that holds them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.868 ns, 26 ps uncertainty | +48.6 ps WNS, extracted after detailed routing | First route, commit 5aa251d |
-| hold at FF, 8 ps uncertainty | met | +9.3 ps WNS, extracted after detailed routing | First route |
-| fabric and register clocks | 1.0 and 5.0 ns | met (in the WNS above) | First route |
-| throughput | 24,000 slots a lane a frame | 24,000 (`bench_lane_slots_per_frame`) | sign-off bench, commit 5aa251d |
+| core clock, setup at SS with 5% OCV | 0.868 ns, 26 ps uncertainty | +61.5 ps WNS, extracted | Clean route, route-8 |
+| hold at FF, 8 ps uncertainty | met | +10.0 ps (func), +8.5 ps (shift) | Clean route, route-8 |
+| fabric and register clocks | 1.0 and 5.0 ns | met (in the WNS above) | Clean route, route-8 |
+| sign-off slack and electrical checks | pass | slack 39 of 39, electrical 13 of 13 (those checks alone) | Clean route, route-8 |
+| throughput | 24,000 slots a lane a frame | 24,000 (`bench_lane_slots_per_frame`) | sign-off bench |
 | lanes | 2 to 5 | 2, set by the first synthesis | Synthesis with the line cache |
 | instances | about 85,000 | 99,235 at synthesis (99,215 cells and 20 macros) | commit 672cfc2 |
-| outline | L, notch 40% x 35% at the northeast, 62% starting utilization | box 304.9 x 400.1 um, L 104,910 um2, 62.0% | First placements |
-| pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | First placements |
-| layers | signals M1 to M7, M8 and M9 for power | signals routed on M2 to M7 | First route |
-| SLVT share | at most 28% of cells | 4.7% after placement | commit 672cfc2 |
-| static IR drop | 3% per rail | 1.2% VDD, 1.7% VSS (placement estimate at default activity) | First placements |
-| full scan | every functional flop | 36 chains, 27,913 flops; shift simulation passes | First placements |
+| outline | L, notch 40% x 35% at the northeast, 62% starting utilization | L of 62% starting utilization from the measured cell area | Clean route |
+| pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | Clean route |
+| layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations | Clean route |
+| SLVT share | at most 28% of cells | 4.7% after placement | First placements |
+| static IR drop | 3% per rail | 1.2% VDD, 1.7% VSS (placement estimate on the first grid; not run on the final grid) | First placements |
+| full scan | every functional flop | 36 chains; shift simulation passes | First placements |
 | equivalence | routed netlist equal to the RTL | equivalent | First route |
-| router violations | none | 156 (open) | First route |
 | mutants | 85% of 30, 70% of 20 in control | 53% and 35% (open) | CI run of commit 5aa251d |
 | sign-off | SIGNOFF PASS | lock, design, bench and the early check pass; the whole run not yet done | |
 
