@@ -101,8 +101,9 @@ First review
      - serious
      - Macros turned so that clock, control and address face the band;
        placement blocked in channels beyond 30 um and in strips under 14 um.
-     - floorplan check in CI; clock slew at the macro clock pins in the first
-       clock-tree run (open)
+     - floorplan check in CI (keep-outs, macro orientation); the project's
+       clock slew check at every clock pin, macro pins included, in both modes
+       at SS, TT and FF on the clean route (run record Clean route)
    * - R12
      - Stopping a lane mid-frame shifts its external accesses onto other banks.
      - minor
