@@ -571,10 +571,11 @@ Outline
 -------
 
 The core area is the area of the macros and the synthesized cells at the
-starting utilization of 62%, (49,070.6 + 15,916.7) / 0.62 = 104,818 um2. The
-floorplan takes the width from the south edge and rounds both sides up to the
-site and the row, which gives 104,861 um2 (section Floorplan, Outline). The
-macros then cover 46.8% of the L and the cells 15.2%. Placement must stay under
+starting utilization of 62%. With the cell area of the netlist that route-8
+placed, (49,070.6 + 16,180) / 0.62 = 105,243 um2. The floorplan takes the width
+from the south edge and rounds both sides up to the site and the row, which
+gives 105,289 um2 (section Floorplan, Outline). The macros then cover 46.6% of
+the L and the cells 15.4%. Placement must stay under
 70%, so clock buffers, hold buffers, repair and the kit update's resizing have
 about 8% of the L between them.
 
