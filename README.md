@@ -44,8 +44,8 @@ and the mutation check is below its bars. Open items stand in
 | SLVT share | at most 28% of cells | 4.7% after placement | First placements |
 | static IR drop | 3% per rail | 1.2% VDD, 1.7% VSS (placement estimate on the first grid; not run on the final grid) | First placements |
 | full scan | every functional flop | 36 chains; shift simulation passes | First placements |
-| equivalence | routed netlist equal to the RTL | equivalent | First route |
-| mutants | 85% of 30, 70% of 20 in control | 53% and 35% (open) | CI run of commit 5aa251d |
+| equivalence | routed netlist equal to the RTL | equivalent | CI run of commit 0bfb9a5 |
+| mutants | 85% of 30, 70% of 20 in control | 53% and 35% (open) | CI run of commit 0bfb9a5 |
 | sign-off | SIGNOFF PASS | lock, design, bench and the early check pass; the whole run not yet done | |
 
 ## Building and testing
@@ -56,7 +56,11 @@ simulator, synthesis and the flow at full size through detailed routing, the
 sign-off early check on the placed design, the floorplan and scan check, the
 routed design's check against `signoff/pending` (router violations, unrouted
 nets, unconstrained endpoints, setup and hold with extracted wires) and the
-equivalence of the routed netlist with the RTL.
+equivalence of the routed netlist with the RTL. From a clean checkout of
+commit 0bfb9a5 with an empty HOME it passed in 52 minutes on this machine's 15
+cores, 18 of them in the mutation check and 17 in building the long bench runs;
+its route check read setup +61.7 ps and hold +10.0 ps with extracted wires and
+0 router violations.
 Other targets:
 
 | target | what it does |
