@@ -379,3 +379,21 @@ An earlier revision of the RTL at ``LANES`` = 4 ran at about 6,300 core
 cycles a second in Verilator, against about 25,000 at two lanes, and its
 passing runs took about 100 s. Its profile spent most of the time in the
 evaluation of clock triggers, of which every gated register field adds one.
+
+Known misses
+============
+
+Four runs (``cases``, ``axi_reset``, ``reset_alone`` and ``reset_random``) fail
+in the machine's four-state simulator at the first AXI reset after power-up:
+``m_axi_bready``, ``m_axi_rready`` and at times ``m_axi_wvalid`` stay high after
+``rst_axi_n`` falls, until the next ``clk_axi`` edge, because the two flops of
+``u_reset_sync_axi`` do not take the asynchronous reset on its edge there. The
+same runs pass in Verilator, which the sign-off bench uses, and a bench of the
+synchronizers alone asserts both at once in both simulators. The cause is not
+found, and the miss stays listed.
+
+The runs ``cases``, ``external`` and ``axi_reset`` take 112 s together and run
+outside the sign-off bench budget (``make bench-long``), so the mutation check
+does not see the external-stream traffic. It catches 16 of 30 mutants over all
+modules and 7 of 20 in control logic, below its bars (open in
+``signoff/pending``).
