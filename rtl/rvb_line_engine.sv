@@ -205,7 +205,8 @@ module rvb_line_engine #(
   end
 
   assign event_lost_read = recover && entry_valid[recover_id] && !entry_write[recover_id];
-  assign event_lost_write = recover && entry_valid[recover_id] && entry_write[recover_id];
+  assign event_lost_write = (recover && entry_valid[recover_id] && entry_write[recover_id])
+                            || (bresp_pop && bresp_known && bresp_data[0]);
 
   // bank access: completed words first, then read data, then write-behind reads
   logic [LANES-1:0] done_ready;
