@@ -86,10 +86,9 @@
     "plusargs": [
       "+test=workload",
       "+test=wb_depth",
-      "+test=bank_collide",
       "+test=datapath",
       "+test=inputs",
-      "+test=registers",
+      "+test=streams",
       "+test=reset_alone",
       "+test=reset_cycles",
       "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3"

@@ -28,7 +28,7 @@ First review
      - A write buffer of D + 2 entries per lane holds a write whose bank is
        being read and retires it in the bank's next free cycle. Taps bypass from
        it by address, so a node is seen from slot n + 11 on.
-     - bench run ``bank_collide``; buffer overflow assertion in
+     - bench run ``datapath`` (which holds the bank collision checks); buffer overflow assertion in
        ``rvb_write_buffer``
    * - R2
      - The crossbar phase was tied to the absolute cycle, so disabling a context
@@ -108,7 +108,7 @@ First review
      - Stopping a lane mid-frame shifts its external accesses onto other banks.
      - minor
      - Start and stop at a frame boundary only.
-     - bench runs ``inputs`` and ``registers``
+     - bench runs ``inputs`` and ``streams`` (which holds the register checks)
    * - R13
      - A register write to an LFO phase could be lost to the frame update.
      - minor
@@ -181,7 +181,7 @@ Second review
      - serious
      - One delay pointer per lane, writable only while the lane is stopped;
        region base per context.
-     - bench run ``registers`` (pointer write to a running lane dropped)
+     - bench run ``streams`` (pointer write to a running lane dropped)
    * - S5
      - The engine's frame cannot be aligned with the console's sample frame.
      - serious

@@ -160,7 +160,12 @@ package bench_pkg;
   longint frame_origin = -1;
   int frame_number_origin = 0;
 
+  // frame 0 cut short by a second sin_frame pulse begins here; every later frame is whole
+  longint short_frame_begin = -1;
+
   function automatic longint frame_start_cycle(int frame_index);
+    if (frame_index == 0 && short_frame_begin >= 0)
+      return short_frame_begin;
     return frame_origin + longint'(frame_index) * FRAME_CYCLES;
   endfunction
 

@@ -60,6 +60,14 @@ module tb_axi_slave (
     logic         last;
   } beat_t;
 
+  typedef struct {
+    logic [3:0]  id;
+    logic [31:0] address;
+    logic [3:0]  cache;
+    logic [2:0]  prot;
+    longint      cycle;
+  } request_t;
+
   // behaviour, set by the tests
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
@@ -73,6 +81,17 @@ module tb_axi_slave (
   longint unsigned fill_seed = 1;
   bit checking = 0;
 
+  // blocks whose next read or write answers SLVERR, and blocks whose B is held
+  logic [31:0] read_errors [$];
+  logic [31:0] write_errors [$];
+  logic [31:0] held_responses [$];
+  int error_beats = 0;
+  int error_responses = 0;
+
+  // every AR and AW in order, with its attributes
+  request_t read_requests [$];
+  request_t write_requests [$];
+
   // memory of 16-byte words, keyed by address bits 31:4
   logic [127:0] dram [longint unsigned];
 
@@ -84,6 +103,7 @@ module tb_axi_slave (
   int     burst_order = 0;
   burst_t reads [$];
   bit     reading = 0;
+  bit     read_failing = 0;
   burst_t read_burst;
   int     read_beat = 0;
 
@@ -170,8 +190,31 @@ module tb_axi_slave (
           $sformatf("%s burst at %08h, length %0d, crosses 4 KB", channel, address, length));
   endfunction
 
-  // oldest entry of a randomly chosen ID among those due, so each ID stays in order
-  function automatic int pick(ref burst_t queue [$]);
+  function automatic bit listed(ref logic [31:0] blocks [$], input logic [31:0] address);
+    foreach (blocks[i])
+      if (blocks[i] == address)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void unlist(ref logic [31:0] blocks [$], input logic [31:0] address);
+    for (int i = 0; i < blocks.size(); i++)
+      if (blocks[i] == address) begin
+        blocks.delete(i);
+        return;
+      end
+  endfunction
+
+  // one transaction an ID: a new AR or AW never takes an ID whose transfer is still open
+  function automatic void check_free_id(string channel, logic [3:0] id);
+    check(issued_reads[id] == 0 && issued_writes[id] == 0 && !(reading && read_burst.id == id)
+          && !(bvalid && bid == id),
+          $sformatf("%s with ID %0d while a transfer of that ID is open", channel, id));
+  endfunction
+
+  // oldest entry of a randomly chosen ID among those due, so each ID stays in order;
+  // a held write response keeps back the later ones of its ID
+  function automatic int pick(ref burst_t queue [$], input bit writes);
     int candidates [$];
     bit seen [16];
     for (int i = 0; i < 16; i++)
@@ -179,7 +222,7 @@ module tb_axi_slave (
     for (int i = 0; i < queue.size(); i++) begin
       if (!seen[queue[i].id]) begin
         seen[queue[i].id] = 1;
-        if (queue[i].due <= axi_cycle)
+        if (queue[i].due <= axi_cycle && !(writes && listed(held_responses, queue[i].address)))
           candidates.push_back(i);
       end
       if (!reorder)
@@ -307,6 +350,8 @@ module tb_axi_slave (
         burst.due = 0;
         burst.order = burst_order++;
         check_address("AW", awaddr, awlen, awsize, awburst);
+        check_free_id("AW", awid);
+        write_requests.push_back('{awid, awaddr, awcache, awprot, axi_cycle});
         write_bursts.push_back(burst);
         issued_writes[awid]++;
         aw_count++;
@@ -327,6 +372,8 @@ module tb_axi_slave (
         burst.due = axi_cycle + draw_latency();
         burst.order = 0;
         check_address("AR", araddr, arlen, arsize, arburst);
+        check_free_id("AR", arid);
+        read_requests.push_back('{arid, araddr, arcache, arprot, axi_cycle});
         reads.push_back(burst);
         issued_reads[arid]++;
         ar_count++;
@@ -339,13 +386,18 @@ module tb_axi_slave (
         bvalid <= 0;
       end else if (!bvalid && !hold_b) begin
         int which;
-        which = pick(responses);
+        which = pick(responses, 1);
         if (which >= 0) begin
           check(issued_writes[responses[which].id] > 0, "B for an ID with no write outstanding");
           issued_writes[responses[which].id]--;
           land(responses[which].order);
           bid <= responses[which].id;
           bresp <= 2'b00;
+          if (listed(write_errors, responses[which].address)) begin
+            unlist(write_errors, responses[which].address);
+            bresp <= 2'b10;
+            error_responses++;
+          end
           bvalid <= 1;
           responses.delete(which);
         end
@@ -354,6 +406,8 @@ module tb_axi_slave (
       // read data, one burst at a time
       if (rvalid && rready === 1'b1) begin
         r_count++;
+        if (rresp != 2'b00)
+          error_beats++;
         if (rlast) begin
           rvalid <= 0;
           rlast <= 0;
@@ -366,7 +420,7 @@ module tb_axi_slave (
       end
       if (!reading && !hold_r) begin
         int which;
-        which = pick(reads);
+        which = pick(reads, 0);
         if (which >= 0) begin
           read_burst = reads[which];
           reads.delete(which);
@@ -376,6 +430,11 @@ module tb_axi_slave (
           read_beat = 0;
           rid <= read_burst.id;
           rresp <= 2'b00;
+          read_failing = listed(read_errors, read_burst.address);
+          if (read_failing) begin
+            unlist(read_errors, read_burst.address);
+            rresp <= 2'b10;
+          end
           rdata <= peek(read_burst.address);
           rlast <= read_burst.length == 0;
           rvalid <= 1;

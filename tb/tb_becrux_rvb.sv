@@ -378,6 +378,7 @@ module tb_becrux_rvb;
     sample_in.pulse_frame(pulse);
     wait_until_cycle(pulse + 200);
     frame_origin = pulse;
+    short_frame_begin = -1;
     request = core_cycle;
     regs.read(GLOBAL_FRAME, data);
     answer = core_cycle;
@@ -398,6 +399,7 @@ module tb_becrux_rvb;
     longint request;
     request = core_cycle;
     regs.read(GLOBAL_FRAME, data);
+    short_frame_begin = -1;
     frame_origin = request + 12 - 2 - longint'(data[14:0]);
     frame_number_origin = int'(data[31:16]);
     if (core_cycle > frame_start_cycle(1) - 2500) begin
@@ -405,6 +407,16 @@ module tb_becrux_rvb;
       frame_number_origin++;
       wait_until_cycle(frame_origin + 100);
     end
+  endtask
+
+  // after align_frames, a second pulse ends frame 0 early, so frame 1 begins soon;
+  // the lanes must stay stopped until then
+  task automatic shorten_frame_zero(input int cycles);
+    longint pulse;
+    pulse = core_cycle + longint'(cycles);
+    sample_in.pulse_frame(pulse);
+    short_frame_begin = frame_origin;
+    frame_origin = pulse - FRAME_CYCLES;
   endtask
 
   task automatic lane_write(input int lane, input logic [11:0] offset, input logic [31:0] data);
@@ -495,6 +507,7 @@ module tb_becrux_rvb;
       "registers": lane_tests.registers();
       "external": external_tests.external_lines();
       "axi_reset": external_tests.axi_resets();
+      "streams": external_tests.streams();
       "reset_alone": reset_tests.resets_alone();
       "reset_cycles": reset_tests.reset_each_cycle();
       "reset_random": reset_tests.resets_random();

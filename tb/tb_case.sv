@@ -13,6 +13,8 @@ module tb_case;
   logic [47:0] reads [$];
   logic [79:0] run_writes [$];
   bit writes_done = 0;
+  bit early_writes_done = 0;
+  bit frames_placed = 0;
   logic [31:0] meta [$];
   logic [95:0] input_lines [$];
   logic [63:0] expect_lines [$];
@@ -102,8 +104,13 @@ module tb_case;
     longint started;
     int frame;
     writes_done = 0;
+    early_writes_done = 0;
     foreach (run_writes[i]) begin
       frame = (run_writes[i][79:64] == 16'hFFFF) ? -1 : int'(run_writes[i][79:64]);
+      if (frame >= 0) begin
+        early_writes_done = 1;
+        wait (frames_placed);
+      end
       target = frame_start_cycle(frame + 1) + longint'(run_writes[i][63:48]);
       tb_becrux_rvb.wait_until_cycle(target);
       started = core_cycle;
@@ -115,6 +122,7 @@ module tb_case;
         note($sformatf("case %s: run write %0d started %0d cycles late", name, i,
                        started - target));
     end
+    early_writes_done = 1;
     writes_done = 1;
   endtask
 
@@ -124,6 +132,8 @@ module tb_case;
     bit complete;
     int frames;
     longint pulse;
+    longint second_pulse;
+    int last_early;
     longint done_cycle;
     logic [31:0] data;
     int smallest;
@@ -183,9 +193,15 @@ module tb_case;
     pulse = core_cycle + 40;
     tb_becrux_rvb.sample_in.pulse_frame(pulse);
     frame_origin = pulse;
+    short_frame_begin = -1;
+    frames_placed = 0;
+    last_early = 0;
     foreach (inputs[i])
-      tb_becrux_rvb.sample_in.schedule(frame_start_cycle(inputs[i].frame + 1)
-                                       + longint'(inputs[i].cycle), inputs[i].data);
+      if (inputs[i].frame < 0) begin
+        tb_becrux_rvb.sample_in.schedule(pulse + longint'(inputs[i].cycle), inputs[i].data);
+        if (inputs[i].cycle > last_early)
+          last_early = inputs[i].cycle;
+      end
     // start writes at once, so that run writes early in frame -1 keep their cycles; the
     // frame number is read once those have gone
     tb_becrux_rvb.wait_until_cycle(pulse + 4);
@@ -195,6 +211,7 @@ module tb_case;
     check(done_cycle < frame_start_cycle(0) + 4000,
           $sformatf("case %s: start writes ended %0d cycles into the frame", name,
                     done_cycle - frame_origin));
+    early_writes_done = 0;
     fork
       apply_run_writes(name);
     join_none
@@ -203,6 +220,22 @@ module tb_case;
     check(core_cycle < frame_start_cycle(1) - 100,
           $sformatf("case %s: frame number read after frame -1", name));
     frame_number_origin = int'(data[31:16]);
+
+    // The lanes are stopped in frame -1, so a second pulse ends it once its writes and
+    // input words are in, and case frame 0 begins at that pulse.
+    wait (early_writes_done);
+    tb_becrux_rvb.wait_until_cycle(pulse + longint'(last_early));
+    while (!tb_becrux_rvb.sample_in.idle())
+      @(posedge tb_becrux_rvb.clk_core);
+    second_pulse = core_cycle + 100;
+    tb_becrux_rvb.sample_in.pulse_frame(second_pulse);
+    short_frame_begin = pulse;
+    frame_origin = second_pulse - FRAME_CYCLES;
+    foreach (inputs[i])
+      if (inputs[i].frame >= 0)
+        tb_becrux_rvb.sample_in.schedule(frame_start_cycle(inputs[i].frame + 1)
+                                         + longint'(inputs[i].cycle), inputs[i].data);
+    frames_placed = 1;
 
     // throughput after a whole running frame
     if (workload) begin

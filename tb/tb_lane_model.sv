@@ -53,6 +53,14 @@ module tb_lane_model;
   logic [14:0] inject [MAX_LANES];
   bit          unsupported [MAX_LANES];
 
+  // injections armed in a given slot of a given frame, in order
+  localparam int INJECT_PLANS = 128;
+  logic [14:0] inject_setting [MAX_LANES][INJECT_PLANS];
+  int          inject_frame [MAX_LANES][INJECT_PLANS];
+  int          inject_slot [MAX_LANES][INJECT_PLANS];
+  int          inject_planned [MAX_LANES];
+  int          inject_next [MAX_LANES];
+
   logic [63:0] expected [$];
 
   // external streams: sample k belongs to frame ext_start + k, where ext_start is the
@@ -110,6 +118,8 @@ module tb_lane_model;
       dropped[l] = 0;
       last_slots[l] = 0;
       inject[l] = 0;
+      inject_planned[l] = 0;
+      inject_next[l] = 0;
       unsupported[l] = 0;
     end
     staged.delete();
@@ -150,6 +160,36 @@ module tb_lane_model;
     ext_bank[lane][stream] = read_bank;
     for (int i = 0; i < EXT_SAMPLES; i++)
       ext_samples[lane][stream][i] = 0;
+  endfunction
+
+  // the extent restarts: every sample written so far reads as zero
+  function automatic void restart_stream(int lane, int stream, int frame_number);
+    ext_start[lane][stream] = frame_number;
+    for (int i = 0; i < EXT_SAMPLES; i++)
+      ext_samples[lane][stream][i] = 0;
+  endfunction
+
+  // an injection register write that lands in this slot of this frame
+  function automatic void plan_injection(int lane, int frame_number, int slot_number,
+                                         logic [14:0] setting);
+    int i;
+    i = inject_planned[lane];
+    inject_setting[lane][i] = setting;
+    inject_frame[lane][i] = frame_number;
+    inject_slot[lane][i] = slot_number;
+    inject_planned[lane]++;
+  endfunction
+
+  function automatic void arm_planned(int lane, int frame_number, int slot_number);
+    int i;
+    while (inject_next[lane] < inject_planned[lane]) begin
+      i = inject_next[lane];
+      if (inject_frame[lane][i] > frame_number
+          || (inject_frame[lane][i] == frame_number && inject_slot[lane][i] > slot_number))
+        break;
+      inject[lane] = inject_setting[lane][i];
+      inject_next[lane]++;
+    end
   endfunction
 
   // bank b serves requester (b + floor(n / 2)) mod P in the lookup of slot n
@@ -327,6 +367,7 @@ module tb_lane_model;
     node = sat32(accumulator[lane][op.node_acc]);
 
     // node write and output
+    arm_planned(lane, frame_number, slot_number);
     if (op.node_bank < LOCAL_BANKS) begin
       node_write_t w;
       w.slot = s;

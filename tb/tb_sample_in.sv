@@ -20,9 +20,11 @@ module tb_sample_in (
   longint last_accept_cycle = -1;
   bit checking = 0;
 
-  // clk_core edges after rst_core_n rises before sin_ready must be high
-  int ready_delay = 3;
+  // the core leaves reset on the second clk_core edge after rst_core_n rises, so sin_ready
+  // is low before that edge and high after it; a release on an edge is not judged
   int out_of_reset = 0;
+  realtime released_at = -1.0;
+  bit release_on_edge = 0;
 
   initial begin
     sin_valid = 0;
@@ -56,12 +58,16 @@ module tb_sample_in (
       out_of_reset <= 0;
     else if (out_of_reset < 1000)
       out_of_reset <= out_of_reset + 1;
+    if (rst_core_n === 1'b1 && out_of_reset == 0)
+      release_on_edge = released_at == $realtime;
 
     if (checking) begin
       check(!$isunknown(sin_ready), "sin_ready is unknown");
       if (rst_core_n !== 1'b1)
         check(sin_ready === 1'b0, "sin_ready high during the core reset");
-      else if (out_of_reset >= ready_delay)
+      else if (out_of_reset < 2 && !release_on_edge)
+        check(sin_ready === 1'b0, "sin_ready high before the second clk_core edge after the core reset");
+      else if (out_of_reset >= 2 && (out_of_reset >= 3 || !release_on_edge))
         check(sin_ready === 1'b1, "sin_ready low while the core is out of reset");
     end
 
@@ -88,6 +94,9 @@ module tb_sample_in (
     end else
       sin_frame <= 0;
   end
+
+  always @(posedge rst_core_n)
+    released_at = $realtime;
 
   always @(negedge rst_core_n) begin
     #0.001;

@@ -90,10 +90,13 @@ module tb_tests_lane;
     end
   endfunction
 
-  // run request written in the frame before from_frame, after the words of that frame
-  task automatic set_running(input int lane, input bit run, input int from_frame);
-    for (int f = from_frame; f < PLAN_FRAMES; f++)
-      request_plan[lane][f] = run;
+  // run request written in the frame before from_frame, after the words of that frame,
+  // or with early set, before them
+  task automatic set_running(input int lane, input bit run, input int from_frame,
+                             input bit early = 0);
+    for (int f = from_frame - int'(early); f < PLAN_FRAMES; f++)
+      if (f >= 0)
+        request_plan[lane][f] = run;
     tb_becrux_rvb.lane_write(lane, LANE_CONTROL, {31'b0, run});
     check(core_cycle < frame_start_cycle(from_frame) - 100,
           $sformatf("run request of lane %0d landed too close to the start of frame %0d", lane,
@@ -109,13 +112,18 @@ module tb_tests_lane;
                                    $sformatf("%s: lane %0d delay pointer", what, lane));
   endtask
 
+  // fields that already hold the value, as after reset, are not written again
   task automatic set_context(input int lane, input int k, input int entry, input int length,
                              input int base, input logic [23:0] coef [4]);
-    tb_becrux_rvb.context_write(lane, k, FIELD_ENTRY, 32'(entry));
-    tb_becrux_rvb.context_write(lane, k, FIELD_LENGTH, 32'(length));
-    tb_becrux_rvb.context_write(lane, k, FIELD_BASE, 32'(base));
+    if (tb_becrux_rvb.model.ctx_entry[lane][k] != 9'(entry))
+      tb_becrux_rvb.context_write(lane, k, FIELD_ENTRY, 32'(entry));
+    if (tb_becrux_rvb.model.ctx_length[lane][k] != 15'(length))
+      tb_becrux_rvb.context_write(lane, k, FIELD_LENGTH, 32'(length));
+    if (tb_becrux_rvb.model.ctx_base[lane][k] != 11'(base))
+      tb_becrux_rvb.context_write(lane, k, FIELD_BASE, 32'(base));
     for (int c = 0; c < 4; c++)
-      tb_becrux_rvb.context_write(lane, k, FIELD_COEF + c, {8'b0, coef[c]});
+      if (tb_becrux_rvb.model.ctx_coef[lane][k][c] != coef[c])
+        tb_becrux_rvb.context_write(lane, k, FIELD_COEF + c, {8'b0, coef[c]});
     tb_becrux_rvb.context_write(lane, k, FIELD_ENABLE, 1);
   endtask
 
@@ -177,17 +185,99 @@ module tb_tests_lane;
     return op;
   endfunction
 
-  task automatic bank_collide();
+  // the body's forty nodes of one context, read back after it in the same frame and
+  // summed into accumulator 3 at a quarter, then output
+  function automatic void readback_program(ref instr_t ops [$], input int bank_a,
+                                           input int bank_b);
+    instr_t op;
+    int banks [4];
+    int offsets [4];
+    banks = '{bank_a, bank_a, bank_b, bank_b};
+    offsets = '{0, 20, 10, 30};
+    op = nop();
+    op.acc_we = 1;
+    op.acc_dst = 3;
+    ops.push_back(op);
+    for (int r = 0; r < 4; r++) begin
+      op = nop();
+      op.tap_bank = 3'(banks[r]);
+      op.tap_offset = 11'(offsets[r]);
+      op.stride = 1;
+      op.mul_src = MUL_TAP;
+      op.coef_sel = 1;
+      op.add_src = ADD_ACC;
+      op.acc_dst = 3;
+      op.acc_we = 1;
+      op.loop_begin = (r == 0);
+      op.loop_count = 9;
+      op.loop_end = (r == 3);
+      ops.push_back(op);
+    end
+    op = nop();
+    op.node_acc = 3;
+    op.out_en = 1;
+    op.out_chan = 1;
+    ops.push_back(op);
+  endfunction
+
+  // LFO and ext_base fields of every context take values that no slot of the run uses;
+  // LFO 0 of one context, which the run uses, is left out
+  localparam int SWEPT_FIELDS = 7;
+  int swept_field [SWEPT_FIELDS] = '{FIELD_LFO0, FIELD_LFO0 + 1, FIELD_LFO0 + 2, FIELD_LFO1,
+                                     FIELD_LFO1 + 1, FIELD_LFO1 + 2, FIELD_EXT_BASE};
+
+  function automatic logic [31:0] field_mask(int field);
+    case (field)
+      FIELD_EXT_BASE: return 32'h7;
+      FIELD_LFO0 + 2, FIELD_LFO1 + 2: return 32'h7FF;
+      default: return 32'hFFFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] model_field(int lane, int k, int field);
+    case (field)
+      FIELD_EXT_BASE: return 32'(tb_becrux_rvb.model.ctx_ext_base[lane][k]);
+      FIELD_LFO0, FIELD_LFO1: return 32'(tb_becrux_rvb.model.lfo_phase[lane][k][(field - FIELD_LFO0) / 3]);
+      FIELD_LFO0 + 1, FIELD_LFO1 + 1: return 32'(tb_becrux_rvb.model.lfo_rate[lane][k][(field - FIELD_LFO0) / 3]);
+      default: return 32'(tb_becrux_rvb.model.lfo_depth[lane][k][(field - FIELD_LFO0) / 3]);
+    endcase
+  endfunction
+
+  // The writes land before the serial LFO unit's visits at the frame end, and the reads
+  // follow the model's frame, so both see the rates and phases that the lane uses. One
+  // lane's 112 fields take up to 12,000 cycles at 10 plus 6 clk_reg edges an access.
+  task automatic sweep_fields(input bit reading, input int lane, input int kept_context,
+                              input string what);
+    int frame;
+    frame = tb_becrux_rvb.frame_index_now();
+    for (int k = 0; k < CONTEXTS; k++)
+      for (int i = 0; i < SWEPT_FIELDS; i++) begin
+        if (k == kept_context && swept_field[i] >= FIELD_LFO0 && swept_field[i] < FIELD_LFO1)
+          continue;
+        if (reading)
+          tb_becrux_rvb.regs.expect_read(context_reg(lane, k, swept_field[i]),
+                                         field_mask(swept_field[i]),
+                                         model_field(lane, k, swept_field[i]),
+                                         $sformatf("%s: lane %0d context %0d field %0d", what,
+                                                   lane, k, swept_field[i]));
+        else
+          tb_becrux_rvb.context_write(lane, k, swept_field[i],
+                                      random32() & field_mask(swept_field[i]));
+      end
+    check(tb_becrux_rvb.frame_index_now() == frame && tb_becrux_rvb.frame_cycle_now() < 23800,
+          $sformatf("%s: field sweep ran into the frame end", what));
+  endtask
+
+  // bank collisions in contexts 0 to 4 of every lane: context 0, a six-slot loop body
+  // that ends on bank 3, then one operand slot; contexts 1 and 2 the forty-slot body;
+  // contexts 3 and 4 read the body's nodes back
+  task automatic collide_load();
     instr_t head [$];
     instr_t body [$];
+    instr_t readback [$];
     instr_t op;
     logic [23:0] coef [4];
-    int frames;
 
-    start();
-    frames = 3;
-
-    // context 0: six-slot loop body that ends on bank 3, then one operand slot
     for (int k = 0; k < 6; k++) begin
       op = nop();
       op.tap_bank = 3'((k % 2 == 0) ? 1 : 3);
@@ -223,6 +313,7 @@ module tb_tests_lane;
     head.push_back(op);
     for (int j = 0; j < 40; j++)
       body.push_back(collide_op(j, 2, 3));
+    readback_program(readback, 2, 3);
 
     coef[0] = 24'hC00000;
     coef[1] = 24'h200000;
@@ -231,28 +322,59 @@ module tb_tests_lane;
     for (int l = 0; l < lanes; l++) begin
       tb_becrux_rvb.load_program(l, 64, head);
       tb_becrux_rvb.load_program(l, 128, body);
+      tb_becrux_rvb.load_program(l, 180, readback);
       set_context(l, 0, 64, 37, 0, coef);
       set_context(l, 1, 128, 40, 512, coef);
       set_context(l, 2, 128, 40, 1024, coef);
+      set_context(l, 3, 180, 42, 512, coef);
+      set_context(l, 4, 180, 42, 1024, coef);
     end
+  endtask
 
-    tb_becrux_rvb.find_frames();
+  // after the model has run frame f of three: pointers, context 0 off for frame 2, and
+  // lane 0's field sweep written in frame 1 and read in frame 2
+  task automatic collide_frame(input int f, input int kept_context, input string what);
+    if (f == 1 || f == 3)
+      for (int l = 0; l < lanes; l++)
+        check_pointer(l, what);
+    // context 0 off for one frame moves every later slot
+    if (f == 1 || f == 2)
+      for (int l = 0; l < lanes; l++)
+        tb_becrux_rvb.context_write(l, 0, FIELD_ENABLE, (f == 2) ? 1 : 0);
+    if (f == 1 || f == 2)
+      sweep_fields(f == 2, 0, kept_context, what);
+  endtask
+
+  // words for contexts 0 to 2 of every lane, and for context k of the other programs
+  function automatic void collide_inputs(int frame, int k, int bits);
+    int cycle;
+    cycle = 1000;
+    for (int c = 0; c < ((k >= 0) ? 4 : 3); c++)
+      for (int channel = 0; channel < 2; channel++)
+        for (int l = 0; l < lanes; l++) begin
+          plan_input(frame, cycle, l, (c == 3) ? k : c, channel, random_sample(bits));
+          cycle += 7;
+        end
+  endfunction
+
+  task automatic bank_collide();
+    int frames;
+
+    start();
+    frames = 3;
+    collide_load();
+    tb_becrux_rvb.align_frames();
+    tb_becrux_rvb.shorten_frame_zero(300);
     for (int f = 1; f <= frames; f++)
-      plan_frame_inputs(f, 3, 26);
+      collide_inputs(f, -1, 26);
     schedule_inputs();
     for (int l = 0; l < lanes; l++)
       set_running(l, 1, 1);
 
     for (int f = 1; f <= frames; f++) begin
-      tb_becrux_rvb.wait_frame(f, 6000);
+      tb_becrux_rvb.wait_frame(f, (f == frames) ? 2000 : 6000);
       model_frame(f);
-      if (f == 1 || f == frames)
-        for (int l = 0; l < lanes; l++)
-          check_pointer(l, "bank_collide");
-      // context 0 off for one frame moves every later slot
-      if (f == 1 || f == 2)
-        for (int l = 0; l < lanes; l++)
-          tb_becrux_rvb.context_write(l, 0, FIELD_ENABLE, (f == 2) ? 1 : 0);
+      collide_frame(f, -1, "bank_collide");
     end
     tb_becrux_rvb.compare_outputs("bank_collide", 1, frames);
     for (int l = 0; l < lanes; l++) begin
@@ -296,25 +418,36 @@ module tb_tests_lane;
     ops[slot_b] = op;
   endfunction
 
+  // The datapath programs run in the frames of the bank collisions, from context 5: in
+  // both lanes two interleaved allpass chains, and in lane 0 idle runs that fill the
+  // frame up to a modulated pair that the frame end cuts. Lane 1 echoes the words of
+  // contexts 6 to 15.
   task automatic datapath();
     instr_t chain [$];
     instr_t filler [$];
     instr_t pair [$];
+    instr_t echo [$];
     instr_t op;
     logic [23:0] coef [4];
-    logic [31:0] data;
+    logic [23:0] echo_coef [4];
     int frames;
     int period;
     int slot;
     int chain_length;
+    int chain_context;
     int pair_context;
     int banks_w [4];
     int banks_z [4];
     int delays [4];
+    int first;
+    int slots_before;
 
     start();
     frames = 3;
     period = 2 * (lanes + 1);
+    chain_context = 5;
+    echo_coef = '{COEF_MINUS_ONE, 24'h0, 24'h0, 24'h0};
+    collide_load();
 
     // ramp: one looped slot with stride 1 fills bank 3, offsets 1000 to 1255
     op = nop();
@@ -399,12 +532,12 @@ module tb_tests_lane;
     end
     chain_length = chain.size() + 255;
 
-    // eight idle slots looped 256 times
-    for (int i = 0; i < 8; i++) begin
+    // sixteen idle slots looped 256 times
+    for (int i = 0; i < 16; i++) begin
       op = nop();
       op.loop_begin = (i == 0);
       op.loop_count = 255;
-      op.loop_end = (i == 7);
+      op.loop_end = (i == 15);
       filler.push_back(op);
     end
 
@@ -436,36 +569,62 @@ module tb_tests_lane;
     coef[3] = 24'h600000;
     for (int l = 0; l < lanes; l++) begin
       tb_becrux_rvb.load_program(l, 0, chain);
-      set_context(l, 0, 0, chain_length, 100, coef);
+      set_context(l, chain_context, 0, chain_length, 100, coef);
     end
 
-    // lane 0 fills the frame: eleven filler runs, a shorter one, then the pair context
+    // lane 0 fills the frame: filler runs up to 300 slots before the end, then the pair
+    // context; the bank collisions before the chain take 210 slots
     tb_becrux_rvb.load_program(0, 200, filler);
     tb_becrux_rvb.load_program(0, 220, pair);
-    slot = chain_length;
-    for (int k = 1; k <= 12; k++) begin
+    slot = 210 + chain_length;
+    pair_context = chain_context + 1;
+    while (slot < FRAME_CYCLES - 300 - period) begin
       int length;
       slot = ((slot + period - 1) / period) * period;
-      length = (k < 12) ? 2048 : (FRAME_CYCLES - 300) - slot;
-      set_context(0, k, 200, length, 0, coef);
+      length = (FRAME_CYCLES - 300) - slot;
+      if (length > 4096)
+        length = 4096;
+      set_context(0, pair_context, 200, length, 0, coef);
       slot += length;
+      pair_context++;
     end
-    pair_context = 13;
     set_context(0, pair_context, 220, 600, 100, coef);
     tb_becrux_rvb.context_write(0, pair_context, FIELD_LFO0 + 1, 32'h0731);
     tb_becrux_rvb.context_write(0, pair_context, FIELD_LFO0 + 2, 32'd40);
     tb_becrux_rvb.context_write(0, pair_context, FIELD_LFO0, 32'h1234);
 
+    // lane 1 echoes the words of the contexts after the chain, and takes words from frame 0
+    echo_program(echo);
+    tb_becrux_rvb.load_program(1, 100, echo);
+    for (int k = chain_context + 1; k < CONTEXTS; k++)
+      set_context(1, k, 100, 2, 0, echo_coef);
+
+    // Frame 0 gets an odd frame number, and frame 2, of the same parity, leaves out the
+    // words of echo contexts 8 to 15. Their registers must then read zero while
+    // contexts 0 to 7 of the same set get their words.
     tb_becrux_rvb.align_frames();
+    if (frame_number_origin % 2 == 0)
+      tb_becrux_rvb.align_frames();
+    tb_becrux_rvb.shorten_frame_zero(700);
+    set_running(1, 1, 1, 1);
+    set_running(0, 1, 1);
+    first = int'(core_cycle - frame_start_cycle(0)) + 20;
     for (int f = 1; f <= frames; f++)
-      plan_frame_inputs(f, 1, 24);
+      collide_inputs(f, chain_context, 24);
+    for (int f = 0; f <= 2; f++)
+      for (int k = chain_context + 1; k < CONTEXTS; k++)
+        for (int c = 0; c < 2; c++)
+          if (f != 2 || k < 8)
+            plan_input(f, ((f == 0) ? first : 2000) + 8 * k + 4 * c, 1, k, c, random_sample(28));
     schedule_inputs();
-    for (int l = 0; l < lanes; l++)
-      set_running(l, 1, 1);
+    model_frame(0);
 
     for (int f = 1; f <= frames; f++) begin
-      tb_becrux_rvb.wait_frame(f, 6000);
+      tb_becrux_rvb.wait_frame(f, (f == frames) ? 2000 : 6000);
       model_frame(f);
+      // the count register holds the last whole frame, frame 1 while frame 2 runs
+      if (f == 1)
+        slots_before = tb_becrux_rvb.model.last_slots[0];
       if (f == 1 || f == 3)
         tb_becrux_rvb.regs.expect_read(context_reg(0, pair_context, FIELD_LFO0), 32'hFFFF,
                                        32'(tb_becrux_rvb.model.lfo_phase[0][pair_context][0]),
@@ -477,15 +636,21 @@ module tb_tests_lane;
         tb_becrux_rvb.regs.expect_read(context_reg(0, pair_context, FIELD_LFO0), 32'hFFFF,
                                        32'(tb_becrux_rvb.model.lfo_phase[0][pair_context][0]),
                                        "datapath: LFO phase in use after a phase write");
-        tb_becrux_rvb.regs.expect_read(lane_reg(0, LANE_SLOTS), 32'h7FFF,
-                                       32'(tb_becrux_rvb.model.last_slots[0]),
+        tb_becrux_rvb.regs.expect_read(lane_reg(0, LANE_SLOTS), 32'h7FFF, 32'(slots_before),
                                        "datapath: slots in the last frame");
       end
+      // two echo contexts with a length are off for frame 2
+      if (f == 1 || f == 2)
+        for (int k = 7; k <= 8; k++)
+          tb_becrux_rvb.context_write(1, k, FIELD_ENABLE, (f == 2) ? 1 : 0);
+      collide_frame(f, pair_context, "datapath");
     end
     tb_becrux_rvb.compare_outputs("datapath", 1, frames);
-    expect_flags(0, 8'b1100_0111, 8'b0000_0001, "datapath");
+    expect_flags(0, 8'b1110_0111, 8'b0000_0001, "datapath");
     for (int l = 1; l < lanes; l++)
-      expect_flags(l, 8'b1100_0111, 8'b0, "datapath");
+      expect_flags(l, 8'b1110_0111, 8'b0, "datapath");
+    for (int l = 0; l < lanes; l++)
+      expect_model_status(l, "datapath");
   endtask
 
   // every context of every lane turns its two input words round, negated
@@ -522,7 +687,7 @@ module tb_tests_lane;
 
     start();
     frames = 3;
-    contexts = 8;
+    contexts = CONTEXTS;
     echo_program(ops);
     coef = '{COEF_MINUS_ONE, 24'h0, 24'h0, 24'h0};
     for (int l = 0; l < lanes; l++) begin
@@ -532,6 +697,7 @@ module tb_tests_lane;
     end
 
     tb_becrux_rvb.align_frames();
+    tb_becrux_rvb.shorten_frame_zero(400);
     for (int f = 1; f <= frames; f++) begin
       cycle = 1000;
       for (int k = 0; k < contexts; k++)
@@ -560,7 +726,7 @@ module tb_tests_lane;
     tb_becrux_rvb.sample_out.hold_to = frame_start_cycle(frames + 1) + 2000;
 
     for (int f = 1; f <= frames + 1; f++) begin
-      tb_becrux_rvb.wait_frame(f, 12000);
+      tb_becrux_rvb.wait_frame(f, 3000);
       model_frame(f);
       case (f)
         1: begin
@@ -588,6 +754,9 @@ module tb_tests_lane;
             set_running(l, 0, 4);
         default: ;
       endcase
+      // lane 1's context fields, which its echo program does not use
+      if (f == 1 || f == 2)
+        sweep_fields(f == 2, 1, -1, "inputs");
     end
     tb_becrux_rvb.compare_outputs("inputs", 1, frames);
     for (int l = 0; l < lanes; l++) begin
@@ -623,27 +792,22 @@ module tb_tests_lane;
     tb_becrux_rvb.model.inject[lane] = setting;
   endtask
 
-  // lane 0 takes the single data-bit error and a dropped pointer write; lane 1 a
-  // dropped microcode write, a double error and a stop for frame 2; the check-bit
-  // error and the bit named twice go to lanes 2 and 3, or to lanes 0 and 1 a frame
-  // later when there are only two lanes
-  task automatic registers();
+  // The register checks run in four running frames; lane 1 is stopped in the second.
+  // Lane 0 takes the single data-bit error and a dropped pointer write; lane 1 a
+  // dropped microcode write, a double error and a stop. The check-bit error and the
+  // bit named twice go to lanes 2 and 3, or to lanes 0 and 1 a running frame later
+  // when there are only two lanes.
+  logic [14:0] register_settings [4] = '{{1'b1, 1'b0, 1'b1, 6'd0, 6'd3}, {1'b1, 1'b1, 1'b1, 6'd37, 6'd5},
+                                          {1'b1, 1'b0, 1'b1, 6'd0, 6'd34}, {1'b1, 1'b1, 1'b1, 6'd9, 6'd9}};
+  logic [63:0] register_word;
+
+  // slot 0 writes the word, slot 12 reads it back a running frame later
+  task automatic registers_setup(input int entry, input int k);
     instr_t ops [$];
     instr_t op;
     logic [23:0] coef [4];
     logic [31:0] data;
-    logic [63:0] word;
-    logic [14:0] settings [4];
-    int frames;
-    int last;
 
-    start();
-    frames = 4;
-    last = lanes - 1;
-    settings = '{{1'b1, 1'b0, 1'b1, 6'd0, 6'd3}, {1'b1, 1'b1, 1'b1, 6'd37, 6'd5},
-                 {1'b1, 1'b0, 1'b1, 6'd0, 6'd34}, {1'b1, 1'b1, 1'b1, 6'd9, 6'd9}};
-
-    // slot 0 writes the word, slot 12 reads it back a frame later
     op = nop();
     op.node_bank = 0;
     op.node_offset = 0;
@@ -670,8 +834,8 @@ module tb_tests_lane;
     ops.push_back(op);
     coef = '{COEF_MINUS_ONE, COEF_MINUS_ONE, 24'h0, 24'h0};
     for (int l = 0; l < lanes; l++) begin
-      tb_becrux_rvb.load_program(l, 300, ops);
-      set_context(l, 0, 300, ops.size(), 40, coef);
+      tb_becrux_rvb.load_program(l, entry, ops);
+      set_context(l, k, entry, ops.size(), 40, coef);
     end
 
     // lanes that are not part of LANES read zero and ignore writes
@@ -681,79 +845,79 @@ module tb_tests_lane;
     tb_becrux_rvb.regs.expect_read(16'hE000, 32'hFFFF_FFFF, 0, "registers: block 14");
 
     // microcode reads back while stopped
-    tb_becrux_rvb.regs.read(lane_reg(1, 12'h258), data);
-    word = ops[0];
-    check(data === word[31:0], $sformatf("registers: microcode low half reads %08h", data));
+    tb_becrux_rvb.regs.read(lane_reg(1, 12'(entry * 2)), data);
+    register_word = ops[0];
+    check(data === register_word[31:0],
+          $sformatf("registers: microcode low half reads %08h", data));
+  endtask
 
-    tb_becrux_rvb.find_frames();
-    for (int f = 1; f <= frames; f++)
-      plan_frame_inputs(f, 1, 30);
-    schedule_inputs();
-    for (int l = 0; l < lanes; l++)
-      set_running(l, 1, 1);
+  // the register checks of running frame step (1 to 4), after the model has run it;
+  // lane 1 must stop after step 1 and run again at step 3, which the caller requests
+  task automatic registers_step(input int step, input int entry, input int k);
+    logic [31:0] data;
+    int last;
+    last = lanes - 1;
+    case (step)
+      1: begin
+        for (int l = 0; l < lanes; l++)
+          check_pointer(l, "registers");
 
-    for (int f = 1; f <= frames; f++) begin
-      tb_becrux_rvb.wait_frame(f, 6000);
-      model_frame(f);
-      case (f)
-        1: begin
-          for (int l = 0; l < lanes; l++)
-            check_pointer(l, "registers");
+        // microcode and pointer writes to a running lane are dropped and flagged
+        tb_becrux_rvb.regs.write(lane_reg(1, 12'(entry * 2)), 32'hFFFF_FFFF);
+        tb_becrux_rvb.regs.write(lane_reg(1, 12'(entry * 2 + 1)), 32'hFFFF_FFFF);
+        tb_becrux_rvb.model.flags[1][FLAG_UCODE_DROP] = 1;
+        tb_becrux_rvb.regs.expect_read(lane_reg(1, 12'(entry * 2)), 32'hFFFF_FFFF, 0,
+                                       "registers: microcode read while running");
+        tb_becrux_rvb.lane_write(0, LANE_POINTER, 32'(tb_becrux_rvb.model.pointer[0]) + 100);
+        tb_becrux_rvb.model.flags[0][FLAG_PTR_DROP] = 1;
 
-          // microcode and pointer writes to a running lane are dropped and flagged
-          tb_becrux_rvb.regs.write(lane_reg(1, 12'h258), 32'hFFFF_FFFF);
-          tb_becrux_rvb.regs.write(lane_reg(1, 12'h259), 32'hFFFF_FFFF);
-          tb_becrux_rvb.model.flags[1][FLAG_UCODE_DROP] = 1;
-          tb_becrux_rvb.regs.expect_read(lane_reg(1, 12'h258), 32'hFFFF_FFFF, 0,
-                                         "registers: microcode read while running");
-          tb_becrux_rvb.lane_write(0, LANE_POINTER, 32'(tb_becrux_rvb.model.pointer[0]) + 100);
-          tb_becrux_rvb.model.flags[0][FLAG_PTR_DROP] = 1;
+        // errors injected into the next node write of each lane
+        inject(0, register_settings[0]);
+        inject(1, register_settings[1]);
+        if (lanes > 2)
+          inject(2, register_settings[2]);
+        if (lanes > 3)
+          inject(3, register_settings[3]);
 
-          // errors injected into the next node write of each lane
-          inject(0, settings[0]);
-          inject(1, settings[1]);
-          if (lanes > 2)
-            inject(2, settings[2]);
-          if (lanes > 3)
-            inject(3, settings[3]);
-
-          // coefficient change, seen from the next frame because slot 12 has passed
-          tb_becrux_rvb.context_write(last, 0, FIELD_COEF + 1, 32'h00C00000);
-
-          set_running(1, 0, 2);
+        // coefficient change, seen from the next frame because slot 12 has passed
+        tb_becrux_rvb.context_write(last, k, FIELD_COEF + 1, 32'h00C00000);
+      end
+      2: begin
+        check_pointer(0, "registers: after a dropped pointer write");
+        tb_becrux_rvb.regs.expect_read(lane_reg(0, LANE_INJECT), 32'h4000, 0,
+                                       "registers: armed bit after the injected write");
+        tb_becrux_rvb.regs.expect_read(lane_reg(1, LANE_INJECT), 32'h4000, 32'h4000,
+                                       "registers: armed bit of a stopped lane");
+        tb_becrux_rvb.regs.expect_read(lane_reg(1, LANE_CONTROL), 32'h3, 32'h0,
+                                       "registers: control of a stopped lane");
+        tb_becrux_rvb.regs.read(lane_reg(1, 12'(entry * 2 + 1)), data);
+        check(data === register_word[63:32],
+              $sformatf("registers: dropped microcode write changed the high half to %08h",
+                        data));
+        if (lanes == 2) begin
+          inject(0, register_settings[2]);
+          tb_becrux_rvb.regs.expect_read(lane_reg(0, LANE_INJECT), 32'h4000, 32'h4000,
+                                         "registers: armed bit after arming");
         end
-        2: begin
-          check_pointer(0, "registers: after a dropped pointer write");
-          tb_becrux_rvb.regs.expect_read(lane_reg(0, LANE_INJECT), 32'h4000, 0,
-                                         "registers: armed bit after the injected write");
-          tb_becrux_rvb.regs.expect_read(lane_reg(1, LANE_INJECT), 32'h4000, 32'h4000,
-                                         "registers: armed bit of a stopped lane");
-          tb_becrux_rvb.regs.expect_read(lane_reg(1, LANE_CONTROL), 32'h3, 32'h0,
-                                         "registers: control of a stopped lane");
-          tb_becrux_rvb.regs.read(lane_reg(1, 12'h259), data);
-          check(data === word[63:32],
-                $sformatf("registers: dropped microcode write changed the high half to %08h",
-                          data));
-          set_running(1, 1, 3);
-          tb_becrux_rvb.regs.expect_read(lane_reg(1, LANE_CONTROL), 32'h3, 32'h1,
-                                         "registers: control after a run request");
-          if (lanes == 2) begin
-            inject(0, settings[2]);
-            tb_becrux_rvb.regs.expect_read(lane_reg(0, LANE_INJECT), 32'h4000, 32'h4000,
-                                           "registers: armed bit after arming");
-          end
-        end
-        3: begin
-          check_pointer(1, "registers: after a stopped frame");
-          tb_becrux_rvb.regs.expect_read(lane_reg(0, LANE_CONTROL), 32'h7, 32'h3,
-                                         "registers: control of a running lane");
-          if (lanes == 2)
-            inject(1, settings[3]);
-        end
-        default: ;
-      endcase
-    end
-    tb_becrux_rvb.compare_outputs("registers", 1, frames);
+      end
+      3: begin
+        check_pointer(1, "registers: after a stopped frame");
+        tb_becrux_rvb.regs.expect_read(lane_reg(0, LANE_CONTROL), 32'h7, 32'h3,
+                                       "registers: control of a running lane");
+        if (lanes == 2)
+          inject(1, register_settings[3]);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // lane 1 asks to run again while stopped
+  task automatic registers_restart_check();
+    tb_becrux_rvb.regs.expect_read(lane_reg(1, LANE_CONTROL), 32'h3, 32'h1,
+                                   "registers: control after a run request");
+  endtask
+
+  task automatic registers_finish();
     for (int l = 0; l < lanes; l++) begin
       expect_model_flags(l, 8'b1100_1111, "registers");
       expect_model_status(l, "registers");
@@ -770,6 +934,35 @@ module tb_tests_lane;
     tb_becrux_rvb.regs.expect_read(lane_reg(1, LANE_UNCORRECTABLE), 32'hFFFF, 0,
                                    "registers: uncorrectable count after a write");
     expect_model_flags(0, 8'b0100_0110, "registers: after clearing sec_single");
+  endtask
+
+  task automatic registers();
+    int frames;
+
+    start();
+    frames = 4;
+    registers_setup(300, 0);
+    tb_becrux_rvb.align_frames();
+    tb_becrux_rvb.shorten_frame_zero(300);
+    for (int f = 1; f <= frames; f++)
+      plan_frame_inputs(f, 1, 30);
+    schedule_inputs();
+    for (int l = 0; l < lanes; l++)
+      set_running(l, 1, 1);
+
+    for (int f = 1; f <= frames; f++) begin
+      tb_becrux_rvb.wait_frame(f, 6000);
+      model_frame(f);
+      registers_step(f, 300, 0);
+      if (f == 1)
+        set_running(1, 0, 2);
+      if (f == 2) begin
+        set_running(1, 1, 3);
+        registers_restart_check();
+      end
+    end
+    tb_becrux_rvb.compare_outputs("registers", 1, frames);
+    registers_finish();
   endtask
 
 endmodule

@@ -77,7 +77,8 @@ module tb_tests_reset;
     lanes = tb_becrux_rvb.lanes;
     frames = 2;
     load_echo(4);
-    tb_becrux_rvb.find_frames();
+    tb_becrux_rvb.align_frames();
+    tb_becrux_rvb.shorten_frame_zero(300);
     plan_echo_inputs(1, frames, 4, 500);
     tb_becrux_rvb.lane_tests.schedule_inputs();
     for (int l = 0; l < lanes; l++)
@@ -292,6 +293,32 @@ module tb_tests_reset;
     end
     check(tb_becrux_rvb.axi.ar_count == 0 && tb_becrux_rvb.axi.aw_count == 0,
           "reset_cycles: AXI transfers with no external stream enabled");
+    test_mode_resets();
+  endtask
+
+  // In test mode each domain's reset follows its pin without the synchronizer, so a
+  // register read completes with the pins high, and sin_ready and reg_ack follow
+  // their pins at once. test_mode changes only while every pin is high.
+  task automatic test_mode_resets();
+    logic [31:0] data;
+    tb_becrux_rvb.sample_in.checking = 0;
+    tb_becrux_rvb.test_mode = 1;
+    tb_becrux_rvb.wait_core_cycles(10);
+    tb_becrux_rvb.regs.expect_read(GLOBAL_ID, 32'hFFFF_0000, {ID_SIGNATURE, 16'h0},
+                                   "test mode: identification read");
+    tb_becrux_rvb.rst_core_n = 0;
+    #0.01;
+    check(tb_becrux_rvb.sin_ready === 1'b0, "test mode: sin_ready high with rst_core_n low");
+    #(tb_becrux_rvb.core_reset_ns);
+    tb_becrux_rvb.rst_core_n = 1;
+    #0.01;
+    check(tb_becrux_rvb.sin_ready === 1'b1, "test mode: sin_ready low at once after rst_core_n rose");
+    tb_becrux_rvb.reg_reset(tb_becrux_rvb.reg_reset_ns);
+    tb_becrux_rvb.regs.expect_read(GLOBAL_ID, 32'hFFFF_0000, {ID_SIGNATURE, 16'h0},
+                                   "test mode: read after a register reset");
+    tb_becrux_rvb.wait_core_cycles(10);
+    tb_becrux_rvb.test_mode = 0;
+    tb_becrux_rvb.reset_and_clear();
   endtask
 
   // one context reads every word of every bank into accumulator 0 and outputs the sum
@@ -331,7 +358,8 @@ module tb_tests_reset;
       tb_becrux_rvb.load_program(l, 0, ops);
       tb_becrux_rvb.lane_tests.set_context(l, 0, 0, LOCAL_BANKS * BANK_WORDS + 2, 0, coef);
     end
-    tb_becrux_rvb.find_frames();
+    tb_becrux_rvb.align_frames();
+    tb_becrux_rvb.shorten_frame_zero(300);
     for (int l = 0; l < lanes; l++)
       tb_becrux_rvb.lane_tests.set_running(l, 1, 1);
     tb_becrux_rvb.wait_frame(1, 12600);
