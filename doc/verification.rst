@@ -498,12 +498,17 @@ two at a time in Verilator, all passed: ``cases`` (677,252 cycles, 27.7 s),
 ``bank_collide`` (75,622, 3.2 s) and ``registers`` (87,293, 3.7 s). They were
 not run in the four-state simulator with this bench.
 
-``streams`` fails two checks in both simulators (section Known misses).
+``streams`` first failed two comparisons of register 0x1C3, which counted only
+the writes lost to an AXI reset and not the write that failed with SLVERR, as
+the interface specification counts them (section Global registers). The RTL
+now counts both, and the sign-off bench check then passed with every run.
 
-The mutation check of the sign-off command was run with those two comparisons
-accepting 2 or 3, so that every run passes with no mutant on. It caught 27 of
-30 mutants over all modules and 16 of 20 in control logic, against bars of 26
-and 14 and against 16 and 6 with the previous bench. These survived:
+The mutation check of the sign-off command, run with those two comparisons
+accepting 2 or 3 before the RTL fix, caught 27 of 30 mutants over all modules
+and 16 of 20 in control logic, against bars of 26 and 14 and against 16 and 6
+with the previous bench. After the fix it passed, with the strict comparisons
+(run from a clean worktree of the bench commit). These survived the first
+run:
 
 .. list-table::
    :header-rows: 1
@@ -555,14 +560,6 @@ evaluation of clock triggers, of which every gated register field adds one.
 
 Known misses
 ============
-
-``streams`` fails two comparisons. Register 0x1C3 reads 2 after the write that
-failed with SLVERR and the two writes lost to the AXI reset, where the interface
-specification counts writes "lost to an AXI reset or failed with an error
-response", which gives 3 (section Global registers). The RTL counts only the
-writes lost to an AXI reset. The failed write is otherwise handled as a lost
-write: its stream sets the lost bit, advances its generation and restarts its
-extent. Every other check of the run passes.
 
 With the previous bench, four runs (``cases``, ``axi_reset``, ``reset_alone``
 and ``reset_random``) failed in the four-state simulator at the first AXI reset
