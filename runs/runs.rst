@@ -80,3 +80,12 @@ otherwise. A dash means the figure does not exist at that stage.
      - 0
      - 69,463 (with taps and buffers)
      - Clean route
+   * - 7fd46d8 with the new bench
+     - detailed routing (route check, extracted)
+     - +14.8
+     - 0
+     - +8.5
+     - none over real capacity
+     - 0
+     - -
+     - this table (validation run of the lost-write counter fix)

@@ -31,7 +31,7 @@ and the mutation check and the rest of sign-off have not been run whole. Open it
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.868 ns, 26 ps uncertainty | +61.5 ps WNS, extracted | Clean route, route-8 |
+| core clock, setup at SS with 5% OCV | 0.868 ns, 26 ps uncertainty | +61.5 ps WNS, extracted; +14.8 ps after the lost-write counter fix was synthesized again | Clean route, route-8; runs table, commit 7fd46d8 |
 | hold at FF, 8 ps uncertainty | met | +10.0 ps (func), +8.5 ps (shift) | Clean route, route-8 |
 | fabric and register clocks | 1.0 and 5.0 ns | met (in the WNS above) | Clean route, route-8 |
 | sign-off slack and electrical checks | pass | slack 39 of 39, electrical 13 of 13 (those checks alone) | Clean route, route-8 |
