@@ -18,7 +18,14 @@ module rvb_reset_sync (
     end
   end
 
-  // scan controls the domain reset from the pin while test_mode is set
-  assign rst = test_mode ? !rst_n : second_stage;
+  // Scan controls the domain reset from the pin while test_mode is set. The two terms are kept as
+  // nets of their own: merged into the logic of the reset's loads, the pin term stays on paths that
+  // test_mode = 0 leaves unsensitized, and timing and the crossing search would see the raw reset
+  // reach every register of the domain.
+  (* keep *) logic pin_term;
+  (* keep *) logic sync_term;
+  assign pin_term  = test_mode & !rst_n;
+  assign sync_term = !test_mode & second_stage;
+  assign rst = pin_term | sync_term;
 
 endmodule
