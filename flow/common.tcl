@@ -104,3 +104,36 @@ proc keep_out {x1 y1 x2 y2} {
         }
     }
 }
+
+# An input port meets logic only through a buffer of its own. Setup repair may take out a
+# buffer that placement put at a port, which buffer_ports had then taken as the port's
+# buffer, so each repair stage puts one back where an input port's net reaches anything
+# else. Clock ports are left to the tree builder.
+proc buffer_bare_ports {} {
+    set clocks $::env(CLOCK_PORTS)
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clocks} {
+            continue
+        }
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 0} {
+            continue
+        }
+        if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+            set master [[[lindex $iterms 0] getInst] getMaster]
+            if {[regexp {^BUF} [$master getName]]} {
+                continue
+            }
+        }
+        lappend bare [$net getName]
+    }
+    foreach name $bare {
+        insert_buffer -net [get_nets $name] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer
+    }
+    puts "buffer_bare_ports: [llength $bare] input ports given a buffer"
+}

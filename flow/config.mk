@@ -62,6 +62,7 @@ export SCAN_IN ?= scan_in
 export SCAN_OUT ?= scan_out
 export SYNC_FIRST_STAGE ?= first_stage
 export CLOCK_PORTS ?= clk_core clk_axi clk_reg
+export PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 
 # placement
 export PLACE_DENSITY ?= 0.60

@@ -41,6 +41,7 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+buffer_bare_ports
 
 detailed_placement
 check_placement -verbose

@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 # Setup repair aims at the margin that the kit update's wire capacitance will take.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(ECO_MARGIN_PS)
+buffer_bare_ports
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -29,6 +29,7 @@ report_tns -min
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/hold_before.txt
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 
