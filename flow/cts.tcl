@@ -110,6 +110,8 @@ foreach {iterm net} $macro_clocks {
     $buffer setPlacementStatus PLACED
     puts [format "cts: %-50s from %-40s %6.1f um" [$inst getName] [$nearest getName] [microns $best]]
 }
+# buffers made here through the database have no supply connections yet
+global_connect
 
 detailed_placement
 check_placement -verbose
