@@ -35,7 +35,8 @@ def main():
 
     figures = read_figures(arguments.figures)
     open_items = read_open_items(arguments.pending)
-    expected = ("route_drc", "route_unrouted", "route_unconstrained", "route_setup_ns", "route_hold_ns")
+    expected = ("route_drc", "route_unrouted", "route_unconstrained", "route_supply_open", "route_macro_illegal",
+                "route_setup_ns", "route_hold_ns")
 
     failed = 0
     for key in expected:

@@ -36,6 +36,62 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# supply pins of cells and macros that no supply net reaches
+set supply_open 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne [$mterm getSigType]} {
+            incr supply_open
+        }
+    }
+}
+
+# macros that are not fixed, reach past the die, or overlap another macro
+set block [ord::get_db_block]
+set die [$block getDieArea]
+# the die is an L whose notch takes the northeast corner of its box
+lassign [notch_corner] notch_x notch_y
+set notch_x [dbu $notch_x]
+set notch_y [dbu $notch_y]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set macro_illegal 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"
+            && [$inst getPlacementStatus] ne "COVER"} {
+        incr macro_illegal
+        continue
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        incr macro_illegal
+        continue
+    }
+    if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+        incr macro_illegal
+        continue
+    }
+    foreach other $macros {
+        if {$other eq $inst} {
+            continue
+        }
+        set box2 [$other getBBox]
+        if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax] && [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+            incr macro_illegal
+            break
+        }
+    }
+}
+
 # Shorts are counted by the router's check above, so extraction goes on past them.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $reports/check.spef
@@ -69,6 +125,8 @@ set figures [open $reports/check.txt w]
 puts $figures "route_drc $violations"
 puts $figures "route_unrouted $unrouted"
 puts $figures "route_unconstrained $unconstrained"
+puts $figures "route_supply_open $supply_open"
+puts $figures "route_macro_illegal $macro_illegal"
 puts $figures "route_setup_ns [format %.4f [expr {[sta::worst_slack_cmd max] / 1e-9}]]"
 puts $figures "route_hold_ns [format %.4f [expr {[sta::worst_slack_cmd min] / 1e-9}]]"
 close $figures
