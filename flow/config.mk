@@ -23,6 +23,9 @@ export NOTCH_WIDTH_SHARE ?= 0.40
 export NOTCH_HEIGHT_SHARE ?= 0.35
 export BAND_HEIGHT ?= 60
 export CORE_MARGIN ?= 0.27
+# Frozen at the RTL freeze: the height that 62% of the measured area gave at commit aa5429a.
+# Empty, the height follows CORE_UTILIZATION again.
+export DIE_HEIGHT ?= 401.490
 
 # floorplan: macros
 export DELAY_MACRO ?= fakeram7_2048x39

@@ -44,6 +44,10 @@ set l_area [expr {($macro_area + $cell_area) / $::env(CORE_UTILIZATION)}]
 set width [expr {ceil($south_edge / $site_width) * $site_width}]
 set height [expr {$l_area / (1.0 - $notch_share) / $width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
+# From the RTL freeze on, the outline is frozen: the height no longer follows the netlist's area.
+if {[info exists ::env(DIE_HEIGHT)] && $::env(DIE_HEIGHT) ne ""} {
+    set height [expr {round($::env(DIE_HEIGHT) / $row_height) * $row_height}]
+}
 set notch_x [expr {round((1.0 - $::env(NOTCH_WIDTH_SHARE)) * $width / $site_width) * $site_width}]
 set notch_y [expr {round((1.0 - $::env(NOTCH_HEIGHT_SHARE)) * $height / $row_height) * $row_height}]
 set outline [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
