@@ -44,11 +44,21 @@ $(ROUTE_CHECK): $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb scripts/route_check.
 route-check: $(ROUTE_CHECK)
 	$(PYTHON) scripts/check_route.py $(ROUTE_CHECK) --pending signoff/pending
 
+# The power grid is frozen for the kit update's ECO: the layout's special nets against the
+# record written at the freeze. Fill adds no supply wiring, so the routed layout serves.
+FROZEN_GRID := signoff/frozen_power_grid.txt
+GRID_LAYOUT ?= $(FLOW_OUT)/detail_route/$(DESIGN_NAME).def
+.PHONY: power-grid freeze-power-grid
+power-grid: $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb
+	$(PYTHON) scripts/check_power_grid.py --def $(GRID_LAYOUT) --check $(FROZEN_GRID)
+freeze-power-grid: $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb
+	$(PYTHON) scripts/check_power_grid.py --def $(GRID_LAYOUT) --write $(FROZEN_GRID)
+
 # the command that CI runs
-test: front bench-long place early floorplan-check route-check equiv
+test: front bench-long place early floorplan-check route-check power-grid equiv
 
 front:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/front
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/front
 
 # bench runs beyond the sign-off bench budget: the other cases, external lines, AXI reset.
 # The simulator's own report lines start with '- ' and follow the verdict.
@@ -71,7 +81,8 @@ early: $(FLOW_PLACED)
 # the whole sign-off run and the project's own checks
 signoff: gds
 	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) floorplan-check vt-share route-check clock-slew scan-shift reset-x-rtl reset-x-netlist equiv
+	$(MAKE) floorplan-check vt-share route-check power-grid clock-slew reset-x-rtl reset-x-netlist equiv
+	$(MAKE) scan-shift SCAN_DEF=$(FLOW_FINAL).def SIM_OUT=build/sim_final
 
 clean:
 	rm -rf build/*
