@@ -9,6 +9,7 @@ export CTS_MAX_WIRE ?= 40
 # repair
 export SETUP_MARGIN_PS ?= $(ECO_MARGIN_PS)
 export HOLD_MARGIN_PS ?= 10
+export SCAN_IN_HOLD_MARGIN_PS ?= 20
 export MACRO_HOLD_UNCERTAINTY_PS ?= 30
 export SLEW_MARGIN_PCT ?= 20
 export SLVT_SHARE_MAX ?= 28
@@ -61,7 +62,12 @@ $(FLOW_OUT)/final/clock_slew.tsv: $(FLOW_FINAL).def scripts/check_clock_slew.py 
 	$(PYTHON) scripts/check_clock_slew.py --def $< --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
 		--corner SS --corner TT:typical --corner FF --executable $(OPENROAD_EXE) --out $@
 
-.PHONY: cts route final gds handoff clock-slew
+$(FLOW_FINAL).png: $(FLOW_FINAL).def flow/picture.tcl
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_OUT)/final/picture.log 2>&1 \
+		|| { tail -n 20 $(FLOW_OUT)/final/picture.log; exit 1; }
+
+.PHONY: cts route final gds handoff clock-slew final-picture
+final-picture: $(FLOW_FINAL).png
 cts: $(FLOW_OUT)/shift_repair/$(DESIGN_NAME).odb
 route: $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb
 final: $(FLOW_FINAL).def $(FLOW_FINAL).v

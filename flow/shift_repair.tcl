@@ -18,6 +18,20 @@ set_dont_use [read_list $::env(DONT_USE_LIST)]
 unset_dont_use [get_lib_cells */SDFH*]
 set_propagated_clock [all_clocks]
 
+# No later stage repairs the scan inputs, since the functional constraints cut their hold.
+# In the first whole sign-off run, routing had moved a chain head's clock against the
+# inputs' reference by enough to leave scan_in[23] 1.5 ps short at every corner, so their
+# hold is repaired here with SCAN_IN_HOLD_MARGIN_PS more, by an earlier minimum arrival.
+set first 0
+foreach {clock chains} $::env(SCAN_DOMAIN_CHAINS) {
+    set scan_inputs {}
+    for {set index $first} {$index < $first + $chains} {incr index} {
+        lappend scan_inputs "$::env(SCAN_IN)\[$index\]"
+    }
+    set_input_delay {*}[at_mean_arrival $clock] -min -$::env(SCAN_IN_HOLD_MARGIN_PS) [get_ports $scan_inputs]
+    incr first $chains
+}
+
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
