@@ -61,19 +61,30 @@ front:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/front
 
 # bench runs beyond the sign-off bench budget: the other cases, external lines, AXI reset.
-# The simulator's own report lines start with '- ' and follow the verdict.
+# The bench's initial processes become one C++ file of about 30 MB, which took the compiler
+# 17 to 35 minutes with optimization; without it the build takes under two minutes and a
+# run of 677,000 core cycles about two. The simulator's own report lines start with '- '
+# and follow the verdict.
 BENCH_LONG := cases external axi_reset
 BENCH_DIR := build/bench_long
-.PHONY: bench-long
-bench-long:
+BENCH_SIM := $(BENCH_DIR)/obj/simv
+BENCH_SOURCES := rtl/files.f tb/files.f $(SYNTH_RTL) $(wildcard tb/*.sv sim/macros/* sim/cells/*)
+
+$(BENCH_SIM): $(BENCH_SOURCES)
+	rm -rf $(BENCH_DIR)/obj
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal --top-module tb_becrux_rvb -Mdir $(BENCH_DIR)/obj \
-		-o simv -f rtl/files.f -f tb/files.f > $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
-	for run in $(BENCH_LONG); do \
-		$(BENCH_DIR)/obj/simv +test=$$run +period_ns=0.868 > $(BENCH_DIR)/$$run.log 2>&1; \
-		grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1 | grep -qx "BENCH PASS" || { echo "$$run failed"; tail -n 5 $(BENCH_DIR)/$$run.log; exit 1; }; \
-		echo "$$run passed"; \
-	done
+	verilator --cc --main --exe --timing -Wno-fatal --top-module tb_becrux_rvb -Mdir $(BENCH_DIR)/obj -o simv \
+		--output-groups 4 --output-split-cfuncs 1000 -f rtl/files.f -f tb/files.f > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vtb_becrux_rvb.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O1 >> $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: bench-long $(addprefix bench-long-,$(BENCH_LONG))
+bench-long: $(addprefix bench-long-,$(BENCH_LONG))
+$(addprefix bench-long-,$(BENCH_LONG)): bench-long-%: $(BENCH_SIM)
+	$(BENCH_SIM) +test=$* +period_ns=0.868 > $(BENCH_DIR)/$*.log 2>&1 || true
+	grep -v '^- ' $(BENCH_DIR)/$*.log | tail -n 1 | grep -qx "BENCH PASS" || { echo "$* failed"; tail -n 5 $(BENCH_DIR)/$*.log; exit 1; }
+	@echo "$* passed"
 
 early: $(FLOW_PLACED)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
