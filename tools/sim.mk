@@ -46,3 +46,13 @@ SCAN_SOURCES = -nospecify $(SIM_CELLS) $(SIM_MODELS) $(SCAN_NETLIST) tests/scan_
 
 scan-shift: $(SIM_CELLS) $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
 	$(call sim_run,scan_shift,$(SCAN_SOURCES) +chains=$(SCAN_CHAIN_LIST) +seed=$(SIM_SEED),tb_scan_shift,SCAN SHIFT PASS)
+
+# the bench in the four-state simulator: every sign-off run and the long runs
+BENCH_4STATE := workload wb_depth datapath inputs streams reset_alone reset_cycles cases external axi_reset
+BENCH_4STATE_SOURCES = -f rtl/files.f -f tb/files.f
+.PHONY: bench-4state bench-4state-reset_random $(addprefix bench-4state-,$(BENCH_4STATE))
+bench-4state: $(addprefix bench-4state-,$(BENCH_4STATE)) bench-4state-reset_random
+$(addprefix bench-4state-,$(BENCH_4STATE)): bench-4state-%:
+	$(call sim_run,bench_4state_$*,$(BENCH_4STATE_SOURCES) +test=$* +period_ns=0.868,tb_becrux_rvb,BENCH PASS)
+bench-4state-reset_random:
+	$(call sim_run,bench_4state_reset_random,$(BENCH_4STATE_SOURCES) +test=reset_random +seed=3 +period_ns=0.868,tb_becrux_rvb,BENCH PASS)
