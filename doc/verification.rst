@@ -558,14 +558,22 @@ cycles a second in Verilator, against about 25,000 at two lanes, and its
 passing runs took about 100 s. Its profile spent most of the time in the
 evaluation of clock triggers, of which every gated register field adds one.
 
+Four-state runs
+===============
+
+``make bench-4state`` runs the bench in the four-state simulator named in
+``tools/``: the eight sign-off runs and ``cases``, ``external`` and
+``axi_reset``. All eleven passed at commit 1c974a7.
+
 Known misses
 ============
 
-With the previous bench, four runs (``cases``, ``axi_reset``, ``reset_alone``
-and ``reset_random``) failed in the four-state simulator at the first AXI reset
-after power-up: ``m_axi_bready``, ``m_axi_rready`` and at times ``m_axi_wvalid``
-stayed high after ``rst_axi_n`` fell, until the next ``clk_axi`` edge, because
-the two flops of ``u_reset_sync_axi`` did not take the asynchronous reset on
-its edge there. A bench of the synchronizers alone asserts both at once in both
-simulators. With this bench ``reset_alone`` and ``reset_random`` pass there,
-and ``cases`` and ``axi_reset`` were not run again. The cause is not found.
+With earlier benches and RTL, four runs (``cases``, ``axi_reset``,
+``reset_alone`` and ``reset_random``) failed in the four-state simulator at the
+first AXI reset after power-up: ``m_axi_bready``, ``m_axi_rready`` and at times
+``m_axi_wvalid`` stayed high after ``rst_axi_n`` fell, until the next
+``clk_axi`` edge, because the two flops of ``u_reset_sync_axi`` did not take the
+asynchronous reset on its edge there. A bench of the synchronizers alone
+asserts both at once in both simulators. At commit 1c974a7 all four pass there
+(section Four-state runs). The cause of the earlier failures was not found, so
+it is listed here as unexplained rather than as mended.
