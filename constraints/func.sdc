@@ -17,15 +17,12 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] common.tcl]
 
 # reset pins
-# The reset pins are asynchronous to every clock and reach only the reset synchronizers in this mode.
-# They are bounded to one core period from the pin, and removal is left to the synchronizers. The timer
-# also follows them through the synchronizer bypass to the functional flops, under the same bound.
+# The reset pins are asynchronous to every clock and reach only the reset synchronizers in this mode:
+# the synchronizer bypass is a net of its own, which test_mode = 0 holds at 0. They are bounded to one
+# core period from the pin, and removal is left to the synchronizers.
 set resets [get_ports {rst_core_n rst_axi_n rst_reg_n}]
 set_max_delay -ignore_clock_latency 868 -from $resets
 set_false_path -hold -from $resets
-# test_mode = 0 deselects the synchronizer bypass, but the timer does not see that once the bypass is
-# merged into the logic of the handshake outputs, which the pins therefore never reach in this mode.
-set_false_path -from $resets -to [all_outputs]
 
 # scan ports
 # In this mode the scan ports are tester pins, asynchronous to every clock, that carry no functional
