@@ -83,7 +83,8 @@ First review
      - Synchronous functional resets, every clock gate enabled in reset, and
        handshake outputs gated by the synchronizer output.
      - bench runs ``reset_alone`` and ``reset_random``; sign-off gate-level
-       runs; the four-state reset simulation
+       runs on the synthesized and the final netlist (16 of 16 in the whole
+       sign-off run whole-3); the four-state reset simulation
    * - R9
      - A core reset during a register read returned cleared data.
      - serious
@@ -103,7 +104,9 @@ First review
        placement blocked in channels beyond 30 um and in strips under 14 um.
      - floorplan check in CI (keep-outs, macro orientation); the project's
        clock slew check at every clock pin, macro pins included, in both modes
-       at SS, TT and FF on the clean route (run record Clean route)
+       at SS, TT and FF on the final layout of the whole sign-off run whole-3
+       (worst 53.1 ps against 60 ps), and sign-off's clock check there (run
+       record Whole sign-off)
    * - R12
      - Stopping a lane mid-frame shifts its external accesses onto other banks.
      - minor
@@ -139,7 +142,9 @@ First review
      - Sign-off power adds the macro power to the views' own clock-pin power.
      - minor
      - Run-time macro views without internal power.
-     - technology set-up; power report of the first whole sign-off run (open)
+     - technology set-up; power check of the whole sign-off run whole-3
+       (run record Whole sign-off), in which the macros' power is the
+       specification's estimate alone
 
 Second review
 =============

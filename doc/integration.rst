@@ -169,6 +169,13 @@ Hand-off views
      - ``handoff/becrux_rvb.sdc``
      - mode ``func``, port budgets as in section Port timing
 
+The timing models are written one corner to a session, from a copy of the
+constraints without ``set_driving_cell``, so that no corner's model takes
+another's delays and no arc counts a port driver. At commit 0b51190 the views
+took 71 s to build. The constraints view is the functional mode written out by
+the router's timer, with every object named (about 16 MB); the source
+constraints in ``constraints/`` are the readable form.
+
 The release after the late kit update carries the same views from the ECO
 database, beside the frozen release.
 

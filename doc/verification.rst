@@ -495,8 +495,10 @@ The eight runs take 34.7 s together in the bench check, against a budget of
 nine runs of the previous bench took 30.8 s. The runs outside the budget, run
 two at a time in Verilator, all passed: ``cases`` (677,252 cycles, 27.7 s),
 ``external`` (950,432, 39.2 s), ``axi_reset`` (437,527, 20.4 s),
-``bank_collide`` (75,622, 3.2 s) and ``registers`` (87,293, 3.7 s). They were
-not run in the four-state simulator with this bench.
+``bank_collide`` (75,622, 3.2 s) and ``registers`` (87,293, 3.7 s). The long
+target now builds the bench without optimizing its initial processes, and
+``cases``, ``external`` and ``axi_reset`` then took 4 min 52 s together with
+the build (section Four-state runs gives the other simulator).
 
 ``streams`` first failed two comparisons of register 0x1C3, which counted only
 the writes lost to an AXI reset and not the write that failed with SLVERR, as
@@ -506,9 +508,17 @@ now counts both, and the sign-off bench check then passed with every run.
 The mutation check of the sign-off command, run with those two comparisons
 accepting 2 or 3 before the RTL fix, caught 27 of 30 mutants over all modules
 and 16 of 20 in control logic, against bars of 26 and 14 and against 16 and 6
-with the previous bench. After the fix it passed, with the strict comparisons
-(run from a clean worktree of the bench commit). These survived the first
-run:
+with the previous bench. After the fix it passed with the strict comparisons.
+
+Mutation check
+==============
+
+The last RTL change (commit 26c0703) moved the draw by one number after mutant
+25. In the whole sign-off runs whole-2 and whole-3 (run record Whole sign-off)
+the check caught 27 of 30 mutants over all modules and 16 of 20 in control
+logic, one of each proved equivalent and replaced. Seven survived. They are
+kept as open weaknesses of the bench: no better test has been written for them
+yet, and the reasons below are the bench's reading, not proofs.
 
 .. list-table::
    :header-rows: 1
@@ -533,23 +543,32 @@ run:
      - the register core loads its bus registers in every cycle
      - The request fields are held from before the core takes an access until
        after it answers, also when a register reset ends the handshake.
-   * - 96
-     - lane 0's back pipeline clock gate is always enabled
-     - The gated registers then load values that no later slot uses. No
-       difference at the ports was found, and the sign-off proof did not
-       finish in its time.
    * - 97
-     - read-ring half 1 of stream 12 (lane 1) is retargeted in every cycle
+     - lane 0's delay memory pipeline enable is always on
+     - The pipeline registers then load values that no later slot uses. No
+       difference at the ports was found.
+   * - 98
+     - read-ring half 1 of stream 10 (lane 1) is retargeted in every cycle
      - Only a tap of a lane 1 stream within its written extent shows it, which
        needs a drained block of lane 1 and four more running frames.
-   * - 99
+   * - 100
      - the reset value of one LFO's pending flag is inverted
      - The frame counter begins a frame as the reset ends, which copies the
        waiting phase, zero like the phase in use, and clears the flag.
-   * - 108
-     - the status of read-ring half 0 of stream 15 (lane 1) is loaded in
-       every cycle
-     - As for mutant 97.
+   * - 109
+     - a transfer that ends makes its read-ring half ready whatever the
+       half's state, tag and generation, and also after an error response
+     - Not worked out. The ``streams`` run ends one read with an error
+       response and loses others to AXI resets, and still passes with it.
+
+Whole sign-off
+==============
+
+In the whole sign-off run whole-3, the bench check passed every run (13 of 13
+items), coverage reached 99.23% of lines and 97.34% of branches against 90%,
+and the gate-level check passed the eight runs on the synthesized and on the
+final netlist, each from three random starts and from all ones (16 of 16).
+CI runs coverage with the front-end checks from commit 9e166de on.
 
 Other seeds, and ``LANES`` values other than 2, were not run with this bench.
 

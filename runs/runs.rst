@@ -89,3 +89,30 @@ otherwise. A dash means the figure does not exist at that stage.
      - 0
      - -
      - this table (validation run of the lost-write counter fix)
+   * - 17abe0b
+     - GDS, whole sign-off (whole-1, stopped)
+     - -
+     - -
+     - -2.9 (shift, sign-off)
+     - -
+     - 0
+     - -
+     - Whole sign-off
+   * - 8ec6b16
+     - GDS, whole sign-off (whole-2): FAIL on slack, exceptions, record
+     - +59.6
+     - 0
+     - -1.5 (shift, sign-off)
+     - none over real capacity (81 tracks over the adjusted capacity)
+     - 0
+     - 69,604 (with taps and buffers)
+     - Whole sign-off
+   * - 0b51190
+     - GDS, whole sign-off (whole-3): SIGNOFF PASS
+     - +69.3
+     - 0
+     - +7.6
+     - none over real capacity (95 tracks over the adjusted capacity)
+     - 0
+     - 69,652 (with taps and buffers)
+     - Whole sign-off

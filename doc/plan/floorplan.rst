@@ -36,8 +36,10 @@ Outline
 
 The core area is the macro area plus the synthesized cell area at the
 specification's starting utilization of 62%. The floorplan stage measures the
-cell area from the netlist's cell outlines, so the outline follows every
-synthesis until it is frozen.
+cell area from the netlist's cell outlines, so the outline followed every
+synthesis until the RTL freeze. Since commit 10de882 the height is frozen at
+401.490 um (``DIE_HEIGHT``), the value that the rule below gave for the frozen
+RTL, and the outline no longer moves with the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +77,8 @@ nearest site and row.
 
    * - quantity
      - value
-   * - cell area of the latest synthesis (run route-8)
-     - 16,180 um2
+   * - cell area of the frozen RTL's synthesis (run whole-3)
+     - 16,176 um2
    * - L area
      - 105,289 um2
    * - box W x H
@@ -85,6 +87,11 @@ nearest site and row.
      - (182.952, 261.090) um
    * - starting utilization
      - 61.97%
+   * - core (the L drawn 0.27 um inside the die)
+     - box 0.27 to 304.614 x 0.27 to 401.220 um, notch corner (182.682,
+       260.820) um, 104,907 um2
+   * - placed utilization of the L (cells with taps, and macros; run whole-3)
+     - 64.8%
 
 The rows set the limits of this outline. Row A, 163.98 um wide, fits under
 x_n = 182.95 um with a 19 um strip to spare. Lane 1's band above row B is
