@@ -2,10 +2,12 @@ OPENROAD_EXE ?= openroad
 FLOW_PLACED := $(FLOW_OUT)/detail_place/$(DESIGN_NAME).def
 FLOW_COMMON := flow/common.tcl flow/config.mk
 
+# Each stage writes its DEF with its database, so that a parallel make finds a rule for either.
 define flow_stage
 $(FLOW_OUT)/$(1)/$(DESIGN_NAME).odb: $(2) flow/$(1).tcl $(3) $(FLOW_COMMON)
 	mkdir -p $(FLOW_OUT)/$(1)
 	$(OPENROAD_EXE) -no_init -exit flow/$(1).tcl > $(FLOW_OUT)/$(1)/$(1).log 2>&1 || { tail -n 40 $(FLOW_OUT)/$(1)/$(1).log; exit 1; }
+$(FLOW_OUT)/$(1)/$(DESIGN_NAME).def: $(FLOW_OUT)/$(1)/$(DESIGN_NAME).odb ;
 endef
 
 $(eval $(call flow_stage,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(TECH_DIR)/stamp,flow/macros.tcl))
@@ -17,7 +19,7 @@ $(eval $(call flow_stage,scan_stitch,$(FLOW_OUT)/global_place/$(DESIGN_NAME).odb
 $(eval $(call flow_stage,resize,$(FLOW_OUT)/scan_stitch/$(DESIGN_NAME).odb))
 $(eval $(call flow_stage,detail_place,$(FLOW_OUT)/resize/$(DESIGN_NAME).odb))
 
-$(FLOW_PLACED): $(FLOW_OUT)/detail_place/$(DESIGN_NAME).odb
+$(FLOW_OUT)/scan_stitch/chains.txt: $(FLOW_OUT)/scan_stitch/$(DESIGN_NAME).odb ;
 
 $(FLOW_OUT)/detail_place/$(DESIGN_NAME).png: $(FLOW_PLACED) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_OUT)/detail_place/picture.log 2>&1
