@@ -538,7 +538,12 @@ yet, and the reasons below are the bench's reading, not proofs.
      - An AXI reset after the first ends one ``clk_axi`` edge early. The
        outputs need only be low while the reset is seen, and when a
        registered output may rise after it depends on reset values that the
-       specification does not give.
+       specification does not give. A slave check that every AXI4 handshake
+       output is still low after the first edge following the pin's rise was
+       tried against a build with this mutant: ``streams``, ``axi_reset`` and
+       ``reset_alone`` still passed, because the ready outputs come from
+       registers that rise one edge after the domain leaves reset. The check
+       was not kept.
    * - 29
      - the register core loads its bus registers in every cycle
      - The request fields are held from before the core takes an access until
