@@ -11,7 +11,7 @@ enter and leave on 64-bit valid/ready streams, and a request/acknowledge
 register port (`clk_reg`, 200 MHz) loads microcode, contexts and stream
 settings. The design has 20 SRAM macros and about 99,000 synthesized cells.
 
-![Routed layout, route-8](runs/layout.png)
+![Final layout, whole-3](runs/layout.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the test
@@ -21,46 +21,60 @@ their versions in `tools/README.rst`.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the constraints and
-the flow run at full size through a clean detailed route and a GDS, with setup
-met at SS and hold at FF after extraction, but the whole sign-off run,
-coverage, DRC and LVS, the hand-off views and the RTL freeze are not done yet,
-and the mutation check and the rest of sign-off have not been run whole. Open items stand in
-`signoff/pending`, with their figures. Figures below name the record in
-`runs/` that holds them.
+The whole sign-off run on the final layout of commit 0b51190 (run whole-3,
+record Whole sign-off) ended in **SIGNOFF PASS**: 28 checks passed and 5 had
+nothing to judge (no frozen items, antenna rules, hardened blocks or project
+faults; the record was written by that run). `signoff/pending` is empty. No
+`--release` run has been made, and the move to the late kit update by ECO is
+still to come. Known weaknesses: seven surviving mutants (test plan, section
+Mutation check), DRC run on 255 of 1,271 windows as the sign-off command
+chooses, SRAM timing and power from typical-only views and estimates, and the
+limits in the integration notes (section Known limits). Figures below name the
+record in `runs/` that holds them.
+
+**RTL freeze: commit 26c0703.** From then on an RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit message.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.868 ns, 26 ps uncertainty | +61.5 ps WNS, extracted; +14.8 ps after the lost-write counter fix was synthesized again | Clean route, route-8; runs table, commit 7fd46d8 |
-| hold at FF, 8 ps uncertainty | met | +10.0 ps (func), +8.5 ps (shift) | Clean route, route-8 |
-| fabric and register clocks | 1.0 and 5.0 ns | met (in the WNS above) | Clean route, route-8 |
-| sign-off slack and electrical checks | pass | slack 39 of 39, electrical 13 of 13 (those checks alone) | Clean route, route-8 |
-| throughput | 24,000 slots a lane a frame | 24,000 (`bench_lane_slots_per_frame`) | sign-off bench |
+| core clock, setup at SS with 5% OCV | 0.868 ns, 26 ps uncertainty | +69.3 ps WNS, extracted (worst path into an SRAM, whose view is typical only) | whole-3 |
+| hold at FF, 8 ps uncertainty | met | +7.6 ps (func and shift) | whole-3 |
+| fabric and register clocks | 1.0 and 5.0 ns | met (in the WNS above) | whole-3 |
+| throughput | 24,000 slots a lane a frame | 24,000 (`bench_lane_slots_per_frame`) | whole-3 |
 | lanes | 2 to 5 | 2, set by the first synthesis | Synthesis with the line cache |
-| instances | about 85,000 | 99,235 at synthesis (99,215 cells and 20 macros) | commit 672cfc2 |
-| outline | L, notch 40% x 35% at the northeast, 62% starting utilization | L of 62% starting utilization from the measured cell area | Clean route |
-| pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | Clean route |
-| layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations | Clean route |
-| SLVT share | at most 28% of cells | 4.7% after placement | First placements |
-| static IR drop | 3% per rail | 1.2% VDD, 1.7% VSS (placement estimate on the first grid; not run on the final grid) | First placements |
-| full scan | every functional flop | 36 chains; shift simulation passes | First placements |
-| equivalence | routed netlist equal to the RTL | equivalent | CI run of commit 0bfb9a5 |
-| mutants | 85% of 30, 70% of 20 in control | passed (sign-off mutation check) | run of the testbench commit from a clean worktree |
-| sign-off | SIGNOFF PASS | lock, design, bench and the early check pass; the whole run not yet done | |
+| instances | about 85,000 | 99,758 synthesized cells (99,459 logic, 28,725 registers) and 20 macros; 119,750 placed with taps and fill | whole-3 |
+| outline | L, notch 40% x 35% at the northeast, 62% starting utilization | box 304.884 x 401.490 um, notch corner (182.952, 261.090) um, L area 105,289 um2, starting utilization 61.97%, placed 64.8%; frozen from commit 10de882 | whole-3, floorplan check |
+| pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | whole-3 |
+| layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations | whole-3 |
+| SLVT share | at most 28% of cells | 5.42% | whole-3 (own check) |
+| static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points | whole-3 |
+| power | reported | 91.7 mW at TT on the workload run, 64.2 mW of it the SRAM estimates | whole-3 |
+| full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | whole-3 (own check) |
+| equivalence | final netlist equal to the RTL | equivalent (sign-off and own check) | whole-3 |
+| coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches | whole-3 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 in control; seven survivors listed in the test plan | whole-3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (not a release run) | whole-3 |
 
 ## Building and testing
 
-`make test` is the test command that CI runs. It runs the sign-off command on
-the front end (lock, design, bench and mutants), the long bench runs in the
-simulator, synthesis and the flow at full size through detailed routing, the
-sign-off early check on the placed design, the floorplan and scan check, the
-routed design's check against `signoff/pending` (router violations, unrouted
-nets, unconstrained endpoints, setup and hold with extracted wires) and the
-equivalence of the routed netlist with the RTL. From a clean checkout of
-commit 0bfb9a5 with an empty HOME it passed in 52 minutes on this machine's 15
-cores, 18 of them in the mutation check and 17 in building the long bench runs;
-its route check read setup +61.7 ps and hold +10.0 ps with extracted wires and
-0 router violations.
+The test command that CI runs is `make -j 3 --output-sync=target test`
+(`.ci/run`). It runs, side by side, the sign-off command on the front end
+(lock, design, bench, mutants and coverage), the long bench runs in the
+simulator, and synthesis with the flow at full size through detailed routing;
+then the sign-off early check on the placed design, the floorplan and scan
+check, the routed design's check against `signoff/pending` (router violations,
+unrouted nets, unconstrained endpoints, supply pins on no supply net, illegal
+macros, setup and hold with extracted wires), the frozen power grid, and the
+equivalence of the routed netlist with the RTL. From a clean clone of commit
+928104d with an empty HOME, `.ci/run` passed in 17 min 52 s on this machine's
+15 cores; the front-end checks with mutants took 17.8 min of it, and the
+long bench runs and the flow ran beside them. Its route check read setup
++63.9 ps and hold +8.6 ps with extracted wires, 0 router violations, and the
+routed netlist was equivalent to the RTL.
+
+`make signoff` builds everything from a clean checkout to the GDS, runs the
+whole sign-off command and then the own checks; the whole run took 73 minutes
+at 8 jobs (run whole-3).
 Other targets:
 
 | target | what it does |
@@ -70,7 +84,7 @@ Other targets:
 | `make place` | floorplan through detailed placement into `build/flow` |
 | `make route` | clock trees through detailed routing |
 | `make route-check` | the routed design's figures against `signoff/pending` |
-| `make bench-long` | the bench runs beyond the sign-off budget |
+| `make bench-long` | the bench runs beyond the sign-off budget (`cases`, `external`, `axi_reset`) |
 | `make early` | sign-off early check on the placed design |
 | `make floorplan-check` | floorplan and scan targets on the placed design |
 | `make vt-share` | SLVT share of the placed design |
@@ -79,9 +93,22 @@ Other targets:
 | `make equiv-synth`, `make equiv` | equivalence of the netlists with the RTL |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the line cache (needs the Debian package rumur) |
-| `make signoff` | the whole sign-off run and the own checks on the final layout |
+| `make bench-4state` | every bench run in the four-state simulator |
+| `make power-grid`, `make freeze-power-grid` | the routed layout's supply wiring against the frozen record, and writing that record |
+| `make gds`, `make final-picture` | fill, final netlist and GDS, and the picture of the final layout |
+| `make handoff` | hand-off views: GDS, LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, SDC |
+| `make clock-slew` | slew at every clock pin in both modes at SS, TT and FF |
+| `make signoff` | from a clean checkout to GDS, then the whole sign-off run and the own checks on the final layout |
 
 The project needs the sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD (for pictures), Verilator, KLayout and Python 3
 with pytest. `build/` may be a link to a folder elsewhere.
+
+Own checks stand where the sign-off command measures nothing: the SLVT share,
+the floorplan, pins and scan chains, the routed design against the open items,
+the frozen power grid, the clock slew at every clock pin, the scan shift and
+four-state reset simulations. Each was seen to fail on the inputs under
+`tests/cases/bad_inputs`. The outline, pins and macro placements that the
+kit-update ECO must keep are for the sign-off command's frozen check; it
+compares no supply wiring, so the power grid has the own check.
