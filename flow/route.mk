@@ -3,6 +3,8 @@ export CLOCK_WIRE_LAYER ?= M5
 export CTS_BUFFERS ?= BUFx8 BUFx12 BUFx12f
 export CTS_MAX_SKEW ?= 40
 export CTS_MAX_SLEW ?= 60
+# the kit's clock-pin slew limit at TT, which the own clock slew check holds
+CLOCK_SLEW_LIMIT_PS ?= 60
 export CTS_LOAD_RATIO ?= 0.45
 export CTS_MAX_WIRE ?= 40
 
@@ -60,7 +62,7 @@ $(FLOW_HANDOFF).v $(FLOW_HANDOFF).spef $(FLOW_HANDOFF).sdc: $(FLOW_HANDOFF).lef
 
 $(FLOW_OUT)/final/clock_slew.tsv: $(FLOW_FINAL).def scripts/check_clock_slew.py scripts/check_clock_slew.tcl $(FLOW_COMMON)
 	$(PYTHON) scripts/check_clock_slew.py --def $< --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
-		--corner SS --corner TT:typical --corner FF --executable $(OPENROAD_EXE) --out $@
+		--corner SS --corner TT:typical --corner FF --typical-limit-ps $(CLOCK_SLEW_LIMIT_PS) --executable $(OPENROAD_EXE) --out $@
 
 $(FLOW_FINAL).png: $(FLOW_FINAL).def flow/picture.tcl
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_OUT)/final/picture.log 2>&1 \

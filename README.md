@@ -109,6 +109,6 @@ Own checks stand where the sign-off command measures nothing: the SLVT share,
 the floorplan, pins and scan chains, the routed design against the open items,
 the frozen power grid, the clock slew at every clock pin, the scan shift and
 four-state reset simulations. Each was seen to fail on the inputs under
-`tests/cases/bad_inputs`. The outline, pins and macro placements that the
+`tests/cases/bad_inputs` (the floorplan check on `tests/cases/floorplan_bad`). The outline, pins and macro placements that the
 kit-update ECO must keep are for the sign-off command's frozen check; it
 compares no supply wiring, so the power grid has the own check.
