@@ -66,9 +66,9 @@ check, the routed design's check against `signoff/pending` (router violations,
 unrouted nets, unconstrained endpoints, supply pins on no supply net, illegal
 macros, setup and hold with extracted wires), the frozen power grid, and the
 equivalence of the routed netlist with the RTL. From a clean clone of commit
-928104d with an empty HOME, `.ci/run` passed in 17 min 52 s on this machine's
-15 cores; the front-end checks with mutants took 17.8 min of it, and the
-long bench runs and the flow ran beside them. Its route check read setup
+bfbd26a with an empty HOME, `.ci/run` passed in 19 min 11 s on this machine's
+15 cores (17 min 52 s for commit 928104d); the front-end checks with mutants
+take nearly all of it, and the long bench runs and the flow run beside them. Its route check read setup
 +63.9 ps and hold +8.6 ps with extracted wires, 0 router violations, and the
 routed netlist was equivalent to the RTL.
 
