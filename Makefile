@@ -101,6 +101,7 @@ signoff: gds
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-check
 	$(MAKE) scan-shift SCAN_DEF=$(ECO_LAYOUT).def SIM_OUT=build/sim_eco
+	$(MAKE) handoff model-check
 
 clean:
 	rm -rf build/*

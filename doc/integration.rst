@@ -314,6 +314,32 @@ models leave out:
   are tied to a constant (the fixed AXI4 fields)
 * power and leakage
 
+The models were compared with flat timing of the block at a small top, in
+which a kit flop launches every used input and captures every used output on
+the port's clock (``make model-check``). The flat side reads the block's
+netlist and parasitics, with each port net joined to the top's pins. No model
+gave more slack than flat timing by more than the check's bound of 4 ps, half
+the hold uncertainty (run model-check-1, on the layouts of the release runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - largest setup optimism (ps)
+     - largest hold optimism (ps), at ``m_axi_rdata[70]``
+   * - frozen
+     - 0.0 at SS, TT and FF
+     - 0.7 at SS, 0.8 at TT, 1.0 at FF
+   * - ECO
+     - 0.0 at SS, TT and FF
+     - 0.7 at SS, 0.7 at TT, 1.1 at FF
+
+The setup and hold arcs of the inputs include the block's derates, but the
+clock-to-output arcs are written without them, so the chip must derate the
+model as it derates any cell. With the model held at a derate of 1.0, every
+output came out optimistic against flat timing, by up to 30 ps at SS and 18 ps
+at FF.
+
 Known limits
 ============
 
@@ -341,8 +367,9 @@ Known limits
        takes the whole box, notch included, as the block's (section Outline
        and keep-outs)
    * - timing models
-     - no chip-level timing has read them yet, so the difference between their
-       hold arcs and flat timing of the block inside the chip is not measured
+     - compared with flat timing only at a stand-in top that has no wires and
+       no clock tree of its own, so the chip's wiring and clock balance at the
+       ports are not covered (section Timing models)
    * - ECO release run
      - the frozen block has passed the sign-off release run; the ECO
        configuration has had no release run yet (run record Frozen release and

@@ -26,6 +26,39 @@ $(eval $(call handoff_views,$(ECO_LAYOUT).odb $(TECH_DIR)/stamp,$(FLOW_OUT)/eco_
 	HANDOFF_LAYER_RC=$(TECH_DIR)/eco/setRC.tcl))
 handoff: $(ECO_LAYOUT).gds $(call handoff_files,$(ECO_HANDOFF))
 
+# Timing models of both releases against flat timing of the block at a small top, one session
+# a corner each. A model may promise at most half the hold uncertainty of the specification
+# more slack than flat timing finds.
+MODEL_CHECK_OUT ?= build/model_check
+MODEL_CHECK_RELEASES ?= frozen eco
+MODEL_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+MODEL_CHECK_JOBS ?= 2
+MODEL_OPTIMISM_PS ?= 4
+# a model to check in place of a release's own, as CORNER=FILE
+MODEL_CHECK_REPLACE ?=
+MODEL_CHECK_VIEWS_frozen := $(FLOW_OUT)/handoff
+MODEL_CHECK_VIEWS_eco := $(FLOW_OUT)/eco_handoff
+MODEL_CHECK_LIBRARIES_frozen := $(TECH_DIR)
+MODEL_CHECK_LIBRARIES_eco := $(TECH_DIR)/eco
+
+.PHONY: model-check
+model-check: $(call handoff_files,$(FLOW_HANDOFF)) $(call handoff_files,$(ECO_HANDOFF))
+	status=0; \
+	$(foreach release,$(MODEL_CHECK_RELEASES),$(PYTHON) scripts/check_timing_models.py --release $(release) \
+		--views $(MODEL_CHECK_VIEWS_$(release)) --libraries $(MODEL_CHECK_LIBRARIES_$(release)) \
+		--macros $(TECH_DIR)/macros.libs --lefs $(TECH_LEF) $(CELL_LEFS) --macro-lefs $(MACRO_LEFS) \
+		--corners $(MODEL_CHECK_CORNERS) $(addprefix --model ,$(MODEL_CHECK_REPLACE)) \
+		--bound-ps $(MODEL_OPTIMISM_PS) --executable $(OPENROAD_EXE) --jobs $(MODEL_CHECK_JOBS) \
+		--threads $(FLOW_THREADS) --out $(MODEL_CHECK_OUT)/$(release) || status=1;) \
+	exit $$status
+
+# the model check's faulty input, a fast model with the slow corner's arcs
+BAD_MODEL_DIR ?= build/bad_model
+$(BAD_MODEL_DIR)/$(DESIGN_NAME)_FF.lib: $(call handoff_files,$(FLOW_HANDOFF)) tests/cases/bad_inputs/timing_model/two_corners.tcl
+	mkdir -p $(BAD_MODEL_DIR)
+	BAD_MODEL_OUT=$(BAD_MODEL_DIR) $(OPENROAD_EXE) -no_init -exit tests/cases/bad_inputs/timing_model/two_corners.tcl \
+		> $(BAD_MODEL_DIR)/two_corners.log 2>&1 || { tail -n 20 $(BAD_MODEL_DIR)/two_corners.log; exit 1; }
+
 .PHONY: eco eco-check eco-withdrawn eco-macros eco-power-grid eco-vt-share eco-clock-slew kit-update-record kit-update-timing eco-timing eco-signoff-timing
 eco: $(ECO_LAYOUT).gds $(ECO_LAYOUT).spef $(ECO_LAYOUT).v
 

@@ -130,6 +130,7 @@ Other targets:
 | `make eco-ci`, `make eco-route-check` | the ECO with its route check and withdrawn-cell check, as CI runs them |
 | `make kit-update-record`, `make kit-update-timing` | the derived libraries and rules beside the kit's, and a layout's timing under both sets of rules |
 | `make clock-slew` | slew at every clock pin in both modes at SS, TT and FF |
+| `make model-check` | both releases' timing models against flat timing of the block at a small top, at SS, TT and FF |
 | `make signoff` | from a clean checkout: both configurations at the release bars and every own check, frozen block and ECO |
 
 The project needs the sign-off command `signoff`, the synthesis,
