@@ -137,11 +137,38 @@ modes, with the restricted libraries and the raised extraction rules. Its IR
 logs give 0.37% on ``VDD`` and 0.49% on ``VSS``. The cells of its power table
 add up to 28.8 mW, against 28.2 mW on the frozen release, before the SRAM
 estimates of 64.2 mW. The frozen check kept outline, pins, pin order, ports,
-logic, clock tree and placement. The ECO's DRC seeds and its release run are
-still to be run. The run was ended unfinished after about 115 minutes, with
+logic, clock tree and placement. The run was ended unfinished after about 115 minutes, with
 64 of its 255 DRC windows and 7 of its mutant runs done, to leave the machine
 free; at 4 jobs beside other runs its remaining checks would have taken about
 two more hours.
+
+Record and DRC of the ECO
+-------------------------
+
+The ECO layout was built again by ``make eco`` in a fresh checkout of commit
+aa92298 and came out byte for byte the same as eco-5 (the DEF's checksum), as
+did the synthesized netlist and the frozen layout. Its figures were then
+recorded the way the frozen block's were, with the checks that give them
+(run eco-record, 38 minutes at 4 jobs) and the bench alone (eco-record-bench,
+2.5 minutes), commit dbe9d68::
+
+    PASS  slack        39 of 39 items passed, 754 s
+    PASS  routing      6 of 6 items passed, 1371 s
+    PASS  power        5 of 5 items passed, 1585 s
+    figures: synth_cells=99948 die_area_um2=1.2241e+05 core_area_um2=80447 cell_area_um2=20457
+             wire_length_um=1.0616e+06 power_mw=92.802 period_ns=0.868 setup_slack_ns=0.018822
+             hold_slack_ns=0.009866 timed_endpoints=1.1964e+05 exceptions=33 excepted_endpoints=1493
+
+The ``goals`` item failed in both, as in the frozen block's record run,
+because each measured only part of the figures that the goals name. Without
+these rows the release run's record check fails, as a run of ``--only
+size,record`` showed (``runs/signoff.csv has no row for becrux_rvb_eco``).
+
+DRC on the ECO layout passed with seeds 1 and 2 (``--only drc --seed N``,
+each with its own ``--out``), 44 minutes at 3 jobs and 34 minutes at 4 jobs.
+Each judged 255 of the 1,271 windows with no violation. About 372,000 markers
+in each draw lay in the 17 rules that stock blocks break too, as on the frozen
+layout.
 
 Runs that ended early
 ---------------------
