@@ -18,6 +18,9 @@ capacitance (specification, section Kit update). The ECO keeps the outline,
 the macros, the pins and the supply grid of the frozen layout, so both releases
 have the same abstract and fit the same place in the chip. A chip built on the
 updated kit takes the ECO release.
+Both releases are part of release 1.0 (commit dbe9d68), and each passed the
+sign-off release run on its own layout (run record Frozen release and kit-update
+ECO, section Release 1.0).
 
 Outline and keep-outs
 =====================
@@ -319,7 +322,8 @@ which a kit flop launches every used input and captures every used output on
 the port's clock (``make model-check``). The flat side reads the block's
 netlist and parasitics, with each port net joined to the top's pins. No model
 gave more slack than flat timing by more than the check's bound of 4 ps, half
-the hold uncertainty (run model-check-1, on the layouts of the release runs).
+the hold uncertainty (the model check of the release 1.0 run of ``make
+signoff``, run record Frozen release and kit-update ECO).
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +374,3 @@ Known limits
      - compared with flat timing only at a stand-in top that has no wires and
        no clock tree of its own, so the chip's wiring and clock balance at the
        ports are not covered (section Timing models)
-   * - ECO release run
-     - the frozen block has passed the sign-off release run; the ECO
-       configuration has had no release run yet (run record Frozen release and
-       kit-update ECO)

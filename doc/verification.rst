@@ -748,6 +748,12 @@ branches, the gate-level check passed the ten runs on both netlists from four
 starts each (20 of 20 items), and the mutation check caught 28 of 30 and 17 of
 20 (section Mutation check).
 
+The release runs of release 1.0 (commit dbe9d68), release-2 on the frozen
+layout and eco-release-1 on the ECO layout, repeated those results: every
+bench run passed, coverage and the mutation check gave the same figures and
+survivors, and the gate-level check passed 20 of 20 on each layout's
+netlists. The bench check took 38.5 s in the first and 49.5 s in the second.
+
 Other seeds, and ``LANES`` values other than 2, were not run with this bench.
 
 An earlier revision of the RTL at ``LANES`` = 4 ran at about 6,300 core

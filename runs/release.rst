@@ -170,6 +170,96 @@ Each judged 255 of the 1,271 windows with no violation. About 372,000 markers
 in each draw lay in the 17 rules that stock blocks break too, as on the frozen
 layout.
 
+Release 1.0 (make signoff)
+--------------------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 10"`` ran in a fresh clone and
+passed in 143 min 46 s with nothing else on the machine. The clone was made at
+commit ff556b2, where ``make gds eco kit-update-record`` built both layouts
+from nothing in about 6 minutes. It was then moved forward to commit dbe9d68,
+which adds only the ECO's rows to ``runs/signoff.csv``, and ``make signoff``
+found both layouts up to date. Both layouts, and the synthesized netlist, have
+the same checksums as those of release-1, eco-5 and eco-record.
+
+The frozen block's release run (release-2) gave the figures of release-1 to
+the last digit::
+
+    PASS  drc          3 of 3 items passed, 3714 s
+    PASS  mutants      2 of 2 items passed, 4156 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS becrux_rvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO's release run (eco-release-1) followed the own checks of the frozen
+block::
+
+    PASS  frozen       7 of 7 items passed, 337 s
+    PASS  slack        39 of 39 items passed, 527 s
+    PASS  ir           2 of 2 items passed, 2704 s
+    PASS  gatesim      20 of 20 items passed, 2885 s
+    PASS  routing      6 of 6 items passed, 3088 s
+    PASS  drc          3 of 3 items passed, 3804 s
+            note: the deck ran on 255 of the die's 1271 windows; --seed draws others
+            note: 378944 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 4144 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_lane_slots_per_frame=24000 synth_cells=99948 die_area_um2=1.2241e+05 core_area_um2=80447
+             cell_area_um2=20457 wire_length_um=1.0616e+06 power_mw=92.802 period_ns=0.868 setup_slack_ns=0.018822
+             hold_slack_ns=0.009866 timed_endpoints=1.1964e+05 exceptions=33 excepted_endpoints=1493 max_delays_ns=0.868
+    SIGNOFF PASS becrux_rvb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen block (release-2)
+     - ECO (eco-release-1)
+   * - setup WNS at SS, func
+     - +31.5 ps, into the microcode macro u_code_1
+     - +18.8 ps, from macro u_code_0 into u_code_1
+   * - hold WNS at FF
+     - +9.6 ps
+     - +9.9 ps
+   * - IR drop, VDD and VSS
+     - 0.37% and 0.49%
+     - 0.37% and 0.49%
+   * - power at TT (SRAM estimates)
+     - 92.4 mW (64.2 mW)
+     - 92.8 mW (64.3 mW)
+   * - cell area, placed cells
+     - 20,399 um2, 120,576
+     - 20,457 um2, 121,144
+   * - clock skew, port skew
+     - 25.4 ps, 13.6 ps
+     - 29.5 ps, 16.4 ps
+   * - frozen items
+     - none listed
+     - outline, pins, pin order, ports, logic and clock tree, 0 changes
+   * - gate-level runs, coverage
+     - 20 of 20, 99.23% of lines and 97.34% of branches
+     - the same
+   * - mutants
+     - 28 of 30, 17 of 20 in control
+     - the same draw and survivors
+   * - bench time in the check
+     - 38.5 s
+     - 49.5 s
+   * - DRC, sampled windows
+     - 0 violations
+     - 0 violations
+
+The bench check took 49.5 s in the ECO run and 38.5 s in the frozen run, each
+beside its run's other checks at 10 jobs. The command asks for 40 s and does
+not fail on the time. The cause of the difference was not looked into.
+Every own check passed after each run: floorplan and scan, SLVT 5.04% and
+4.84%, route check (+24.8 ps and +8.7 ps), power grid and macros as frozen, no
+withdrawn cell among 121,164 instances, clock slew at most 50.8 ps and 55.6 ps
+at TT, four-state reset on RTL and netlist, scan shift through all 36 chains
+on both final netlists, and equivalence of the routed netlist with the RTL.
+``make handoff`` then wrote the views of both releases, and ``make
+model-check`` compared their timing models with flat timing at a small top
+(largest optimism 1.1 ps, hold at ``m_axi_rdata[70]`` at FF, against a bound
+of 4 ps).
+
 Runs that ended early
 ---------------------
 

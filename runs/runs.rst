@@ -154,3 +154,22 @@ otherwise. A dash means the figure does not exist at that stage.
      - 0
      - -
      - Frozen release and kit-update ECO
+   * - dbe9d68 (release 1.0)
+     - GDS, sign-off release run (release-2, ``make signoff``): SIGNOFF PASS
+     - +31.5
+     - 0
+     - +9.6
+     - none
+     - 0
+     - 20,399 (sign-off cell area)
+     - Frozen release and kit-update ECO
+   * - dbe9d68 (release 1.0)
+     - kit update ECO, sign-off release run (eco-release-1, ``make signoff``):
+       SIGNOFF PASS
+     - +18.8
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 20,457 (sign-off cell area)
+     - Frozen release and kit-update ECO

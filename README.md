@@ -23,33 +23,34 @@ tools and their versions in `tools/README.rst`.
 
 ## Status
 
-The frozen block passed the sign-off command's release run on the final layout
-of commit 8404bf3, whose RTL is that of commit 9bd1a0c (run release-1, record
-Frozen release and kit-update ECO): **SIGNOFF PASS** with `--release`. 29
-checks passed and 5 had nothing to judge (no frozen items, antenna rules,
-committed views, hardened blocks or project faults). `signoff/pending` is
+**Release 1.0 is commit dbe9d68.** `make signoff` passed on it in a fresh
+clone: the sign-off command's release run of the frozen block (release-2)
+and of the kit-update ECO (eco-release-1) both ended in **SIGNOFF PASS** with
+`--release`, and every own check passed on both layouts (run record Frozen
+release and kit-update ECO, section Release 1.0). The frozen run passed 29
+checks, with 5 that had nothing to judge (no frozen items, antenna rules,
+committed views, hardened blocks or project faults). The ECO run passed 30,
+its frozen check among them, with 4 that had nothing to judge. The clone was
+built at commit ff556b2 and moved forward to dbe9d68, which adds only the ECO's
+rows to the run record file, before `make signoff` ran. `signoff/pending` is
 empty.
-The DRC check judged 255 of the die's 1,271 windows in each of three draws (the
-release run's and seeds 1 and 2), all clean. Every own check passed on the same
-layout.
 
-The late kit update was taken by the ECO stage on that frozen database (`make
-eco`). It added 568 buffers and moved, resized or removed no frozen cell (run
-eco-5), and every own check of the ECO passed on it. The whole sign-off run of
-the ECO configuration (eco-whole) had passed 25 checks, among them frozen,
-equivalence, slack, electrical, clocks, power, IR drop, routing and LVS, and was
-still running gatesim, drc and mutants when it was ended unfinished; it has no
-verdict. No `--release`
-run of the ECO configuration has been made yet, so release 1.0 is not
-declared, and `make signoff` from a clean checkout (both configurations at the
-release bars) has not been run.
+The DRC check judged 255 of the die's 1,271 windows in each of three draws on
+each layout (the release run's own and seeds 1 and 2), all clean. The ECO
+added 568 buffers and moved, resized or removed no frozen cell (eco-5; the
+same layout was rebuilt in every later run). The hand-off views of both
+releases build with `make handoff`, and their timing models agree with flat
+timing at a small top to within 1.1 ps (`make model-check`, in the same
+`make signoff`).
 
 Known weaknesses: five mutants of the current draw survive (25, 29, 96, 99 and
 110; test plan, section Mutation check), DRC runs on sampled windows only, SRAM
 timing, power and IR rest on typical-only views and the specification's
 estimates, the setup margin fell from +69.3 to +31.5 ps with the RTL change
-(run record), and the limits in the integration notes (section Known limits).
-Figures below name the run that made them.
+and to +18.8 ps with the kit update, the bench check took 49.5 s in the ECO's
+release run against the 40 s asked for (38.5 s in the frozen one), and the
+limits in the integration notes (section Known limits). Figures below name the
+run that made them.
 
 **RTL freeze: commit 9bd1a0c.** It moved from commit 26c0703 for the
 frame-alignment fix of the line engine (bench run `frame_align`, which failed
@@ -59,26 +60,26 @@ frozen flow as they are.
 
 | target | specification | frozen release | kit-update ECO |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.868 ns, 26 ps uncertainty | +31.5 ps, worst path into an SRAM (typical-only view) (release-1) | +18.8 ps with the raised capacitance (eco-whole) |
-| hold at FF, 8 ps uncertainty | met | +9.6 ps, func and shift (release-1) | +9.9 ps, func and shift (eco-whole) |
-| fabric and register clocks | 1.0 and 5.0 ns | met, in the WNS above (release-1) | met (eco-whole) |
-| throughput | 24,000 slots a lane a frame | 24,000 (`bench_lane_slots_per_frame`, release-1) | same RTL |
+| core clock, setup at SS with 5% OCV | 0.868 ns, 26 ps uncertainty | +31.5 ps, worst path into an SRAM (typical-only view) (release-2) | +18.8 ps with the raised capacitance, between two SRAMs (eco-release-1) |
+| hold at FF, 8 ps uncertainty | met | +9.6 ps, func and shift (release-2) | +9.9 ps, func and shift (eco-release-1) |
+| fabric and register clocks | 1.0 and 5.0 ns | met, in the WNS above (release-2) | met, in the WNS above (eco-release-1) |
+| throughput | 24,000 slots a lane a frame | 24,000 (`bench_lane_slots_per_frame`, release-2) | 24,000 (eco-release-1) |
 | lanes | 2 to 5 | 2, set by the first synthesis | 2 |
-| instances | about 85,000 | 99,948 synthesized cells (99,625 logic, 28,725 registers) and 20 macros; 120,576 placed (release-1) | 568 cells added, none removed, resized or moved (eco-5) |
+| instances | about 85,000 | 99,948 synthesized cells (99,625 logic, 28,725 registers) and 20 macros; 120,576 placed (release-2) | 568 cells added, none removed, resized or moved (eco-5); 121,144 placed (eco-release-1) |
 | withdrawn cells | none after the ECO | none in the frozen netlist | none (own check, eco-5) |
 | outline | L, notch 40% x 35% at the northeast, 62% starting utilization | box 304.884 x 401.490 um, notch corner (182.952, 261.090) um, die-area goal 122,409 um2 met, starting utilization 62.0% (floorplan check) | as frozen (frozen check) |
 | pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | as frozen, with pin order (frozen check) |
-| layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-1) | 0 router violations (eco-5) |
+| layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-2) | 0 router violations (eco-release-1) |
 | SLVT share | at most 28% of cells | 5.04% (own check) | 4.84% (own check) |
-| static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points (release-1) | 0.37% VDD, 0.49% VSS (eco-whole) |
-| power | reported | 92.4 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-1) | about 93.0 mW, the check's cell total (28.8 mW) with the same SRAM estimates (eco-whole) |
+| static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points (release-2) | 0.37% VDD, 0.49% VSS (eco-release-1) |
+| power | reported | 92.4 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-2) | 92.8 mW, 64.3 mW of it the SRAM estimates (eco-release-1) |
 | clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) |
 | full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist |
 | macros and power grid | as frozen after the ECO | recorded | as frozen (own checks) |
-| equivalence | final netlist equal to the RTL | equivalent (release-1, own check) | equivalent (sign-off equiv and rtl checks, eco-whole) |
-| coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-1) | same bench |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-1) | same bench |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-1) | 25 checks passed, verdict not reached; no release run (eco-whole) |
+| equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) |
+| coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-2, `make signoff` at dbe9d68; also release-1) | SIGNOFF PASS with `--release` (eco-release-1, the same `make signoff`) |
 
 ## Building and testing
 
@@ -101,9 +102,11 @@ equivalent to the RTL, and the layout equalled the one the release run judged.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the
 sign-off command on the frozen block at the release bars with every own
-check, then the ECO, its sign-off at the release bars and its own checks. The
-release run of the frozen block took 98 minutes at 7 jobs (release-1).
-`make handoff` writes the views of both releases in about 90 s.
+check, then the ECO, its sign-off at the release bars and its own checks, and
+last the hand-off views and their model check. With `SIGNOFF_FLAGS="--release
+-j 10"` it took 2 h 24 min on the machine alone (release 1.0), about 70 minutes
+for each release run. `make handoff` writes the views of both releases in about
+90 s.
 Other targets:
 
 | target | what it does |
