@@ -93,10 +93,10 @@ unrouted nets, unconstrained endpoints, supply pins on no supply net, illegal
 macros, setup and hold with extracted wires), the frozen power grid, the
 equivalence of the routed netlist with the RTL, and then the kit-update ECO on
 the final layout with its own route check (restricted libraries, raised
-capacitance) and the withdrawn-cell check. From a clean clone of commit 32ab7b0
-with an empty HOME, `.ci/run` passed in 26 min 14 s while two sign-off runs
-shared the machine's 15 cores (19 min 11 s for commit bfbd26a on a quiet
-machine). Its route check read setup +24.8 ps and hold +8.7 ps, the ECO's
+capacitance) and the withdrawn-cell check. From a clean clone of commit 0468591
+with an empty HOME, `.ci/run` passed in 20 min 43 s on an otherwise quiet
+machine of 15 cores (26 min 14 s for commit 32ab7b0 with two sign-off runs
+beside it). Its route check read setup +24.8 ps and hold +8.7 ps, the ECO's
 +11.4 ps and +10.1 ps, with 0 router violations, the routed netlist was
 equivalent to the RTL, and the layout equalled the one the release run judged.
 
