@@ -1,4 +1,5 @@
-set options [dict create out build/synth threads 4 vts LVT lanes "" files rtl/files.f boxes ""]
+set options [dict create out build/synth threads 4 vts LVT lanes "" files rtl/files.f boxes "" libs build/tech \
+    sdc constraints/func.sdc rc ""]
 foreach word $argv {
     lassign [split $word =] key value
     dict set options $key $value
@@ -21,7 +22,7 @@ proc lines {path} {
 
 # libraries: cells at the slow corner, the first one sets the units, macros last
 foreach vt $vts {
-    read_liberty {*}[lines build/tech/SS_$vt.libs]
+    read_liberty {*}[lines [dict get $options libs]/SS_$vt.libs]
 }
 read_liberty {*}[lines build/tech/macros.libs]
 set_dont_use [lines build/tech/dont_use.txt]
@@ -36,7 +37,11 @@ foreach vt $vts {
 foreach macro {fakeram7_2048x39 fakeram_256x64 fakeram_256x128} {
     read_lef $platform/lef/$macro.lef
 }
-flow_source $platform/setRC.tcl
+set rc [dict get $options rc]
+if {$rc eq ""} {
+    set rc $platform/setRC.tcl
+}
+flow_source $rc
 
 # design
 read_rtl -top becrux_rvb -unit_per_file {*}[lines [dict get $options files]]
@@ -57,7 +62,7 @@ set_design_rules -same_polarity
 
 set_reset_inputs {rst_core_n rst_axi_n rst_reg_n}
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # The clocks are unrelated here. Synthesis keeps one required time per pin, so a crossing bound on a
 # register that also takes logic of its own clock would be charged to that whole clock. The bounds are
