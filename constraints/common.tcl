@@ -49,30 +49,30 @@ set_output_delay {*}$reg -min 0 $reg_out
 # levels into clk_core
 set into_core [get_pins {u_axi_rst_core_sync.first_stage*/D u_reg_core.u_req_sync.first_stage*/D}]
 set foreign [all_registers -clock {clk_axi clk_reg}]
-set_max_delay -ignore_clock_latency 868 -from $foreign -to $into_core
+set_max_delay -ignore_clock_latency $core_period -from $foreign -to $into_core
 set_false_path -hold -from $foreign -to $into_core
 
 # core levels into clk_axi
 set into_axi [get_pins u_core_rst_axi_sync.first_stage*/D]
 set foreign [all_registers -clock clk_core]
-set_max_delay -ignore_clock_latency 868 -from $foreign -to $into_axi
+set_max_delay -ignore_clock_latency $core_period -from $foreign -to $into_axi
 set_false_path -hold -from $foreign -to $into_axi
 
 # core levels into clk_reg
 set into_reg [get_pins {u_core_rst_reg_sync.first_stage*/D u_reg_port.u_ack_sync.first_stage*/D}]
-set_max_delay -ignore_clock_latency 868 -from $foreign -to $into_reg
+set_max_delay -ignore_clock_latency $core_period -from $foreign -to $into_reg
 set_false_path -hold -from $foreign -to $into_reg
 
 # The register port holds address, write enable and data stable from before the request level rises
 # until after the core has seen it fall, so the core samples them as qualified data.
 set request_fields [get_cells {u_reg_port.req_we* u_reg_port.req_addr* u_reg_port.req_wdata*}]
 set core_registers [all_registers -clock clk_core]
-set_max_delay -ignore_clock_latency 868 -from $request_fields -to $core_registers
+set_max_delay -ignore_clock_latency $core_period -from $request_fields -to $core_registers
 set_false_path -hold -from $request_fields -to $core_registers
 
 # The read data is held from before the acknowledge level rises until the request falls, and the
 # register port takes it after synchronizing the acknowledge.
 set read_data [get_cells u_reg_core.ack_rdata*]
 set reg_registers [all_registers -clock clk_reg]
-set_max_delay -ignore_clock_latency 868 -from $read_data -to $reg_registers
+set_max_delay -ignore_clock_latency $core_period -from $read_data -to $reg_registers
 set_false_path -hold -from $read_data -to $reg_registers

@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] core_period.tcl]
+
 # clocks
-create_clock -name clk_core -period 868 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_axi -period 1000 [get_ports clk_axi]
 create_clock -name clk_reg -period 5000 [get_ports clk_reg]
 
@@ -21,7 +23,7 @@ source [file join [file dirname [info script]] common.tcl]
 # the synchronizer bypass is a net of its own, which test_mode = 0 holds at 0. They are bounded to one
 # core period from the pin, and removal is left to the synchronizers.
 set resets [get_ports {rst_core_n rst_axi_n rst_reg_n}]
-set_max_delay -ignore_clock_latency 868 -from $resets
+set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
 # scan ports
@@ -31,10 +33,10 @@ set_false_path -hold -from $resets
 set scan_loads [get_pins -quiet -of_objects [get_nets -quiet scan_in*] -filter "direction == input"]
 if {[llength $scan_loads]} {
     # scan_in reaches only scan data pins, which scan_en = 0 deselects
-    set_max_delay -ignore_clock_latency 868 -from [get_ports scan_in*]
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*]
     set_false_path -hold -from [get_ports scan_in*]
     # scan_out carries a chain's last flop to the tester, which reads it in shift mode alone
-    set_max_delay -ignore_clock_latency 868 -to [get_ports scan_out*]
+    set_max_delay -ignore_clock_latency $core_period -to [get_ports scan_out*]
     set_false_path -hold -to [get_ports scan_out*]
 }
 
@@ -48,14 +50,14 @@ set fifo_into_core [get_pins {u_line_cache.u_rdat_fifo.u_wr_ptr_sync.first_stage
     u_line_cache.u_req_fifo.u_rd_ptr_sync.first_stage*/D
     u_line_cache.u_wdat_fifo.u_rd_ptr_sync.first_stage*/D
     u_line_cache.u_axi_ack_sync.first_stage*/D}]
-set_max_delay -ignore_clock_latency 868 -from $axi_registers -to $fifo_into_core
+set_max_delay -ignore_clock_latency $core_period -from $axi_registers -to $fifo_into_core
 set_false_path -hold -from $axi_registers -to $fifo_into_core
 set fifo_into_axi [get_pins {u_line_cache.u_req_fifo.u_wr_ptr_sync.first_stage*/D
     u_line_cache.u_wdat_fifo.u_wr_ptr_sync.first_stage*/D
     u_line_cache.u_rdat_fifo.u_rd_ptr_sync.first_stage*/D
     u_line_cache.u_bresp_fifo.u_rd_ptr_sync.first_stage*/D
     u_line_cache.u_core_ack_sync.first_stage*/D}]
-set_max_delay -ignore_clock_latency 868 -from $core_registers -to $fifo_into_axi
+set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $fifo_into_axi
 set_false_path -hold -from $core_registers -to $fifo_into_axi
 
 # A FIFO entry is written at least two reader cycles before the synchronized write pointer shows it,
@@ -65,9 +67,9 @@ set_false_path -hold -from $core_registers -to $fifo_into_axi
 # stays timed on the clocks, where it fails.
 set storage_to_core [get_cells {u_line_cache.u_rdat_fifo.memory* u_line_cache.u_bresp_fifo.memory*}]
 set head_in_core [get_cells {u_line_cache.u_rdat_fifo.rd_data* u_line_cache.u_bresp_fifo.rd_data*}]
-set_max_delay -ignore_clock_latency 868 -from $storage_to_core -to $head_in_core
+set_max_delay -ignore_clock_latency $core_period -from $storage_to_core -to $head_in_core
 set_false_path -hold -from $storage_to_core -to $head_in_core
 set storage_to_axi [get_cells {u_line_cache.u_req_fifo.memory* u_line_cache.u_wdat_fifo.memory*}]
 set head_in_axi [get_cells {u_line_cache.u_req_fifo.rd_data* u_line_cache.u_wdat_fifo.rd_data*}]
-set_max_delay -ignore_clock_latency 868 -from $storage_to_axi -to $head_in_axi
+set_max_delay -ignore_clock_latency $core_period -from $storage_to_axi -to $head_in_axi
 set_false_path -hold -from $storage_to_axi -to $head_in_axi

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] core_period.tcl]
+
 # clocks
 # every clock port is driven by the tester's shift clock
 create_clock -name clk_core -period 10000 [get_ports clk_core]

@@ -27,7 +27,7 @@ proc read_libraries {} {
 
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(LAYER_RC)
     set_dont_use [read_list $::env(DONT_USE_LIST)]
     # Synthesis must not map to scan flops, but the ones that the swap puts in may be resized.
     unset_dont_use [get_lib_cells */SDFH*]

@@ -12,7 +12,12 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS ?= $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 export MACRO_LEFS ?= $(foreach macro,fakeram7_2048x39 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
-export LIB_LISTS ?= $(TECH_DIR)/SS_LVT.libs $(TECH_DIR)/SS_RVT.libs $(TECH_DIR)/SS_SLVT.libs $(TECH_DIR)/macros.libs
+# The kit: corner library lists, layer values and extraction rules that every stage reads.
+# The late kit update's restricted libraries and raised wire values are in $(TECH_DIR)/eco.
+export LIBRARY_DIR ?= $(TECH_DIR)
+export LAYER_RC ?= $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+export LIB_LISTS ?= $(LIBRARY_DIR)/SS_LVT.libs $(LIBRARY_DIR)/SS_RVT.libs $(LIBRARY_DIR)/SS_SLVT.libs $(TECH_DIR)/macros.libs
 export DONT_USE_LIST ?= $(TECH_DIR)/dont_use.txt
 export SITE ?= asap7sc7p5t
 

@@ -3,7 +3,7 @@ set started [clock milliseconds]
 
 define_corners SS FF
 foreach corner {SS FF} {
-    foreach lib [concat [read_list $::env(TECH_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs]] {
+    foreach lib [concat [read_list $::env(LIBRARY_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs]] {
         read_liberty -corner $corner $lib
     }
 }
@@ -44,7 +44,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out_root/final/$design.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $reports/$design.spef
 read_spef $reports/$design.spef
 report_design_area

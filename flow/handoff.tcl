@@ -13,9 +13,9 @@ proc setting {name default} {
 set view $::env(HANDOFF_VIEW)
 set layout [setting HANDOFF_LAYOUT $out_root/final/$design.odb]
 set folder [setting HANDOFF_OUT $out_root/handoff]
-set tech [setting HANDOFF_TECH $::env(TECH_DIR)]
-set rules [setting HANDOFF_RULES $::env(PLATFORM_DIR)/rcx_patterns.rules]
-set layer_rc [setting HANDOFF_LAYER_RC $::env(PLATFORM_DIR)/setRC.tcl]
+set tech [setting HANDOFF_TECH $::env(LIBRARY_DIR)]
+set rules [setting HANDOFF_RULES $::env(RCX_RULES)]
+set layer_rc [setting HANDOFF_LAYER_RC $::env(LAYER_RC)]
 file mkdir $folder
 set stem $folder/$design
 

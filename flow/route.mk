@@ -76,7 +76,7 @@ handoff_files = $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corne
 $(eval $(call handoff_views,$(FLOW_FINAL).odb,$(FLOW_OUT)/handoff,HANDOFF_LAYOUT=$(FLOW_FINAL).odb HANDOFF_OUT=$(FLOW_OUT)/handoff))
 
 $(FLOW_OUT)/final/clock_slew.tsv: $(FLOW_FINAL).def scripts/check_clock_slew.py scripts/check_clock_slew.tcl $(FLOW_COMMON)
-	$(PYTHON) scripts/check_clock_slew.py --def $< --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
+	$(PYTHON) scripts/check_clock_slew.py --def $< --mode func=$(FLOW_SDC) --mode shift=$(SHIFT_SDC) \
 		--corner SS --corner TT:typical --corner FF --typical-limit-ps $(CLOCK_SLEW_LIMIT_PS) --executable $(OPENROAD_EXE) --out $@
 
 $(FLOW_FINAL).png: $(FLOW_FINAL).def flow/picture.tcl

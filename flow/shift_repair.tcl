@@ -3,7 +3,7 @@ set started [clock milliseconds]
 
 define_corners SS FF
 foreach corner {SS FF} {
-    foreach lib [concat [read_list $::env(TECH_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs]] {
+    foreach lib [concat [read_list $::env(LIBRARY_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs]] {
         read_liberty -corner $corner $lib
     }
 }
@@ -13,7 +13,7 @@ read_db $out_root/cts_repair/$design.odb
 # scan_in to the first flop of each chain are repaired here, on the shift constraints.
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_RC)
 set_dont_use [read_list $::env(DONT_USE_LIST)]
 unset_dont_use [get_lib_cells */SDFH*]
 set_propagated_clock [all_clocks]

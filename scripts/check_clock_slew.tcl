@@ -5,7 +5,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 set corner $::env(CLOCK_SLEW_CORNER)
-foreach lib [concat [read_list $::env(TECH_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs]] {
+foreach lib [concat [read_list $::env(LIBRARY_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs]] {
     read_liberty $lib
 }
 read_def $::env(CLOCK_SLEW_DEF)
@@ -23,14 +23,9 @@ proc set_max_transition {args} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SLEW_SDC)
-# The kit update's ECO is measured with its raised wire values (CLOCK_SLEW_TECH).
-set wire_values $::env(PLATFORM_DIR)
-if {[info exists ::env(CLOCK_SLEW_TECH)]} {
-    set wire_values $::env(CLOCK_SLEW_TECH)
-}
-source $wire_values/setRC.tcl
+source $::env(LAYER_RC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $wire_values/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(CLOCK_SLEW_OUT).spef
 read_spef $::env(CLOCK_SLEW_OUT).spef
 

@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 # the routed stage by default; the kit update's ECO gives its own stage, libraries and rules
 set stage detail_route
-set libraries $::env(TECH_DIR)
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set libraries $::env(LIBRARY_DIR)
+set rules $::env(RCX_RULES)
 if {[info exists ::env(ROUTE_CHECK_STAGE)]} {
     set stage $::env(ROUTE_CHECK_STAGE)
     set libraries $::env(ROUTE_CHECK_LIBRARIES)
