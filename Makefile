@@ -3,17 +3,29 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 include flow/config.mk
+# speed grade: 1152 builds release 1.0, 1200 the 1.2 GHz grade of release 1.1
+GRADE ?= 1152
+GRADE_1200_CONFIG := signoff/becrux_rvb_1200.toml
+ifeq ($(GRADE),1200)
+include flow/grade_1200.mk
+else ifneq ($(GRADE),1152)
+$(error GRADE is 1152 or 1200)
+endif
 include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
+# the kit update's ECO belongs to release 1.0
+ifeq ($(GRADE),1152)
 include flow/eco.mk
+endif
 include tools/sim.mk
 # equivalence of the last netlist of the flow, the routed one
 EQUIV_LAYOUT_DEF := $(FLOW_OUT)/detail_route/$(DESIGN_NAME).def
 include tools/equiv.mk
 
 SIGNOFF ?= signoff
-CONFIG := signoff/becrux_rvb.toml
+CONFIG ?= signoff/becrux_rvb.toml
+SIGNOFF_OUT ?= build/signoff
 PYTHON ?= python3
 
 .PHONY: all test tech cases model lint front early signoff clean
@@ -34,8 +46,8 @@ model:
 
 # own checks
 .PHONY: vt-share
-vt-share: $(FLOW_PLACED)
-	$(PYTHON) scripts/check_vt_share.py $(FLOW_PLACED) --max-slvt-pct $(SLVT_SHARE_MAX)
+vt-share: $(FLOW_FINAL).def
+	$(PYTHON) scripts/check_vt_share.py $(FLOW_FINAL).def --max-slvt-pct $(SLVT_SHARE_MAX)
 
 # routed design against the open items
 ROUTE_CHECK := $(FLOW_OUT)/detail_route/check.txt
@@ -55,11 +67,30 @@ power-grid: $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb
 freeze-power-grid: $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb
 	$(PYTHON) scripts/check_power_grid.py --def $(GRID_LAYOUT) --write $(FROZEN_GRID)
 
+# Release 1.0 must rebuild to the checksums recorded from a clean checkout.
+RELEASE_1_0_FILES := $(SYNTH_NETLIST) $(FLOW_FINAL).def $(ECO_LAYOUT).def $(FLOW_FINAL).gds $(ECO_LAYOUT).gds
+.PHONY: release-checksums
+release-checksums: $(RELEASE_1_0_FILES)
+	$(PYTHON) scripts/release_checksums.py --record runs/release_1.0.sha256 --check
+
+# no withdrawn cell of the kit update in a final netlist
+.PHONY: withdrawn
+withdrawn: $(FLOW_FINAL).v $(TECH_DIR)/stamp
+	$(PYTHON) scripts/check_withdrawn_cells.py --netlist $(FLOW_FINAL).v --withdrawn $(TECH_DIR)/eco/banned.txt
+
+# the 1.2 GHz grade in CI: the flow through detailed routing with its checks, and the bench
+# at 0.833 ns
+.PHONY: grade-ci grade-front
+grade-ci: $(TECH_DIR)/stamp
+	$(MAKE) GRADE=1200 place early floorplan-check route-check power-grid equiv grade-front
+grade-front:
+	$(SIGNOFF) run $(CONFIG) --only design,bench -j 4 --out $(SIGNOFF_OUT)/front
+
 # the command that CI runs
-test: front bench-long place early floorplan-check route-check power-grid equiv eco-ci
+test: front bench-long place early floorplan-check route-check power-grid equiv eco-ci release-checksums grade-ci
 
 front:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/front
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/front
 
 # bench runs beyond the sign-off bench budget: the other cases, external lines, AXI reset.
 # The bench's initial processes become one C++ file of about 30 MB, which took the compiler
@@ -88,20 +119,35 @@ $(addprefix bench-long-,$(BENCH_LONG)): bench-long-%: $(BENCH_SIM)
 	@echo "$* passed"
 
 early: $(FLOW_PLACED)
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED) --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACED) --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off run and the project's own checks
-# both configurations at the release bars, which compare with runs/signoff.csv
+# the whole sign-off run and the project's own checks, by release: 1.0 is the frozen block
+# and its kit-update ECO, 1.1 the 1.2 GHz grade. All three configurations take several hours.
+SIGNOFF_RELEASES ?= 1.0 1.1
 SIGNOFF_FLAGS ?= --release -j 8
-signoff: gds
+RELEASE_CHECKS := floorplan-check vt-share route-check power-grid clock-slew reset-x-rtl reset-x-netlist equiv
+.PHONY: signoff signoff-1.0 signoff-1.1 release-checks
+signoff: $(addprefix signoff-,$(SIGNOFF_RELEASES))
+	$(MAKE) model-check MODEL_CHECK_RELEASES="$(if $(filter 1.0,$(SIGNOFF_RELEASES)),frozen eco) \
+		$(if $(filter 1.1,$(SIGNOFF_RELEASES)),1200)"
+
+signoff-1.0: gds
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) floorplan-check vt-share route-check power-grid clock-slew reset-x-rtl reset-x-netlist equiv
-	$(MAKE) scan-shift SCAN_DEF=$(FLOW_FINAL).def SIM_OUT=build/sim_final
+	$(MAKE) release-checks
 	$(MAKE) eco kit-update-record
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-check
 	$(MAKE) scan-shift SCAN_DEF=$(ECO_LAYOUT).def SIM_OUT=build/sim_eco
-	$(MAKE) handoff model-check
+
+# the grade's frozen check starts from release 1.0's final layout
+signoff-1.1: $(FLOW_FINAL).def
+	$(MAKE) GRADE=1200 gds
+	$(SIGNOFF) run $(GRADE_1200_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) GRADE=1200 release-checks withdrawn
+
+release-checks:
+	$(MAKE) $(RELEASE_CHECKS)
+	$(MAKE) scan-shift SCAN_DEF=$(FLOW_FINAL).def SIM_OUT=$(SIM_OUT)_final
 
 clean:
 	rm -rf build/*

@@ -30,7 +30,7 @@ handoff: $(ECO_LAYOUT).gds $(call handoff_files,$(ECO_HANDOFF))
 # a corner each. A model may promise at most half the hold uncertainty of the specification
 # more slack than flat timing finds.
 MODEL_CHECK_OUT ?= build/model_check
-MODEL_CHECK_RELEASES ?= frozen eco
+MODEL_CHECK_RELEASES ?= frozen eco 1200
 MODEL_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 MODEL_CHECK_JOBS ?= 2
 MODEL_OPTIMISM_PS ?= 4
@@ -41,8 +41,18 @@ MODEL_CHECK_VIEWS_eco := $(FLOW_OUT)/eco_handoff
 MODEL_CHECK_LIBRARIES_frozen := $(TECH_DIR)
 MODEL_CHECK_LIBRARIES_eco := $(TECH_DIR)/eco
 
-.PHONY: model-check
-model-check: $(call handoff_files,$(FLOW_HANDOFF)) $(call handoff_files,$(ECO_HANDOFF))
+MODEL_CHECK_VIEWS_1200 := build/grade_1200/flow/handoff
+MODEL_CHECK_LIBRARIES_1200 := $(TECH_DIR)/eco
+
+# the 1.2 GHz grade's views, built in its own settings
+.PHONY: model-check model-views-frozen model-views-eco model-views-1200
+model-views-frozen: $(call handoff_files,$(FLOW_HANDOFF))
+model-views-eco: $(call handoff_files,$(ECO_HANDOFF))
+model-views-1200:
+	$(MAKE) GRADE=1200 handoff
+handoff: model-views-1200
+
+model-check: $(addprefix model-views-,$(MODEL_CHECK_RELEASES))
 	status=0; \
 	$(foreach release,$(MODEL_CHECK_RELEASES),$(PYTHON) scripts/check_timing_models.py --release $(release) \
 		--views $(MODEL_CHECK_VIEWS_$(release)) --libraries $(MODEL_CHECK_LIBRARIES_$(release)) \
@@ -82,7 +92,7 @@ eco-vt-share: $(ECO_DEF)
 
 # clock slew at every clock pin, with the raised wire values
 $(ECO_OUT)/clock_slew.tsv: $(ECO_LAYOUT).def scripts/check_clock_slew.py scripts/check_clock_slew.tcl $(FLOW_COMMON)
-	CLOCK_SLEW_TECH=$(TECH_DIR)/eco $(PYTHON) scripts/check_clock_slew.py --def $< --mode func=$(FLOW_SDC) \
+	LAYER_RC=$(TECH_DIR)/eco/setRC.tcl RCX_RULES=$(TECH_DIR)/eco/rcx_patterns.rules $(PYTHON) scripts/check_clock_slew.py --def $< --mode func=$(FLOW_SDC) \
 		--mode shift=$(SHIFT_SDC) --corner SS --corner TT:typical --corner FF --typical-limit-ps $(CLOCK_SLEW_LIMIT_PS) \
 		--executable $(OPENROAD_EXE) --out $@
 eco-clock-slew: $(ECO_OUT)/clock_slew.tsv
@@ -125,3 +135,13 @@ eco-route-check: $(ECO_ROUTE_CHECK)
 
 # what CI runs of the ECO: the stage itself, its route check and the withdrawn cells
 eco-ci: eco-route-check eco-withdrawn
+
+# The kit update's layout timed at the 1.2 GHz grade's clock, as released, before any work
+# on the grade.
+GRADE_MEASURE_OUT ?= build/kit_update/eco_833
+.PHONY: grade-measure
+grade-measure: $(ECO_LAYOUT).odb
+	$(MAKE) $(GRADE_MEASURE_OUT)/func_eco.log $(GRADE_MEASURE_OUT)/shift_eco.log TIMING_LAYOUT=$(ECO_LAYOUT).odb \
+		TIMING_OUT=$(GRADE_MEASURE_OUT) FLOW_SDC=constraints/func_1200.sdc SHIFT_SDC=constraints/shift_1200.sdc
+	grep -h -E '^(timing|ends|limits) ' $(GRADE_MEASURE_OUT)/func_eco.log $(GRADE_MEASURE_OUT)/shift_eco.log
+	$(PYTHON) scripts/timing_groups.py --examples 2 $(GRADE_MEASURE_OUT)/*_ends.tsv

@@ -35,4 +35,4 @@ place-picture: $(FLOW_OUT)/detail_place/$(DESIGN_NAME).png
 place-ir: $(FLOW_OUT)/ir/VDD.voltage.csv
 floorplan-check: $(FLOW_PLACED)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOW_OUT)/floorplan/$(DESIGN_NAME).def \
-		--placed $(FLOW_PLACED) --chains $(FLOW_OUT)/scan_stitch/chains.txt
+		--placed $(FLOW_PLACED) --chains $(FLOW_OUT)/scan_stitch/chains.txt $(FLOORPLAN_CHECK_FLAGS)

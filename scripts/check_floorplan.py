@@ -185,7 +185,7 @@ def area_of(design, lefs, with_taps):
     return macro_area, cell_area
 
 
-def check_outline(report, settings, design, lefs, placed):
+def check_outline(report, settings, design, lefs, placed, record_start=False):
     stage = "placed design" if placed else "floorplan"
     width, height, notch = outline(design)
     faults = []
@@ -210,8 +210,13 @@ def check_outline(report, settings, design, lefs, placed):
         macro_area, cell_area = area_of(design, lefs, with_taps=False)
         utilization = (macro_area + cell_area) / l_area
         target = float(settings["CORE_UTILIZATION"])
-        faults = [f"{utilization:.4f} against {target}"] if abs(utilization - target) > 0.005 else []
-        report.check("starting utilization", faults, f"{utilization:.4f} of the L ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros)")
+        summary = f"{utilization:.4f} of the L ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros)"
+        if record_start:
+            # an implementation inside an outline that another netlist set
+            print(f"RECORD starting utilization: {summary}, not judged against {target}")
+        else:
+            faults = [f"{utilization:.4f} against {target}"] if abs(utilization - target) > 0.005 else []
+            report.check("starting utilization", faults, summary)
     return width, height, notch
 
 
@@ -577,6 +582,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed and stitched design")
     parser.add_argument("--chains", help="chain listing of the stitching stage")
+    parser.add_argument("--record-starting-utilization", action="store_true",
+                        help="report the starting utilization without judging it, for a layout in a kept outline")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -584,7 +591,7 @@ def main():
     report = Report()
 
     floorplan = read_def(args.floorplan)
-    check_outline(report, settings, floorplan, lefs, placed=False)
+    check_outline(report, settings, floorplan, lefs, placed=False, record_start=args.record_starting_utilization)
 
     placed = read_def(args.placed)
     shape = check_outline(report, settings, placed, lefs, placed=True)

@@ -51,3 +51,16 @@ puts [format "limits %-5s slew %d capacitance %d fanout %d" $mode [sta::max_slew
 report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded > $out/${mode}_setup_SS.txt
 report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded > $out/${mode}_hold_FF.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${mode}_limits.txt
+
+# every failing endpoint with its worst path, for the grouping by unit
+foreach {check side corner} {setup max SS hold min FF} {
+    set handle [open $out/${mode}_${check}_ends.tsv w]
+    puts $handle "slack_ps\tstart\tend"
+    foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max 0] {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        puts $handle [format "%.2f\t%s\t%s" [get_property $path slack] $start $end]
+    }
+    close $handle
+}

@@ -1,13 +1,4 @@
-design = "design.json"
 patience = 3
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_2048x39"

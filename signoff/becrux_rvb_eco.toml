@@ -1,4 +1,5 @@
 include = ["signoff/becrux_rvb.limits.toml", "signoff/power_sources.toml", "signoff/becrux_rvb.shared.toml"]
+design = "design.json"
 
 # The kit update's ECO on the frozen final layout. Its function is the frozen RTL's, so
 # the synthesized netlist of the freeze stays the reference.
@@ -27,3 +28,11 @@ rcx = "build/tech/eco/rcx_patterns.rules"
 start = "build/flow/final/becrux_rvb.def"
 keep = ["outline", "pins", "pin_order", "ports", "logic", "clock_tree", "placement"]
 reason = "netlist is left out because the ECO adds hold and slew buffers, and base_layers because those buffers take sites that fill held and their nets are routed on the base layers"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
