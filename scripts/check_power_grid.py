@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Hold a layout's power grid to the frozen one.
 
-The grid is every special net's wiring in the DEF (straps, rails and their vias).
+The grid is every special net's wiring in the DEF (straps, rails and their vias), and the
+supply pins are the shapes of the DEF's power and ground pins.
 --write records, for each supply net and layer, the number of wire segments and a
 SHA-256 over them, with coordinates made absolute and the segments sorted, so that
 the order a writer chooses does not count. --check compares a DEF with such a
@@ -136,6 +137,57 @@ def normalize(net, body):
     return " ".join(words)
 
 
+def supply_pins(path):
+    """Return {(net, layer): [absolute rectangle text]} for the power and ground pins."""
+    shapes = defaultdict(list)
+    inside = False
+    current = []
+    statements = []
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                if line.startswith("PINS"):
+                    inside = True
+                continue
+            if line.startswith("END PINS"):
+                break
+            for token in line.replace("(", " ( ").replace(")", " ) ").split():
+                if token == ";":
+                    statements.append(current)
+                    current = []
+                else:
+                    current.append(token)
+    for statement in statements:
+        if "USE" not in statement or statement[statement.index("USE") + 1] not in {"POWER", "GROUND"}:
+            continue
+        net = statement[statement.index("NET") + 1] if "NET" in statement else statement[1]
+        location = None
+        for keyword in ("FIXED", "PLACED", "COVER"):
+            if keyword in statement:
+                at = statement.index(keyword)
+                if statement[at + 1] != "(" or statement[at + 5] != "N":
+                    raise GridError(f"{path}: supply pin {statement[1]} is not placed with orientation N")
+                location = (int(statement[at + 2]), int(statement[at + 3]))
+        if location is None:
+            raise GridError(f"{path}: supply pin {statement[1]} has no location")
+        rects = 0
+        for index, token in enumerate(statement):
+            if token == "LAYER":
+                layer = statement[index + 1]
+                numbers = [int(word) for word in statement[index + 2:index + 10] if word.lstrip("-").isdigit()]
+                if len(numbers) != 4:
+                    raise GridError(f"{path}: supply pin {statement[1]}: unreadable shape on {layer}")
+                x1, y1, x2, y2 = numbers
+                dx, dy = location
+                shapes[(net, layer)].append(f"{x1 + dx} {y1 + dy} {x2 + dx} {y2 + dy}")
+                rects += 1
+        if rects == 0:
+            raise GridError(f"{path}: supply pin {statement[1]} has no shape")
+    if not shapes:
+        raise GridError(f"{path}: no supply pins")
+    return shapes
+
+
 def digest(path):
     units, statements = special_nets(path)
     table = defaultdict(list)
@@ -145,6 +197,8 @@ def digest(path):
             raise GridError(f"{path}: special net {net} has no wiring")
         for layer, text in parts:
             table[(net, layer)].append(text)
+    for (net, layer), texts in supply_pins(path).items():
+        table[("pin", net, layer)] = texts
     rows = {}
     for key, texts in table.items():
         texts.sort()
@@ -165,10 +219,14 @@ def read_record(path):
                 units = int(words[1])
             elif words[0] == "grid" and len(words) == 5:
                 rows[(words[1], words[2])] = (int(words[3]), words[4])
+            elif words[0] == "pin" and len(words) == 5:
+                rows[("pin", words[1], words[2])] = (int(words[3]), words[4])
             else:
                 raise GridError(f"{path}:{number}: unreadable line: {line}")
     if units is None or not rows:
         raise GridError(f"{path}: no units or no grid rows")
+    if not any(key[0] == "pin" for key in rows):
+        raise GridError(f"{path}: no supply pin rows")
     return units, rows
 
 
@@ -186,8 +244,9 @@ def main():
                 handle.write(HEADER)
                 handle.write(f"# source layout: {options.def_file}\n")
                 handle.write(f"units {units}\n")
-                for (net, layer), (count, value) in sorted(rows.items()):
-                    handle.write(f"grid {net} {layer} {count} {value}\n")
+                for key, (count, value) in sorted(rows.items()):
+                    kind = "pin" if key[0] == "pin" else "grid"
+                    handle.write(f"{kind} {' '.join(key[-2:])} {count} {value}\n")
             print(f"POWER GRID WRITTEN: {len(rows)} net and layer rows to {options.write}")
             return 0
         frozen_units, frozen = read_record(options.check)
@@ -198,7 +257,7 @@ def main():
     if units != frozen_units:
         problems.append(f"DEF units {units}, frozen {frozen_units}")
     for key in sorted(set(rows) | set(frozen)):
-        net, layer = key
+        net, layer = " ".join(key[:-1]), key[-1]
         if key not in rows:
             problems.append(f"{net} {layer}: missing (frozen {frozen[key][0]} segments)")
         elif key not in frozen:

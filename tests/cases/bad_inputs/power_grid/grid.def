@@ -4,6 +4,16 @@ BUSBITCHARS "[]" ;
 DESIGN grid_sample ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 60000 60000 ) ;
+PINS 2 ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT
+        + LAYER M9 ( -1000 -20000 ) ( 1000 20000 )
+        + FIXED ( 20000 30000 ) N ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+      + PORT
+        + LAYER M9 ( -1000 -20000 ) ( 1000 20000 )
+        + FIXED ( 40000 30000 ) N ;
+END PINS
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER
       + ROUTED M5 0 + SHAPE STRIPE ( 10000 20000 ) VIA56
