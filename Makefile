@@ -81,7 +81,7 @@ withdrawn: $(FLOW_FINAL).v $(TECH_DIR)/stamp
 # the 1.2 GHz grade in CI: the flow through detailed routing with its checks, and the bench
 # at 0.833 ns
 .PHONY: grade-ci grade-front
-grade-ci: $(TECH_DIR)/stamp
+grade-ci: $(TECH_DIR)/stamp $(FLOW_FINAL).def
 	$(MAKE) GRADE=1200 place early floorplan-check route-check power-grid equiv grade-front
 grade-front:
 	$(SIGNOFF) run $(CONFIG) --only design,bench -j 4 --out $(SIGNOFF_OUT)/front

@@ -13,7 +13,7 @@ endef
 $(eval $(call flow_stage,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(TECH_DIR)/stamp,flow/macros.tcl))
 $(eval $(call flow_stage,scan_swap,$(FLOW_OUT)/floorplan/$(DESIGN_NAME).odb))
 $(eval $(call flow_stage,pdn,$(FLOW_OUT)/scan_swap/$(DESIGN_NAME).odb))
-$(eval $(call flow_stage,pins,$(FLOW_OUT)/pdn/$(DESIGN_NAME).odb))
+$(eval $(call flow_stage,pins,$(FLOW_OUT)/pdn/$(DESIGN_NAME).odb $(PIN_SOURCE)))
 $(eval $(call flow_stage,global_place,$(FLOW_OUT)/pins/$(DESIGN_NAME).odb))
 $(eval $(call flow_stage,scan_stitch,$(FLOW_OUT)/global_place/$(DESIGN_NAME).odb))
 $(eval $(call flow_stage,resize,$(FLOW_OUT)/scan_stitch/$(DESIGN_NAME).odb))

@@ -19,3 +19,6 @@ SIM_OUT := $(GRADE_OUT)/sim
 # The outline is release 1.0's, set at 62% of that netlist's area, and sign-off's frozen
 # check compares it. The floorplan check records this netlist's starting utilization.
 FLOORPLAN_CHECK_FLAGS := --record-starting-utilization
+
+# pins: the shapes of release 1.0's final layout, which the chip has placed
+export PIN_SOURCE := build/flow/final/$(DESIGN_NAME).def

@@ -75,6 +75,62 @@ foreach span $excluded {
 }
 puts "pins: [llength $excluded] strap spans excluded from the south edge"
 
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) {*}$exclude_args
+# A layout that must keep another's pins (PIN_SOURCE, a DEF) takes each signal pin's
+# shapes from there, so that pins and their order match exactly.
+if {[info exists ::env(PIN_SOURCE)] && $::env(PIN_SOURCE) ne ""} {
+    set tech [[ord::get_db] getTech]
+    set handle [open $::env(PIN_SOURCE)]
+    set inside 0
+    set shapes [dict create]
+    while {[gets $handle line] >= 0} {
+        if {!$inside} {
+            set inside [string match "PINS *" $line]
+            continue
+        }
+        if {[string match "END PINS*" $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+) } $line -> name]} {
+            set pin [dict create name $name boxes {}]
+        } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            dict lappend pin boxes [list $layer $x1 $y1 $x2 $y2]
+        } elseif {[regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+            if {$orient ne "N"} {
+                error "pins: [dict get $pin name] in $::env(PIN_SOURCE) has orientation $orient"
+            }
+            dict set pin status $status
+            dict set pin x $x
+            dict set pin y $y
+            dict set shapes [dict get $pin name] $pin
+        }
+    }
+    close $handle
+    set copied 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $shapes [string map {\\ ""} $name]]} {
+            error "pins: $name has no pin in $::env(PIN_SOURCE)"
+        }
+        set pin [dict get $shapes [string map {\\ ""} $name]]
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box [dict get $pin boxes] {
+            lassign $box layer x1 y1 x2 y2
+            set x [dict get $pin x]
+            set y [dict get $pin y]
+            odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        }
+        $bpin setPlacementStatus [dict get $pin status]
+        incr copied
+    }
+    puts "pins: $copied signal pins copied from $::env(PIN_SOURCE)"
+} else {
+    place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) {*}$exclude_args
+}
 
 save_stage pins
