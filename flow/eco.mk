@@ -137,11 +137,26 @@ eco-route-check: $(ECO_ROUTE_CHECK)
 eco-ci: eco-route-check eco-withdrawn
 
 # The kit update's layout timed at the 1.2 GHz grade's clock, as released, before any work
-# on the grade.
-GRADE_MEASURE_OUT ?= build/kit_update/eco_833
-.PHONY: grade-measure
+# on the grade, and the grade's own final layout, by path group. Ends within the bound
+# are listed, so that each group shows its worst path.
+GRADE_TIMING_BOUND_PS ?= 150
+define grade_timing
+	$(MAKE) $(2)/func_eco.log $(2)/shift_eco.log TIMING_LAYOUT=$(1) TIMING_OUT=$(2) \
+		FLOW_SDC=constraints/func_1200.sdc SHIFT_SDC=constraints/shift_1200.sdc TIMING_ENDS_SLACK_MAX=$(GRADE_TIMING_BOUND_PS) \
+		TIMING_MACRO_DERATE="$(3)"
+	grep -h -E '^(timing|ends|limits) ' $(2)/func_eco.log $(2)/shift_eco.log
+	$(PYTHON) scripts/timing_groups.py --examples 1 $(2)/*/*_ends.tsv
+endef
+# The kit's cells are up to 1.44 times slower at SS than at TT and take about 0.74 of their
+# TT delay at FF. With the 5% OCV that gives 1.51 and 0.70, against the 1.10 and 0.90 that
+# the constraints give the typical-only views.
+SRAM_CORNER_DERATE ?= 1.51 0.70
+.PHONY: grade-measure grade-timing grade-timing-sram
 grade-measure: $(ECO_LAYOUT).odb
-	$(MAKE) $(GRADE_MEASURE_OUT)/func_eco.log $(GRADE_MEASURE_OUT)/shift_eco.log TIMING_LAYOUT=$(ECO_LAYOUT).odb \
-		TIMING_OUT=$(GRADE_MEASURE_OUT) FLOW_SDC=constraints/func_1200.sdc SHIFT_SDC=constraints/shift_1200.sdc
-	grep -h -E '^(timing|ends|limits) ' $(GRADE_MEASURE_OUT)/func_eco.log $(GRADE_MEASURE_OUT)/shift_eco.log
-	$(PYTHON) scripts/timing_groups.py --examples 2 $(GRADE_MEASURE_OUT)/*_ends.tsv
+	$(call grade_timing,$(ECO_LAYOUT).odb,build/kit_update/eco_833)
+grade-timing:
+	$(MAKE) GRADE=1200 final
+	$(call grade_timing,build/grade_1200/flow/final/$(DESIGN_NAME).odb,build/grade_1200/timing)
+grade-timing-sram:
+	$(MAKE) GRADE=1200 final
+	$(call grade_timing,build/grade_1200/flow/final/$(DESIGN_NAME).odb,build/grade_1200/timing_sram,$(SRAM_CORNER_DERATE))

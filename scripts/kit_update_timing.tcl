@@ -35,6 +35,16 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
+# An estimate of the typical-only SRAM views' exposure: TIMING_MACRO_DERATE gives the late
+# and early factors on the macros' own delays in place of the constraints' 1.10 and 0.90.
+if {[info exists ::env(TIMING_MACRO_DERATE)] && $::env(TIMING_MACRO_DERATE) ne ""} {
+    lassign $::env(TIMING_MACRO_DERATE) late early
+    set macros [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x64 */fakeram_256x128}]
+    set_timing_derate -late -cell_delay $late $macros
+    set_timing_derate -early -cell_delay $early $macros
+    puts "macro derate: late $late, early $early"
+}
+
 extract_parasitics -ext_model_file $rules
 write_spef $out/$mode.spef
 read_spef $out/$mode.spef
@@ -52,12 +62,14 @@ report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_
 report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded > $out/${mode}_hold_FF.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${mode}_limits.txt
 
-# every failing endpoint with its worst path, for the grouping by unit
+# every endpoint under the slack bound (0 unless TIMING_ENDS_SLACK_MAX gives ps), with its
+# worst path, for the grouping by unit
+set slack_bound [expr {[info exists ::env(TIMING_ENDS_SLACK_MAX)] ? $::env(TIMING_ENDS_SLACK_MAX) : 0}]
 foreach {check side corner} {setup max SS hold min FF} {
     set handle [open $out/${mode}_${check}_ends.tsv w]
     puts $handle "slack_ps\tstart\tend"
     foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
-        -slack_max 0] {
+        -slack_max $slack_bound] {
         set start [get_full_name [get_property $path startpoint]]
         set end [get_full_name [get_property $path endpoint]]
         puts $handle [format "%.2f\t%s\t%s" [get_property $path slack] $start $end]

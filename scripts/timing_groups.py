@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Failing endpoints of a timing run, by path group: count, worst slack and total."""
+"""Endpoints of a timing run by path group: failing ends, worst slack and total negative slack."""
 
 import argparse
 import re
@@ -17,6 +17,7 @@ GROUPS = [
     ("interpolation and multiply", lambda start, end: re.search(
         r"u_datapath\.(u_interp|u_product|product|interp|tap_x0|tap_sample|difference|operand|previous_sample|base)", end)),
     ("address unit", lambda start, end: re.search(r"u_lane\.(u_address|u_lfo|u_contexts)\.", end)),
+    ("sequencer and lane registers", lambda start, end: re.search(r"u_lane\.(u_sequencer|u_regs)\.", end)),
 ]
 
 
@@ -43,16 +44,18 @@ def main():
                 sys.exit(f"timing_groups: {path}:{number}: unreadable row")
             slack = float(fields[0])
             groups.setdefault(group_of(fields[1], fields[2]), []).append((slack, fields[1], fields[2]))
-        print(f"{path}: {len(rows) - 1} failing endpoints")
-        print(f"  {'group':28s} {'ends':>6s} {'worst ps':>9s} {'total ps':>10s}")
+        failing = sum(1 for row in rows[1:] if float(row.split("\t")[0]) < 0)
+        print(f"{path}: {len(rows) - 1} endpoints listed, {failing} failing")
+        print(f"  {'group':28s} {'failing':>7s} {'worst ps':>9s} {'TNS ps':>10s}")
         order = [name for name, _ in GROUPS] + ["other"]
         for name in order:
             items = sorted(groups.get(name, []))
             if not items:
-                print(f"  {name:28s} {0:6d} {'':>9s} {'':>10s}")
+                print(f"  {name:28s} {0:7d} {'none listed':>9s}")
                 continue
-            total = sum(slack for slack, _, _ in items)
-            print(f"  {name:28s} {len(items):6d} {items[0][0]:9.1f} {total:10.1f}")
+            total = sum(min(slack, 0.0) for slack, _, _ in items)
+            misses = sum(1 for slack, _, _ in items if slack < 0)
+            print(f"  {name:28s} {misses:7d} {items[0][0]:9.1f} {total:10.1f}")
             for slack, start, end in items[:args.examples]:
                 print(f"      {slack:7.1f}  {start} -> {end}")
 
