@@ -22,3 +22,7 @@ FLOORPLAN_CHECK_FLAGS := --record-starting-utilization
 
 # pins: the shapes of release 1.0's final layout, which the chip has placed
 export PIN_SOURCE := build/flow/final/$(DESIGN_NAME).def
+
+# Set here, and not derived, because a make of release 1.0 that calls this one passes its
+# own value down in the environment.
+export LIB_LISTS := $(LIBRARY_DIR)/SS_LVT.libs $(LIBRARY_DIR)/SS_RVT.libs $(LIBRARY_DIR)/SS_SLVT.libs $(TECH_DIR)/macros.libs
