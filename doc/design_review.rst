@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed twice before design work, from the requirements and the
-plan alone, and its section Kit update once more after it was written. Each
+plan alone, and its sections Kit update and Speed grade once more after they
+were written. Each
 finding below is a failing case worked through the plan, with the fix that the
 specification now contains and the test or run that covers it. A fix whose
 test has not run yet, or has run and failed, is marked open in the last column,
@@ -372,3 +373,110 @@ where they answer it.
        reason, from the gaps measured in eco-4.
      - ``eco_record.txt`` of eco-4 (timing after repair and after routing
        equal to 0.1 ps)
+
+Speed grade review
+==================
+
+Section Speed grade of the specification was reviewed before the grade's first
+routed run by a reviewer who had only the requirements and that section. The
+job itself had been reviewed before it started, with findings G1 to G5 in the
+design review record, section Speed grade 1.2 GHz. Both sets are answered here.
+Run names are those of ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The grade edits shared constraints and stage scripts, and no checksum
+       of the 1.0 netlist or layouts was committed, so a landing that moved a
+       1.0 layout would still pass CI.
+     - major
+     - ``runs/release_1.0.sha256`` holds the sha256 of the synthesized
+       netlist, both final DEFs and both GDS (dates zeroed), written from a
+       clean build at CI's thread count before the first change.
+       ``make release-checksums`` compares them.
+     - CI on every landing; ``make release-checksums`` after the
+       constraint, flow and pin changes (5 of 5 match)
+   * - G2
+     - The RTL was not locked, so the grade could be signed off on other RTL.
+     - major
+     - ``rtl/`` and ``sim/macros/`` are locked as frozen at commit 9bd1a0c.
+     - sign-off ``lock`` check in CI and in every whole run
+   * - G3
+     - A new synthesis has another cell area, so the starting utilization
+       check either fails or is set to the measured value.
+     - moderate
+     - The outline stays release 1.0's. The floorplan check records the
+       grade's starting utilization (62.01%) without judging it and keeps the
+       placed-density ceiling, and sign-off's frozen check compares the
+       outline.
+     - ``make GRADE=1200 floorplan-check`` in CI; sign-off ``frozen`` of the
+       grade
+   * - G4
+     - SRAM power follows the clock, so the 1.152 GHz estimates understate
+       power and drop, and the power sources were left out.
+     - moderate
+     - The grade's limits scale the estimates by 1.2 / 1.152, and its
+       configuration includes the power sources.
+     - sign-off ``power`` and ``ir`` of the grade's whole run
+   * - G5
+     - A second full flow pushes CI past 30 minutes.
+     - minor
+     - CI builds and route-checks the grade and runs its design and bench
+       checks. Its time is recorded in the README.
+     - CI time in the README
+   * - S1
+     - The six hold buffers on the microcode path are not all surplus: at
+       20 to 23 ps each at FF against 42.9 to 52 ps of hold slack, only one or
+       two could be removed, and hold repair after setup repair puts buffers
+       on the same common tail.
+     - major
+     - Agreed for the released layout, so no buffer is removed from it. The
+       grade is a new implementation at 833 ps, in which hold repair does not
+       put a buffer where it would break setup. The section now says so and
+       names no removal.
+     - grade's routed runs: microcode SRAM inputs by path group in the run
+       record, setup and hold at sign-off
+   * - S2
+     - The typical-only SRAM views with a 10% derate are 59 to 74 ps optimistic
+       at SS against the kit's own corner spread (1.37 to 1.44), and the
+       section did not mark its SRAM figures as estimates.
+     - moderate
+     - The figures are marked as estimates. The derates are stated (late at
+       SS, early at FF). ``make grade-timing-sram`` times the grade with the
+       macros' delays at 1.51 late and 0.70 early, as an estimate of the
+       exposure. The specification's derate is unchanged, and the gap stays a
+       listed weakness.
+     - ``grade-timing-sram`` in the run record
+   * - S3
+     - The kept outline conflicts with 62% starting utilization and the 70%
+       ceiling if the new netlist is larger, and the plan has no area budget.
+     - major
+     - Measured: 16,219 um2 of cells against 16,176 um2, 62.01% at the start
+       and 64.8% placed. As G3.
+     - floorplan check of the grade's runs
+   * - S4
+     - Synthesis cannot size the ``engine_owns`` select tree for its real load,
+       because it leaves high-fanout nets to layout.
+     - moderate
+     - Agreed. The section now gives the tree to placement repair at the new
+       clock with the raised wire values, as layout builds it.
+     - cache SRAM inputs by path group in the run record
+   * - S5
+     - The grade's sign-off does not look for withdrawn cells.
+     - minor
+     - ``make withdrawn`` checks the grade's final netlist and is part of
+       ``make signoff``.
+     - ``make GRADE=1200 withdrawn``
+   * - S6
+     - The plan counts 20 macros where the requirements name 36.
+     - minor
+     - The block has two lanes (section Size), which the section now states.
+       The IR drop uses the 20 macros that the layout holds.
+     - sign-off ``ir`` of the grade

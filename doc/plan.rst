@@ -1077,3 +1077,5 @@ eco-check``):
    * - scan shift
      - ``scan-shift`` on the ECO DEF
      - a chain of the ECO netlist does not shift its pattern through
+
+.. include:: plan/speed_grade.rst
