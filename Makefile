@@ -83,8 +83,16 @@ withdrawn: $(FLOW_FINAL).v $(TECH_DIR)/stamp
 .PHONY: grade-ci grade-front
 grade-ci: $(TECH_DIR)/stamp $(FLOW_FINAL).def
 	$(MAKE) GRADE=1200 place early floorplan-check route-check power-grid equiv grade-front
-grade-front:
+grade-front: design-files-check
 	$(SIGNOFF) run $(CONFIG) --only design,bench -j 4 --out $(SIGNOFF_OUT)/front
+
+# the grade's design file is release 1.0's with the grade's core period
+GRADE_1200_PERIOD_NS := 0.833
+.PHONY: design-files design-files-check
+design-files:
+	$(PYTHON) scripts/speed_grade_design.py --period-ns $(GRADE_1200_PERIOD_NS) --out design_1200.json
+design-files-check:
+	$(PYTHON) scripts/speed_grade_design.py --period-ns $(GRADE_1200_PERIOD_NS) --out design_1200.json --check
 
 # the command that CI runs
 test: front bench-long place early floorplan-check route-check power-grid equiv eco-ci release-checksums grade-ci
