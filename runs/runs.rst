@@ -173,3 +173,42 @@ otherwise. A dash means the figure does not exist at that stage.
      - 0
      - 20,457 (sign-off cell area)
      - Frozen release and kit-update ECO
+   * - 58712ca
+     - released kit-update layout timed at 833 ps, as it stands (``make
+       grade-measure``)
+     - -23.6
+     - -324.1
+     - +10.1
+     - -
+     - -
+     - -
+     - 1.2 GHz speed grade
+   * - 050500a
+     - 1.2 GHz grade, GDS (grade-1): pins placed anew, sign-off frozen check
+       failed pins and pin order
+     - +57.6
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 16,219 (synthesis)
+     - 1.2 GHz speed grade
+   * - 599780c
+     - 1.2 GHz grade, GDS (grade-2): pins copied from the 1.0 final layout
+     - +56.0
+     - 0
+     - +9.0
+     - none
+     - 0
+     - 16,219 (synthesis)
+     - 1.2 GHz speed grade
+   * - beaf887
+     - 1.2 GHz grade, GDS (grade-3): rebuilt with the grade's own library
+       list, equal to grade-2
+     - +56.0
+     - 0
+     - +9.0
+     - none
+     - 0
+     - 16,219 (synthesis)
+     - 1.2 GHz speed grade
