@@ -22,6 +22,36 @@ Both releases are part of release 1.0 (commit dbe9d68), and each passed the
 sign-off release run on its own layout (run record Frozen release and kit-update
 ECO, section Release 1.0).
 
+Release 1.1 adds a 1.2 GHz speed grade of the same RTL, built on the updated
+kit (specification, section Speed grade). It keeps the outline, the pins and
+their order, the ports, the macros' places, the supply grid and the supply pins
+of release 1.0, and its abstract is the same file, byte for byte. The chip can
+therefore take either grade in the same place. What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - 1.2 GHz grade (release 1.1)
+   * - ``clk_core``
+     - 1.152 GHz, 868 ps
+     - 1.2 GHz, 833 ps (24,000 x 50 kHz), with the crossing bounds at 833 ps
+   * - ``clk_axi``, ``clk_reg``, port budgets
+     - 1.0 GHz, 200 MHz, interface specification, section Ports
+     - the same
+   * - timing models
+     - frozen and ECO views
+     - the grade's own views, written from its layout with the restricted
+       libraries and raised extraction rules
+   * - power at TT, workload run
+     - 92.8 mW (ECO), 64.3 mW of it the SRAM estimates
+     - 96.7 mW, 67.0 mW of it the SRAM estimates, which follow the clock
+       (4.17, 1.57 and 2.61 mW a macro)
+   * - kit
+     - frozen: the kit as installed; ECO: the updated kit
+     - the updated kit
+
 Outline and keep-outs
 =====================
 
@@ -79,9 +109,10 @@ straps. The 39 ``VDD`` and 31 ``VSS`` bumps whose pads lie wholly inside the L
 feed it (specification, section Floorplan, Power grid). From those points the
 frozen block's static drop was 0.37% on ``VDD`` and 0.49% on ``VSS`` at the
 workload's activity (run release-1, run record Frozen release and kit-update
-ECO). The specification's limit is
-3% of the supply for each rail, and the chip's own drop down to the bumps comes
-on top of the block's.
+ECO). The 1.2 GHz grade has the same grid and pins, and dropped 0.42% on
+``VDD`` and 0.52% on ``VSS`` at its higher power (run grade-record, run record
+1.2 GHz speed grade). The specification's limit is 3% of the supply for each
+rail, and the chip's own drop down to the bumps comes on top of the block's.
 
 Clocks
 ======
@@ -94,7 +125,8 @@ Clocks
      - source
      - pin edge
    * - ``clk_core``
-     - 1.152 GHz (24,000 x 48 kHz)
+     - 1.152 GHz (24,000 x 48 kHz); 1.2 GHz (24,000 x 50 kHz) for the
+       1.2 GHz grade
      - audio PLL
      - west
    * - ``clk_axi``
@@ -235,11 +267,14 @@ interconnect may add. AXI4 responses of different IDs may come in any order.
 Hand-off views
 ==============
 
-``make handoff`` builds both releases. The frozen release comes from the final
-layout, with its GDS in ``build/flow/final`` and its other views in
-``build/flow/handoff``. The ECO release comes from the ECO layout, which the
-same command builds first if needed, with its GDS in ``build/flow/eco`` and its
-other views in ``build/flow/eco_handoff``. Its views are written with the
+``make handoff`` builds the views of all three layouts. The frozen release
+comes from the final layout, with its GDS in ``build/flow/final`` and its other
+views in ``build/flow/handoff``. The ECO release comes from the ECO layout,
+which the same command builds first if needed, with its GDS in
+``build/flow/eco`` and its other views in ``build/flow/eco_handoff``. The
+1.2 GHz grade comes from its own final layout, with its GDS in
+``build/grade_1200/flow/final`` and its other views in
+``build/grade_1200/flow/handoff``. The ECO and grade views are written with the
 restricted libraries and the raised extraction rules and layer values. Every
 file name starts with ``becrux_rvb``.
 
@@ -254,7 +289,7 @@ file name starts with ``becrux_rvb``.
      - the SRAM macros are empty cells, because the kit has only their abstracts
    * - abstract
      - ``.lef``
-     - the same in both releases
+     - the same file in all three
    * - netlist
      - ``.v``
      - without taps, fill and decaps, with the scan flops stitched into 36
@@ -323,7 +358,8 @@ the port's clock (``make model-check``). The flat side reads the block's
 netlist and parasitics, with each port net joined to the top's pins. No model
 gave more slack than flat timing by more than the check's bound of 4 ps, half
 the hold uncertainty (the model check of the release 1.0 run of ``make
-signoff``, run record Frozen release and kit-update ECO).
+signoff``, run record Frozen release and kit-update ECO, and for the grade the
+model check of its views in run record 1.2 GHz speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +373,9 @@ signoff``, run record Frozen release and kit-update ECO).
    * - ECO
      - 0.0 at SS, TT and FF
      - 0.7 at SS, 0.7 at TT, 1.1 at FF
+   * - 1.2 GHz grade
+     - 0.0 at SS, TT and FF
+     - 0.3 at SS, 0.2 at TT and FF, at ``reg_addr[10]`` and ``reg_wdata[31]``
 
 The setup and hold arcs of the inputs include the block's derates, but the
 clock-to-output arcs are written without them, so the chip must derate the
@@ -358,14 +397,17 @@ Known limits
        planned. Three lanes would exceed the cell count that one sign-off level
        fits (specification, section Size)
    * - typical-only SRAM views
-     - timing, power and IR figures that involve the macros are estimates
+     - timing, power and IR figures that involve the macros are estimates.
+       With the macros' delays scaled to the kit's corner spread, the grade's
+       microcode SRAM inputs would miss setup by up to 33.5 ps (run record
+       1.2 GHz speed grade, section Typical-only SRAM views)
    * - ``m_axi_wready``
      - the port path with the least slack inside the block (specification,
        section Budgets, Ports)
    * - power and IR drop
-     - measured at the workload's activity on both releases (run record Frozen
-       release and kit-update ECO), with the SRAMs at the specification's
-       estimates
+     - measured at the workload's activity on all three layouts (run records
+       Frozen release and kit-update ECO, and 1.2 GHz speed grade), with the
+       SRAMs at the specification's estimates
    * - abstract size
      - the kit has no overlap layer, so a placer that reads only the abstract
        takes the whole box, notch included, as the block's (section Outline

@@ -53,7 +53,8 @@ Structure
      - directed runs
 
 ``clk_core`` takes its period from ``+period_ns`` (the sign-off bench adds
-0.868), and ``clk_axi`` and ``clk_reg`` run at 1.0 and 5.0 ns. Each clock
+the design file's period: 0.868 from ``design.json``, and 0.833 for the
+1.2 GHz grade from ``design_1200.json``, which CI runs on every landing), and ``clk_axi`` and ``clk_reg`` run at 1.0 and 5.0 ns. Each clock
 starts at a phase drawn from ``+seed``, so the crossings are met at other
 offsets in other runs. The resets are active low and last their minimum
 length, the longer of the two that the specification gives in its sections
