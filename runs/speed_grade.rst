@@ -284,3 +284,12 @@ macro clock buffers of a cache bank (``VDD``) and of a delay bank (``VSS``).
 The bench check took 48 s against the 40 s that sign-off asks for, as in
 release 1.0 (49.5 s in eco-release-1, 38.5 s in release-2). The bench and its
 runs are locked; the time was not looked into.
+
+DRC on further windows
+----------------------
+
+DRC ran on grade-3 with seeds 1 and 2 (``--only drc --seed N``, each with its
+own ``--out``, 3 jobs each, beside other runs): both passed on 255 of the die's
+1,271 windows, 0 violations, with 377,890 and 375,795 markers in the 17 rules
+that stock blocks break too. With the record run's own draw, three draws of
+255 windows are clean. The overlap of the draws was not measured.
