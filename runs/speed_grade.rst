@@ -293,3 +293,61 @@ own ``--out``, 3 jobs each, beside other runs): both passed on 255 of the die's
 1,271 windows, 0 violations, with 377,890 and 375,795 markers in the 17 rules
 that stock blocks break too. With the record run's own draw, three draws of
 255 windows are clean. The overlap of the draws was not measured.
+
+Release 1.1 (make signoff)
+--------------------------
+
+A fresh clone of commit a4d8592 was built with ``make release-checksums``,
+which rebuilt release 1.0's netlist, final DEFs and GDS to their recorded sums
+(5 of 5), and ``make GRADE=1200 gds``, whose final DEF equalled the working
+tree's grade-3 byte for byte. The clone was then moved forward to commit
+f7dcd54, which adds only the grade's rows to ``runs/signoff.csv``, and
+``make signoff SIGNOFF_RELEASES=1.1 SIGNOFF_FLAGS="--release -j 10"`` ran
+there. A first attempt was killed by the kernel's out-of-memory killer 11 min
+in (the sign-off process at 16 GB), while CI and the two DRC seed runs shared
+the machine; the second ran alone and passed in 75 min 52 s (grade-release-1)::
+
+    PASS  frozen       4 of 4 items passed, 392 s
+    PASS  slack        39 of 39 items passed, 606 s
+    PASS  ir           2 of 2 items passed, 2488 s
+    PASS  drc          3 of 3 items passed, 4017 s
+    PASS  mutants      2 of 2 items passed, 4366 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS becrux_rvb_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal grade-record's: setup +61.9 ps at SS, hold +8.9 ps at FF in
+both modes, power 96.7 mW, IR drop 0.42% on ``VDD`` and 0.52% on ``VSS``,
+gate-level runs 20 of 20, coverage 99.23% and 97.34%, mutants 28 of 30 and 17
+of 20. The bench runs took 37.7 s in this run (48 s in grade-record, with other
+runs beside it).
+
+The own checks that ``make signoff`` runs after the sign-off command all passed
+on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan
+     - targets met; starting utilization 62.01% recorded, placed 64.8%;
+       28,719 flops in 36 chains
+   * - SLVT share of the final layout
+     - 8.49%
+   * - route check
+     - setup +56.0 ps, hold +9.0 ps, 0 router violations, 0 unrouted nets,
+       0 unconstrained ends, 0 open supply pins, 0 illegal macros
+   * - power grid and supply pins
+     - 20 net and layer rows, 372,462 segments, as frozen
+   * - clock slew at every clock pin
+     - worst 52.6 ps at TT (62.3 ps at SS, 48.8 ps at FF), limit 60 ps at TT
+   * - four-state reset, RTL and synthesized netlist
+     - pass, 5,556 checks each
+   * - equivalence of the routed netlist with the RTL
+     - equivalent
+   * - scan shift on the final netlist
+     - 36 chains, 907 shifts
+   * - withdrawn cells
+     - none
+   * - timing models against flat timing
+     - largest hold optimism 0.3 ps at SS, bound 4 ps
