@@ -459,7 +459,7 @@ Run names are those of ``runs/runs.rst``.
        ceiling if the new netlist is larger, and the plan has no area budget.
      - major
      - Measured: 16,219 um2 of cells against 16,176 um2, 62.01% at the start
-       and 64.8% placed. As G3.
+       and 64.9% placed (grade-release-1). As G3.
      - floorplan check of the grade's runs
    * - S4
      - Synthesis cannot size the ``engine_owns`` select tree for its real load,

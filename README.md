@@ -11,17 +11,47 @@ enter and leave on 64-bit valid/ready streams, and a request/acknowledge
 register port (`clk_reg`, 200 MHz) loads microcode, contexts and stream
 settings. The design has 20 SRAM macros and about 100,000 synthesized cells.
 After the freeze it was moved onto the late kit update by an ECO on the frozen
-database.
+database. Release 1.1 adds a 1.2 GHz speed grade of the same RTL (0.833 ns),
+implemented anew on the updated kit inside the same outline and pins.
 
 ![Final layout of the frozen release](runs/layout.png)
 
-The specification is `doc/plan.rst` (its section Kit update gives the ECO),
+The specification is `doc/plan.rst` (its section Kit update gives the ECO,
+and its section Speed grade the 1.2 GHz grade),
 the ports and registers are in `doc/interface.rst`, the integration notes in
 `doc/integration.rst`, the test plan in `doc/verification.rst` and the design
 review in `doc/design_review.rst`. The runs are recorded in `runs/`, and the
 tools and their versions in `tools/README.rst`.
 
 ## Status
+
+**Release 1.1 (the 1.2 GHz grade) is commit f7dcd54 (tag release-1.1).**
+`make signoff SIGNOFF_RELEASES=1.1` passed on it in a fresh clone: the
+sign-off command's release run of the grade (grade-release-1) ended in
+**SIGNOFF PASS** with `--release`, 30 checks passed and 4 had nothing to judge
+(antenna rules, committed views, hardened blocks, project faults), and every
+own check passed on its layout, the model check of its timing views among them
+(run record 1.2 GHz speed grade, section Release 1.1). The same clone first
+rebuilt release 1.0's netlist, final DEFs and GDS to their recorded checksums.
+It was built at commit a4d8592 and moved forward to f7dcd54, which adds only
+the grade's rows to the run record file. Later commits change documents,
+records and a CI check of the design file. Its DRC judged 255 of 1,271 windows in each of four draws (the record run's,
+the release run's and seeds 1 and 2), all clean. `signoff/pending` is empty.
+
+The grade is a new implementation of the frozen RTL at 0.833 ns on the updated
+kit, from synthesis on with the restricted libraries and the raised wire
+capacitance, in `build/grade_1200` (`GRADE=1200`). It keeps release 1.0's
+outline, pins and pin order, ports, macro places, supply grid and supply pins,
+and writes the same abstract, byte for byte. The released kit-update layout,
+timed at 0.833 ns as it stood, missed setup by 23.6 ps on 35 ends, all SRAM
+inputs and register ends behind `frame_start` (`make grade-measure`). The new
+implementation met timing on its first routed run (grade-1), whose pins the
+placer had ordered anew; with the pins copied from release 1.0 it reads
++56.0 ps in the route check and +61.9 ps at sign-off (grade-2 and grade-3, run
+record 1.2 GHz speed grade). Release 1.0 still rebuilds unchanged: `make release-checksums` rebuilds
+its netlist, both final DEFs and both GDS to the sha256 recorded from a clean
+checkout before the first change (`runs/release_1.0.sha256`), and CI runs it on
+every landing.
 
 **Release 1.0 is commit dbe9d68.** `make signoff` passed on it in a fresh
 clone: the sign-off command's release run of the frozen block (release-2)
@@ -43,14 +73,24 @@ releases build with `make handoff`, and their timing models agree with flat
 timing at a small top to within 1.1 ps (`make model-check`, in the same
 `make signoff`).
 
-Known weaknesses: five mutants of the current draw survive (25, 29, 96, 99 and
-110; test plan, section Mutation check), DRC runs on sampled windows only, SRAM
-timing, power and IR rest on typical-only views and the specification's
-estimates, the setup margin fell from +69.3 to +31.5 ps with the RTL change
-and to +18.8 ps with the kit update, the bench check took 49.5 s in the ECO's
-release run against the 40 s asked for (38.5 s in the frozen one), and the
-limits in the integration notes (section Known limits). Figures below name the
-run that made them.
+Known weaknesses, of both releases where they still stand: five mutants of the
+current draw survive (25, 29, 96, 99 and 110; test plan, section Mutation
+check), DRC runs on sampled windows only, and SRAM timing, power and IR rest on
+typical-only views and the specification's estimates. With the macros' own
+delays scaled to the kit's corner spread, the grade's microcode SRAM inputs
+would miss setup by 33.5 ps on 21 ends (`make grade-timing-sram`, an estimate
+outside the specification's constraints; release 1.0 has less margin on the
+same paths). Release 1.0's setup margin fell from +69.3 to +31.5 ps with the
+RTL change and to +18.8 ps with the kit update. The bench check takes longer
+than the 40 s asked for: 49.5 s in the ECO's release run, 38.5 s in the frozen
+one, and 48 s in the grade's record run; the bench is locked, and the cause
+was not looked into. The limits in the integration notes (section Known
+limits) stand for both releases. Figures below name the run that made them.
+
+The SLVT figure of the frozen release was the placed design's (5.04%), because
+`make vt-share` read the detail-placement DEF. It now reads the final layout,
+as the ECO's and the grade's checks do, and gives 4.54% on the frozen final
+layout (rebuilt at commit 7acb40f and equal by checksum to release 1.0's).
 
 **RTL freeze: commit 9bd1a0c.** It moved from commit 26c0703 for the
 frame-alignment fix of the line engine (bench run `frame_align`, which failed
@@ -58,28 +98,30 @@ before it). Later RTL changes need a reason from a report, a review finding or
 a failing test, named in the commit message. The ECO leaves the RTL and the
 frozen flow as they are.
 
-| target | specification | frozen release | kit-update ECO |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.868 ns, 26 ps uncertainty | +31.5 ps, worst path into an SRAM (typical-only view) (release-2) | +18.8 ps with the raised capacitance, between two SRAMs (eco-release-1) |
-| hold at FF, 8 ps uncertainty | met | +9.6 ps, func and shift (release-2) | +9.9 ps, func and shift (eco-release-1) |
-| fabric and register clocks | 1.0 and 5.0 ns | met, in the WNS above (release-2) | met, in the WNS above (eco-release-1) |
-| throughput | 24,000 slots a lane a frame | 24,000 (`bench_lane_slots_per_frame`, release-2) | 24,000 (eco-release-1) |
-| lanes | 2 to 5 | 2, set by the first synthesis | 2 |
-| instances | about 85,000 | 99,948 synthesized cells (99,625 logic, 28,725 registers) and 20 macros; 120,576 placed (release-2) | 568 cells added, none removed, resized or moved (eco-5); 121,144 placed (eco-release-1) |
-| withdrawn cells | none after the ECO | none in the frozen netlist | none (own check, eco-5) |
-| outline | L, notch 40% x 35% at the northeast, 62% starting utilization | box 304.884 x 401.490 um, notch corner (182.952, 261.090) um, die-area goal 122,409 um2 met, starting utilization 62.0% (floorplan check) | as frozen (frozen check) |
-| pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | as frozen, with pin order (frozen check) |
-| layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-2) | 0 router violations (eco-release-1) |
-| SLVT share | at most 28% of cells | 5.04% (own check) | 4.84% (own check) |
-| static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points (release-2) | 0.37% VDD, 0.49% VSS (eco-release-1) |
-| power | reported | 92.4 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-2) | 92.8 mW, 64.3 mW of it the SRAM estimates (eco-release-1) |
-| clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) |
-| full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist |
-| macros and power grid | as frozen after the ECO | recorded | as frozen (own checks) |
-| equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) |
-| coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-2, `make signoff` at dbe9d68; also release-1) | SIGNOFF PASS with `--release` (eco-release-1, the same `make signoff`) |
+| target | specification | frozen release (1.0) | kit-update ECO (1.0) | 1.2 GHz grade (1.1) |
+|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +31.5 ps at 0.868 ns, worst path into an SRAM (typical-only view) (release-2) | +18.8 ps at 0.868 ns with the raised capacitance, between two SRAMs (eco-release-1) | +61.9 ps at 0.833 ns with the raised capacitance, between two microcode SRAMs (typical-only view) (grade-release-1) |
+| hold at FF, 8 ps uncertainty | met | +9.6 ps, func and shift (release-2) | +9.9 ps, func and shift (eco-release-1) | +8.9 ps, func and shift (grade-release-1) |
+| fabric and register clocks | 1.0 and 5.0 ns | met, in the WNS above (release-2) | met, in the WNS above (eco-release-1) | met, in the WNS above (grade-release-1) |
+| crossing bound | one core period | 0.868 ns, met (release-2) | met (eco-release-1) | 0.833 ns, met (grade-release-1) |
+| throughput | 24,000 slots a lane a frame | 24,000 at 48 kHz (`bench_lane_slots_per_frame`, release-2) | 24,000 (eco-release-1) | 24,000 at 50 kHz, bench at 0.833 ns (grade-release-1) |
+| lanes | 2 to 5 | 2, set by the first synthesis | 2 | 2 |
+| instances | about 85,000 | 99,948 synthesized cells (99,625 logic, 28,725 registers) and 20 macros; 120,576 placed (release-2) | 568 cells added, none removed, resized or moved (eco-5); 121,144 placed (eco-release-1) | 100,441 synthesized cells and 20 macros; 121,030 placed (grade-release-1) |
+| withdrawn cells | none after the ECO | none in the frozen netlist | none (own check, eco-5) | none (own check, `make signoff`, grade-release-1) |
+| outline | L, notch 40% x 35% at the northeast, 62% starting utilization | box 304.884 x 401.490 um, notch corner (182.952, 261.090) um, die-area goal 122,409 um2 met, starting utilization 62.0% (floorplan check) | as frozen (frozen check) | as frozen (frozen check, grade-release-1); starting utilization 62.01% recorded (floorplan check) |
+| pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | as frozen, with pin order (frozen check) | as frozen, with pin order and ports (frozen check, grade-release-1) |
+| layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-2) | 0 router violations (eco-release-1) | 0 router violations (grade-release-1) |
+| SLVT share | at most 28% of cells | 4.54% of the final layout (own check at 7acb40f; 5.04% was the placed design's) | 4.84% (own check) | 8.49% of the final layout (own check, `make signoff`, grade-release-1) |
+| static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points (release-2) | 0.37% VDD, 0.49% VSS (eco-release-1) | 0.42% VDD, 0.52% VSS (grade-release-1) |
+| power | reported | 92.4 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-2) | 92.8 mW, 64.3 mW of it the SRAM estimates (eco-release-1) | 96.7 mW, 67.0 mW of it the SRAM estimates at 1.2 GHz (grade-release-1) |
+| clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) | 52.6 ps (own check, raised capacitance, `make signoff`, grade-release-1) |
+| full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist | 28,719 flops in 36 chains; passes on the final netlist (`make signoff`, grade-release-1) |
+| macros, power grid and supply pins | as frozen after the ECO | recorded | as frozen (own checks) | macros in their 1.0 places; grid and supply pins as frozen (own check, `make signoff`, grade-release-1) |
+| equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) | equivalent (sign-off equiv and rtl checks, grade-release-1; own check, `make signoff`, grade-release-1) |
+| coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) | the same draw and survivors (grade-release-1) |
+| DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-2, `make signoff` at dbe9d68; also release-1) | SIGNOFF PASS with `--release` (eco-release-1, the same `make signoff`) | SIGNOFF PASS with `--release` (grade-release-1, `make signoff SIGNOFF_RELEASES=1.1` at f7dcd54) |
 
 ## Building and testing
 
@@ -90,23 +132,31 @@ simulator, and synthesis with the flow at full size through detailed routing;
 then the sign-off early check on the placed design, the floorplan and scan
 check, the routed design's check against `signoff/pending` (router violations,
 unrouted nets, unconstrained endpoints, supply pins on no supply net, illegal
-macros, setup and hold with extracted wires), the frozen power grid, the
-equivalence of the routed netlist with the RTL, and then the kit-update ECO on
-the final layout with its own route check (restricted libraries, raised
-capacitance) and the withdrawn-cell check. From a clean clone of commit 0468591
-with an empty HOME, `.ci/run` passed in 20 min 43 s on an otherwise quiet
-machine of 15 cores (26 min 14 s for commit 32ab7b0 with two sign-off runs
-beside it). Its route check read setup +24.8 ps and hold +8.7 ps, the ECO's
-+11.4 ps and +10.1 ps, with 0 router violations, the routed netlist was
-equivalent to the RTL, and the layout equalled the one the release run judged.
+macros, setup and hold with extracted wires), the frozen power grid and supply
+pins, the equivalence of the routed netlist with the RTL, and then the
+kit-update ECO on the final layout with its own route check (restricted
+libraries, raised capacitance) and the withdrawn-cell check. It compares the
+release 1.0 netlist, final DEFs and GDS with their recorded sha256
+(`make release-checksums`). Last it builds the 1.2 GHz grade through detailed
+routing with the same early, floorplan, route, power grid and equivalence
+checks, and runs the grade's design and bench checks, so that the bench runs at
+0.833 ns (`make grade-ci`). From a clean clone of commit 34963cf with an empty HOME,
+`.ci/run` passed in 29 min 55 s on a machine of 15 cores that was also
+running the grade's release run and two DRC runs (release 1.0's CI took
+20 min 43 s alone). Its route checks read setup +24.8 ps and hold +8.7 ps on
+the frozen layout, +11.4 ps and +10.1 ps on the ECO and +56.0 ps and +9.0 ps on
+the grade, with 0 router violations, both routed netlists were equivalent to
+the RTL, the release 1.0 checksums matched, and the grade's bench passed at
+0.833 ns.
 
-`make signoff` builds everything from a clean checkout to the GDS, runs the
-sign-off command on the frozen block at the release bars with every own
-check, then the ECO, its sign-off at the release bars and its own checks, and
-last the hand-off views and their model check. With `SIGNOFF_FLAGS="--release
--j 10"` it took 2 h 24 min on the machine alone (release 1.0), about 70 minutes
-for each release run. `make handoff` writes the views of both releases in about
-90 s.
+`make signoff` builds everything from a clean checkout to the GDS and runs, for
+each release in `SIGNOFF_RELEASES` (default `1.0 1.1`), the sign-off command at
+the release bars with every own check: for 1.0 the frozen block and then the
+ECO, for 1.1 the grade (with the withdrawn-cell check). It ends with the
+hand-off views and their model check. All three configurations take several
+hours: with `SIGNOFF_FLAGS="--release -j 10"`, release 1.0 took 2 h 24 min on
+the machine alone, about 70 minutes for each release run, and release 1.1
+alone 75 min 52 s with its GDS built beforehand. `make handoff` writes the views of all three layouts.
 Other targets:
 
 | target | what it does |
@@ -119,7 +169,7 @@ Other targets:
 | `make bench-long` | the bench runs beyond the sign-off budget (`cases`, `external`, `axi_reset`) |
 | `make early` | sign-off early check on the placed design |
 | `make floorplan-check` | floorplan and scan targets on the placed design |
-| `make vt-share` | SLVT share of the placed design |
+| `make vt-share` | SLVT share of the final layout |
 | `make reset-x-rtl`, `make reset-x-netlist` | four-state reset simulation |
 | `make scan-shift` | shift simulation through every chain |
 | `make equiv-synth`, `make equiv` | equivalence of the netlists with the RTL |
@@ -128,13 +178,19 @@ Other targets:
 | `make bench-4state` | every bench run in the four-state simulator |
 | `make power-grid`, `make freeze-power-grid` | the routed layout's supply wiring against the frozen record, and writing that record |
 | `make gds`, `make final-picture` | fill, final netlist and GDS, and the picture of the final layout |
-| `make handoff` | hand-off views of the frozen release and of the ECO: GDS, LEF, Liberty and SPEF at SS, TT and FF (one session each), netlist, SDC of both modes |
+| `make handoff` | hand-off views of the frozen release, the ECO and the 1.2 GHz grade: GDS, LEF, Liberty and SPEF at SS, TT and FF (one session each), netlist, SDC of both modes |
 | `make eco`, `make eco-check` | the kit-update ECO on the frozen final layout, and its own checks (withdrawn cells, macros, power grid, SLVT share, clock slew) |
 | `make eco-ci`, `make eco-route-check` | the ECO with its route check and withdrawn-cell check, as CI runs them |
 | `make kit-update-record`, `make kit-update-timing` | the derived libraries and rules beside the kit's, and a layout's timing under both sets of rules |
 | `make clock-slew` | slew at every clock pin in both modes at SS, TT and FF |
-| `make model-check` | both releases' timing models against flat timing of the block at a small top, at SS, TT and FF |
-| `make signoff` | from a clean checkout: both configurations at the release bars and every own check, frozen block and ECO |
+| `make model-check` | the timing models of all three layouts against flat timing of the block at a small top, at SS, TT and FF |
+| `make signoff` | from a clean checkout: the configurations of the releases in `SIGNOFF_RELEASES` at the release bars and every own check, then the hand-off views and their model check |
+| `make GRADE=1200 TARGET` | any flow or check target for the 1.2 GHz grade, in `build/grade_1200` |
+| `make release-checksums` | rebuilds release 1.0's netlist, final DEFs and GDS and compares them with `runs/release_1.0.sha256` |
+| `make grade-ci` | the grade's flow through detailed routing with its checks, and its design and bench checks at 0.833 ns |
+| `make grade-measure`, `make grade-timing`, `make grade-timing-sram` | the released kit-update layout and the grade's final layout at 0.833 ns by path group, and the grade with the SRAMs at the kit's corner spread |
+| `make withdrawn` | no withdrawn cell in a final netlist |
+| `make design-files` | rewrites `design_1200.json` from `design.json` at 0.833 ns |
 
 The project needs the sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in
