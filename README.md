@@ -199,9 +199,14 @@ with pytest. `build/` may be a link to a folder elsewhere.
 
 Own checks stand where the sign-off command measures nothing: the SLVT share,
 the floorplan, pins and scan chains, the routed design against the open items,
-the frozen power grid, the clock slew at every clock pin, the scan shift and
-four-state reset simulations. Each was seen to fail on the inputs under
-`tests/cases/bad_inputs` (the floorplan check on `tests/cases/floorplan_bad`). The outline, pins, pin order and placement that the
-kit-update ECO must keep are for the sign-off command's frozen check; it
-compares no supply wiring and no macro by itself, so the power grid and the
-macros have own checks, as have the withdrawn cells.
+the frozen power grid and supply pins, the clock slew at every clock pin, the
+scan shift and four-state reset simulations, the release 1.0 checksums and the
+grade's design file. Each was seen to fail on a bad input: those under
+`tests/cases/bad_inputs` (the floorplan check on `tests/cases/floorplan_bad`),
+and for the checksums and the design file the cases in run record 1.2 GHz
+speed grade and in the commit that added the design-file check. The outline,
+pins, pin order and placement that the kit-update ECO must keep, and the
+outline, pins, pin order and ports that the grade keeps, are for the sign-off
+command's frozen check; it compares no supply wiring and no macro by itself, so
+the power grid, the supply pins and the macros have own checks, as have the
+withdrawn cells.
