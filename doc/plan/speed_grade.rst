@@ -152,8 +152,9 @@ SLVT
 ----
 
 Repair may swap any cell to SLVT. Release 1.0 ends at 4.84% SLVT on its final
-layout (run eco-release-1). The grade was expected near 8%, well inside the
-specification's 28%, which the own SLVT check holds on the final layout.
+layout (run eco-release-1). The grade was expected near 8% and ends at 8.49%
+(run grade-release-1), well inside the specification's 28%, which the own SLVT
+check holds on the final layout.
 
 Outline and area
 ----------------
