@@ -330,7 +330,7 @@ on the same layout:
    * - check
      - result
    * - floorplan and scan
-     - targets met; starting utilization 62.01% recorded, placed 64.8%;
+     - targets met; starting utilization 62.01% recorded, placed 64.9%;
        28,719 flops in 36 chains
    * - SLVT share of the final layout
      - 8.49%
