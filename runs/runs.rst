@@ -212,6 +212,16 @@ otherwise. A dash means the figure does not exist at that stage.
      - 0
      - 16,219 (synthesis)
      - 1.2 GHz speed grade
+   * - beaf887
+     - 1.2 GHz grade, whole sign-off run with ``--record`` (grade-record):
+       SIGNOFF PASS
+     - +61.9
+     - 0
+     - +8.9
+     - none
+     - 0
+     - 20,531 (sign-off cell area)
+     - 1.2 GHz speed grade
    * - f7dcd54 (release 1.1)
      - 1.2 GHz grade, sign-off release run (grade-release-1, ``make signoff
        SIGNOFF_RELEASES=1.1``): SIGNOFF PASS
