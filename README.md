@@ -140,10 +140,11 @@ release 1.0 netlist, final DEFs and GDS with their recorded sha256
 (`make release-checksums`). Last it builds the 1.2 GHz grade through detailed
 routing with the same early, floorplan, route, power grid and equivalence
 checks, and runs the grade's design and bench checks, so that the bench runs at
-0.833 ns (`make grade-ci`). From a clean clone of commit 34963cf with an empty HOME,
-`.ci/run` passed in 29 min 55 s on a machine of 15 cores that was also
-running the grade's release run and two DRC runs (release 1.0's CI took
-20 min 43 s alone). Its route checks read setup +24.8 ps and hold +8.7 ps on
+0.833 ns (`make grade-ci`). From a clean clone of commit 48d76ae with an empty HOME,
+`.ci/run` passed in 20 min 36 s on an otherwise quiet machine of 15 cores
+(29 min 55 s for commit 34963cf with the grade's release run and two DRC runs
+beside it; release 1.0's CI took 20 min 43 s). Later commits change only
+documents and records. Its route checks read setup +24.8 ps and hold +8.7 ps on
 the frozen layout, +11.4 ps and +10.1 ps on the ECO and +56.0 ps and +9.0 ps on
 the grade, with 0 router violations, both routed netlists were equivalent to
 the RTL, the release 1.0 checksums matched, and the grade's bench passed at
