@@ -51,7 +51,12 @@ placer had ordered anew; with the pins copied from release 1.0 it reads
 record 1.2 GHz speed grade). Release 1.0 still rebuilds unchanged: `make release-checksums` rebuilds
 its netlist, both final DEFs and both GDS to the sha256 recorded from a clean
 checkout before the first change (`runs/release_1.0.sha256`), and CI runs it on
-every landing.
+every landing. Release 1.0's two release runs were not repeated after its
+sign-off configurations gave their design file and modes to each
+configuration's own file (the shared settings file can't be overridden by an
+including file); `signoff validate` passes on both, and CI runs the frozen
+configuration's front-end and early checks. The combined `make signoff` of all
+three configurations has not run in one call.
 
 **Release 1.0 is commit dbe9d68.** `make signoff` passed on it in a fresh
 clone: the sign-off command's release run of the frozen block (release-2)
