@@ -11,11 +11,19 @@ include flow/grade_1200.mk
 else ifneq ($(GRADE),1152)
 $(error GRADE is 1152 or 1200)
 endif
+# four-lane derivative of release 2.0: LEVEL selects the hardened lane or the top
+LEVEL ?=
+ifneq ($(filter-out rvb_lane becrux_rvb4,$(LEVEL)),)
+$(error LEVEL is rvb_lane, becrux_rvb4 or empty)
+endif
+ifneq ($(LEVEL),)
+include flow/$(LEVEL).mk
+endif
 include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
 # the kit update's ECO belongs to release 1.0
-ifeq ($(GRADE),1152)
+ifeq ($(GRADE)$(LEVEL),1152)
 include flow/eco.mk
 endif
 include tools/sim.mk
@@ -67,11 +75,17 @@ power-grid: $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb
 freeze-power-grid: $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb
 	$(PYTHON) scripts/check_power_grid.py --def $(GRID_LAYOUT) --write $(FROZEN_GRID)
 
-# Release 1.0 must rebuild to the checksums recorded from a clean checkout.
+# Releases 1.0 and 1.1 must rebuild to the checksums recorded from a clean checkout.
 RELEASE_1_0_FILES := $(SYNTH_NETLIST) $(FLOW_FINAL).def $(ECO_LAYOUT).def $(FLOW_FINAL).gds $(ECO_LAYOUT).gds
-.PHONY: release-checksums
-release-checksums: $(RELEASE_1_0_FILES)
+RELEASE_1_1_FILES := $(SYNTH_NETLIST) $(FLOW_FINAL).def $(FLOW_FINAL).gds
+.PHONY: release-checksums release-files-1.0 release-files-1.1
+release-checksums:
+	$(MAKE) release-files-1.0
+	$(MAKE) GRADE=1200 release-files-1.1
 	$(PYTHON) scripts/release_checksums.py --record runs/release_1.0.sha256 --check
+	$(PYTHON) scripts/release_checksums.py --record runs/release_1.1.sha256 --check
+release-files-1.0: $(RELEASE_1_0_FILES)
+release-files-1.1: $(RELEASE_1_1_FILES)
 
 # no withdrawn cell of the kit update in a final netlist
 .PHONY: withdrawn
