@@ -4,9 +4,9 @@ FLOW_COMMON := flow/common.tcl flow/config.mk
 
 # Each stage writes its DEF with its database, so that a parallel make finds a rule for either.
 define flow_stage
-$(FLOW_OUT)/$(1)/$(DESIGN_NAME).odb: $(2) flow/$(1).tcl $(3) $(FLOW_COMMON)
+$(FLOW_OUT)/$(1)/$(DESIGN_NAME).odb: $(2) $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl) $(3) $(FLOW_COMMON)
 	mkdir -p $(FLOW_OUT)/$(1)
-	$(OPENROAD_EXE) -no_init -exit flow/$(1).tcl > $(FLOW_OUT)/$(1)/$(1).log 2>&1 || { tail -n 40 $(FLOW_OUT)/$(1)/$(1).log; exit 1; }
+	$(OPENROAD_EXE) -no_init -exit $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl) > $(FLOW_OUT)/$(1)/$(1).log 2>&1 || { tail -n 40 $(FLOW_OUT)/$(1)/$(1).log; exit 1; }
 $(FLOW_OUT)/$(1)/$(DESIGN_NAME).def: $(FLOW_OUT)/$(1)/$(DESIGN_NAME).odb ;
 endef
 
