@@ -406,8 +406,13 @@ Run names are those of ``runs/runs.rst``.
    * - G2
      - The RTL was not locked, so the grade could be signed off on other RTL.
      - major
-     - ``rtl/`` and ``sim/macros/`` are locked as frozen at commit 9bd1a0c.
-     - sign-off ``lock`` check in CI and in every whole run
+     - ``rtl/`` and ``sim/macros/`` were locked as frozen at commit 9bd1a0c
+       for release 1.1. Release 2.0 changes ``rtl/`` behind its own define, so
+       the lock now holds ``sim/macros/`` only, and the RTL of releases 1.0
+       and 1.1 is guarded by their checksums: any change that reaches their
+       synthesized netlists or layouts fails the comparison.
+     - ``make release-checksums`` (both releases) in CI on every landing;
+       sign-off ``lock`` check for ``sim/macros/``
    * - G3
      - A new synthesis has another cell area, so the starting utilization
        check either fails or is set to the measured value.

@@ -51,12 +51,17 @@ placer had ordered anew; with the pins copied from release 1.0 it reads
 record 1.2 GHz speed grade). Release 1.0 still rebuilds unchanged: `make release-checksums` rebuilds
 its netlist, both final DEFs and both GDS to the sha256 recorded from a clean
 checkout before the first change (`runs/release_1.0.sha256`), and CI runs it on
-every landing. Release 1.0's two release runs were not repeated after its
-sign-off configurations gave their design file and modes to each
-configuration's own file (the shared settings file can't be overridden by an
-including file); `signoff validate` passes on both, and CI runs the frozen
-configuration's front-end and early checks. The combined `make signoff` of all
-three configurations has not run in one call.
+every landing.
+
+**Release check of commit d896156.** `make signoff SIGNOFF_FLAGS="--release -j 12"`
+ran on commit d896156 for all three configurations in one call, from a fresh
+clone with an empty HOME and with the locked limits compared, and passed in
+274 min 45 s. The frozen block ended in **SIGNOFF PASS** with 29 checks passed
+(setup +31.5 ps, hold +9.6 ps, 92.417 mW), the kit-update ECO in **SIGNOFF
+PASS** with 30 (setup +18.8 ps, hold +9.9 ps, 92.802 mW) and the 1.2 GHz grade
+in **SIGNOFF PASS** with 30 (setup +61.9 ps, hold +8.9 ps, 96.689 mW). Every
+own check passed on all three layouts, and the worst figure of the model check
+was 1.1 ps. These figures equal the ones in the table below.
 
 **Release 1.0 is commit dbe9d68.** `make signoff` passed on it in a fresh
 clone: the sign-off command's release run of the frozen block (release-2)
