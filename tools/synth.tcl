@@ -1,5 +1,5 @@
 set options [dict create out build/synth threads 4 vts LVT lanes "" files rtl/files.f boxes "" libs build/tech \
-    sdc constraints/func.sdc rc ""]
+    sdc constraints/func.sdc rc "" top becrux_rvb defines "" resets "rst_core_n rst_axi_n rst_reg_n"]
 foreach word $argv {
     lassign [split $word =] key value
     dict set options $key $value
@@ -44,7 +44,11 @@ if {$rc eq ""} {
 flow_source $rc
 
 # design
-read_rtl -top becrux_rvb -unit_per_file {*}[lines [dict get $options files]]
+set top [dict get $options top]
+foreach define [split [dict get $options defines] ,] {
+    read_rtl -define $define
+}
+read_rtl -top $top -unit_per_file {*}[lines [dict get $options files]]
 foreach module [split [dict get $options boxes] ,] {
     read_rtl -blackbox $module
 }
@@ -60,14 +64,23 @@ set_design_rules -same_polarity
 # The design is built flat, so that the constraints name cells as the layout does. Units are counted
 # by instance path.
 
-set_reset_inputs {rst_core_n rst_axi_n rst_reg_n}
+set_reset_inputs [dict get $options resets]
 
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # The clocks are unrelated here. Synthesis keeps one required time per pin, so a crossing bound on a
 # register that also takes logic of its own clock would be charged to that whole clock. The bounds are
 # checked by the timer after layout, and each crossing is a flop and at most a few gates by design.
-set_clock_groups -asynchronous -group clk_core -group clk_axi -group clk_reg
+# A hardened level with one clock has no groups.
+set groups {}
+foreach clock {clk_core clk_axi clk_reg} {
+    if {[llength [get_clocks -quiet $clock]]} {
+        lappend groups -group $clock
+    }
+}
+if {[llength $groups] > 2} {
+    set_clock_groups -asynchronous {*}$groups
+}
 
 # instantiated clock gates stay, an always-enabled one too
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
@@ -77,7 +90,7 @@ if {[llength $gates]} {
 
 synthesize -effort high -stages $out_dir/stages
 
-write_netlist -flat -paths $out_dir/becrux_rvb.v
+write_netlist -flat -paths $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
@@ -93,9 +106,11 @@ foreach cell [get_lib_cells */*] {
 }
 
 set figures [dict create]
-set handle [open $out_dir/becrux_rvb.v]
+set handle [open $out_dir/$top.v]
 while {[gets $handle line] >= 0} {
     if {![regexp {^  ([A-Za-z]\w*) \\?(\S+) +\($} $line -> master name]} continue
+    # a black box has no Liberty cell and no area here
+    if {![dict exists $area $master]} continue
     regsub {^g_lane\[(\d+)\]\.u_lane\.} $name {u_lane_\1.} name
     set path [split $name .]
     set unit [lindex $path 0]
