@@ -1,5 +1,12 @@
 module becrux_rvb #(
+`ifdef BECRUX_RVB_LANES
+  localparam int LANES = `BECRUX_RVB_LANES,
+  localparam int HUB_CHAINS = 24,
+  localparam int LANE_CHAINS = 13,
+  localparam int CHAINS = HUB_CHAINS + LANES * LANE_CHAINS
+`else
   parameter int LANES = 2
+`endif
 ) (
   input  logic          clk_core,
   input  logic          clk_axi,
@@ -63,10 +70,17 @@ module becrux_rvb #(
 
   input  logic          scan_en,
   input  logic          test_mode,
+`ifdef BECRUX_RVB_LANES
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [CHAINS-1:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [CHAINS-1:0] scan_out
+`else
   // verilator lint_off UNUSEDSIGNAL
   input  logic [35:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [35:0]   scan_out
+`endif
 );
 
   logic                rst_core;
@@ -121,8 +135,41 @@ module becrux_rvb #(
   logic [LANES-1:0]    running;
   logic [LANES-1:0]    clear_busy;
 
+`ifdef BECRUX_RVB_LANES
+  logic [LANES-1:0]    run_ready;
+  logic [LANES-1:0]    running_frame;
+  logic [23:0]         lane_frame_number;
+
+  // The hub's chains are stitched in the layout. Each lane chain has its own pair of ports.
+  logic [LANES*LANE_CHAINS-1:0] lane_scan_out;
+
+  assign scan_out = {lane_scan_out, HUB_CHAINS'(0)};
+
+  // The lanes see the frame one cycle after the counter. Their run state is kept here from
+  // run_ready, which each lane takes at its own boundary, so alignment sees a lane's start and
+  // stop in the boundary cycle of the counter, as in the flat engine.
+  assign running = frame_start ? run_ready : running_frame;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      running_frame <= '0;
+    end else begin
+      running_frame <= running;
+    end
+  end
+
+  // output words are tagged with the frame of their lane
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      lane_frame_number <= '0;
+    end else begin
+      lane_frame_number <= frame_number;
+    end
+  end
+`else
   // chains are stitched in the layout
   assign scan_out = '0;
+`endif
 
   // resets in their own domains
   rvb_reset_sync u_reset_sync_core (
@@ -256,13 +303,52 @@ module becrux_rvb #(
     .out_valid    (out_valid),
     .out_word     (out_word),
     .out_pop      (out_pop),
+`ifdef BECRUX_RVB_LANES
+    .frame_number (lane_frame_number),
+`else
     .frame_number (frame_number),
+`endif
     .sout_valid   (sout_valid),
     .sout_ready   (sout_ready),
     .sout_data    (sout_data)
   );
 
   // lanes
+`ifdef BECRUX_RVB_LANES
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    rvb_lane u_lane (
+      .clk           (clk_core),
+      .rst           (rst_core),
+      .scan_en       (scan_en),
+      .scan_in       (scan_in[HUB_CHAINS + LANE_CHAINS*lane +: LANE_CHAINS]),
+      .scan_out      (lane_scan_out[LANE_CHAINS*lane +: LANE_CHAINS]),
+      .frame_cycle   (frame_cycle),
+      .frame_start   (frame_start),
+      .bus_valid     (lane_bus_valid[lane]),
+      .bus_we        (bus_we),
+      .bus_addr      (bus_addr),
+      .bus_wdata     (bus_wdata),
+      .bus_rdata     (lane_bus_rdata[32*lane +: 32]),
+      .in_valid      (in_valid[lane]),
+      .in_context    (in_context),
+      .in_channel    (in_channel),
+      .in_sample     (in_sample),
+      .out_valid     (out_valid[lane]),
+      .out_word      (out_word[37*lane +: 37]),
+      .out_pop       (out_pop[lane]),
+      .ext_rd_valid  (ext_rd_valid[lane]),
+      .ext_rd_stream (ext_rd_stream[3*lane +: 3]),
+      .ext_rd_older  (ext_rd_older[lane]),
+      .ext_rd_data   (ext_rd_data[32*lane +: 32]),
+      .ext_rd_miss   (ext_rd_miss[lane]),
+      .ext_wr_valid  (ext_wr_valid[lane]),
+      .ext_wr_stream (ext_wr_stream[3*lane +: 3]),
+      .ext_wr_data   (ext_wr_data[32*lane +: 32]),
+      .run_ready     (run_ready[lane]),
+      .clear_busy    (clear_busy[lane])
+    );
+  end
+`else
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     rvb_lane #(
       .LANES (LANES),
@@ -298,6 +384,7 @@ module becrux_rvb #(
       .clear_busy    (clear_busy[lane])
     );
   end
+`endif
 
   // line cache and AXI4 master
   rvb_line_cache #(.LANES(LANES)) u_line_cache (

@@ -59,7 +59,8 @@ module rvb_crossbar #(
   logic [2:0]       underrun_of [LANES];
   logic [1:0]       engine_bank_read;
 
-  // phase of the slot in the lookup stage: slot 0 is there in frame cycle 5
+  // Phase of the slot in the lookup stage: slot 0 is there in frame cycle 5, or 6 where the lanes
+  // register the frame counter at their edge.
   logic [PW-1:0] phase_next;
   logic          odd_next;
 
@@ -67,7 +68,11 @@ module rvb_crossbar #(
     if (rst) begin
       reload <= 1'b0;
     end else begin
+`ifdef BECRUX_RVB_LANES
+      reload <= frame_cycle == 15'd4;
+`else
       reload <= frame_cycle == 15'd3;
+`endif
     end
   end
 

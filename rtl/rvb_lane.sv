@@ -1,13 +1,28 @@
+// The four-lane derivative hardens this module and places it with no parameter override, so
+// everything that depends on the lane count comes from BECRUX_RVB_LANES there. LANE is unused.
 module rvb_lane #(
+`ifdef BECRUX_RVB_LANES
+  localparam int LANES = `BECRUX_RVB_LANES,
+  localparam int CHAINS = 13,
+`else
   parameter int LANES = 2,
+`endif
   parameter int LANE = 0
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+`ifdef BECRUX_RVB_LANES
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [CHAINS-1:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [CHAINS-1:0] scan_out,
+`endif
   input  logic [14:0] frame_cycle,
   input  logic        frame_start,
+`ifndef BECRUX_RVB_LANES
   input  logic [23:0] frame_number,
+`endif
 
   input  logic        bus_valid,
   input  logic        bus_we,
@@ -32,7 +47,11 @@ module rvb_lane #(
   output logic [2:0]  ext_wr_stream,
   output logic [31:0] ext_wr_data,
 
+`ifdef BECRUX_RVB_LANES
+  output logic        run_ready,
+`else
   output logic        running,
+`endif
   output logic        clear_busy
 );
 
@@ -130,6 +149,66 @@ module rvb_lane #(
   logic [38:0] inject_mask;
   logic        inject_taken;
 
+`ifdef BECRUX_RVB_LANES
+  logic        running;
+  logic [14:0] local_frame_cycle;
+  logic        local_frame_start;
+  logic        local_in_valid;
+  logic [3:0]  local_in_context;
+  logic        local_in_channel;
+  logic [31:0] local_in_sample;
+  logic        run_ready_seen;
+  logic [36:0] head_word;
+
+  // chains are stitched in the layout
+  assign scan_out = '0;
+
+  // The frame counter and the input words are registered at the lane's edge, so the lane runs
+  // one cycle behind the counter. The hub's crossbar reload, line engine marks and output tags
+  // are moved by the same cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      local_frame_cycle <= '0;
+      local_frame_start <= 1'b0;
+      local_in_valid <= 1'b0;
+      local_in_context <= '0;
+      local_in_channel <= 1'b0;
+      local_in_sample <= '0;
+    end else begin
+      local_frame_cycle <= frame_cycle;
+      local_frame_start <= frame_start;
+      local_in_valid <= in_valid;
+      if (in_valid) begin
+        local_in_context <= in_context;
+        local_in_channel <= in_channel;
+        local_in_sample <= in_sample;
+      end
+    end
+  end
+
+  // The hub tracks the run state from run_ready to align the frame, so the lane decides at its
+  // boundary from the value that the hub saw at its own, one cycle earlier.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_ready <= 1'b0;
+      run_ready_seen <= 1'b0;
+    end else begin
+      run_ready <= run_request && !clear_busy;
+      run_ready_seen <= run_ready;
+    end
+  end
+
+  // The FIFO head is registered for the crossing. The hub pops a lane at most every third cycle
+  // and not before the second cycle after out_valid rises, so the copy has settled at every pop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_word <= '0;
+    end else begin
+      out_word <= head_word;
+    end
+  end
+
+`endif
   rvb_lane_regs u_regs (
     .clk               (clk),
     .rst               (rst),
@@ -175,9 +254,15 @@ module rvb_lane #(
   ) u_sequencer (
     .clk              (clk),
     .rst              (rst),
+`ifdef BECRUX_RVB_LANES
+    .frame_cycle      (local_frame_cycle),
+    .frame_start      (local_frame_start),
+    .run_request      (run_ready_seen),
+`else
     .frame_cycle      (frame_cycle),
     .frame_start      (frame_start),
     .run_request      (run_request),
+`endif
     .clear_busy       (clear_busy),
     .running          (running),
     .frame_last       (frame_last),
@@ -210,7 +295,11 @@ module rvb_lane #(
     .write_context  (context_index),
     .write_field    (context_field),
     .write_data     (context_data),
+`ifdef BECRUX_RVB_LANES
+    .frame_start    (local_frame_start),
+`else
     .frame_start    (frame_start),
+`endif
     .lfo_index      (lfo_index),
     .lfo_phase      (lfo_phase),
     .lfo_rate       (lfo_rate),
@@ -240,7 +329,11 @@ module rvb_lane #(
     .clk         (clk),
     .rst         (rst),
     .running     (running),
+`ifdef BECRUX_RVB_LANES
+    .frame_cycle (local_frame_cycle),
+`else
     .frame_cycle (frame_cycle),
+`endif
     .lfo_index   (lfo_index),
     .lfo_phase   (lfo_phase),
     .lfo_rate    (lfo_rate),
@@ -305,12 +398,21 @@ module rvb_lane #(
     .rst          (rst),
     .scan_en      (scan_en),
     .run_request  (run_request),
+`ifdef BECRUX_RVB_LANES
+    .frame_start  (local_frame_start),
+    .frame_parity (frame_parity),
+    .in_valid     (local_in_valid),
+    .in_context   (local_in_context),
+    .in_channel   (local_in_channel),
+    .in_sample    (local_in_sample),
+`else
     .frame_start  (frame_start),
     .frame_parity (frame_parity),
     .in_valid     (in_valid),
     .in_context   (in_context),
     .in_channel   (in_channel),
     .in_sample    (in_sample),
+`endif
     .read_parity  (input_parity),
     .read_context (input_context),
     .read_channel (input_channel),
@@ -327,7 +429,11 @@ module rvb_lane #(
     .push_word  (push_word),
     .pop        (out_pop),
     .head_valid (out_valid),
+`ifdef BECRUX_RVB_LANES
+    .head_word  (head_word),
+`else
     .head_word  (out_word),
+`endif
     .overflow   (out_overflow)
   );
 

@@ -105,7 +105,8 @@ module rvb_line_engine #(
   localparam logic [1:0] EMPTY = 2'd0;
 
   // frame counters of the lookup stage (slot 0 in frame cycle 5) and of the
-  // gather stage (slot 0 in frame cycle 16). The gather count copies the
+  // gather stage (slot 0 in frame cycle 16), each a cycle later where the
+  // lanes register the frame counter at their edge. The gather count copies the
   // lookup count, so a frame that sin_frame cuts between the two ticks still
   // leaves both counts equal from frame cycle 16 on.
   logic tap_tick;
@@ -118,8 +119,13 @@ module rvb_line_engine #(
       frame_tap <= '0;
       frame_node <= '0;
     end else begin
+`ifdef BECRUX_RVB_LANES
+      tap_tick <= frame_cycle == 15'd4;
+      node_tick <= frame_cycle == 15'd15;
+`else
       tap_tick <= frame_cycle == 15'd3;
       node_tick <= frame_cycle == 15'd14;
+`endif
       if (tap_tick) begin
         frame_tap <= frame_tap + 20'd1;
       end

@@ -19,8 +19,24 @@ module rvb_output_fifo (
   logic        accept;
   logic [36:0] word_of [DEPTH];
 
+`ifdef BECRUX_RVB_LANES
+  logic        pop_seen;
+
+  // The pop from the hub is registered at the lane's edge and acts a cycle later. head_valid
+  // leaves out a word that is already popped, so the hub sees the count as in the flat engine.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_seen <= 1'b0;
+    end else begin
+      pop_seen <= pop;
+    end
+  end
+
+  assign take = pop_seen && count != 4'd0;
+`else
   // a push into a full FIFO is taken when the head leaves in the same cycle
   assign take = pop && head_valid;
+`endif
   assign accept = push && (count != 4'(DEPTH) || take);
 
   always_ff @(posedge clk) begin
@@ -63,7 +79,11 @@ module rvb_output_fifo (
     assign word_of[entry] = word;
   end
 
+`ifdef BECRUX_RVB_LANES
+  assign head_valid = count > {3'd0, pop_seen};
+`else
   assign head_valid = count != 4'd0;
+`endif
   assign head_word = word_of[read_pointer];
 
 endmodule
