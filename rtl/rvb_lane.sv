@@ -159,6 +159,10 @@ module rvb_lane #(
   logic [31:0] local_in_sample;
   logic        run_ready_seen;
   logic [36:0] head_word;
+  logic        local_bus_valid;
+  logic        local_bus_we;
+  logic [11:0] local_bus_addr;
+  logic [31:0] local_bus_wdata;
 
   // chains are stitched in the layout
   assign scan_out = '0;
@@ -183,6 +187,23 @@ module rvb_lane #(
         local_in_channel <= in_channel;
         local_in_sample <= in_sample;
       end
+    end
+  end
+
+  // The register bus is registered at the lane's edge too, because the microcode macros and the
+  // context row multiplexer decode it in the cycle of bus_valid. The hub takes a lane's answer a
+  // cycle later than the global unit's.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      local_bus_valid <= 1'b0;
+      local_bus_we <= 1'b0;
+      local_bus_addr <= '0;
+      local_bus_wdata <= '0;
+    end else begin
+      local_bus_valid <= bus_valid;
+      local_bus_we <= bus_we;
+      local_bus_addr <= bus_addr;
+      local_bus_wdata <= bus_wdata;
     end
   end
 
@@ -212,10 +233,17 @@ module rvb_lane #(
   rvb_lane_regs u_regs (
     .clk               (clk),
     .rst               (rst),
+`ifdef BECRUX_RVB_LANES
+    .bus_valid         (local_bus_valid),
+    .bus_we            (local_bus_we),
+    .bus_addr          (local_bus_addr),
+    .bus_wdata         (local_bus_wdata),
+`else
     .bus_valid         (bus_valid),
     .bus_we            (bus_we),
     .bus_addr          (bus_addr),
     .bus_wdata         (bus_wdata),
+`endif
     .bus_rdata         (bus_rdata),
     .running           (running),
     .clear_busy        (clear_busy),

@@ -76,6 +76,22 @@ module rvb_reg_core #(
     end
   end
 
+`ifdef BECRUX_RVB_LANES
+  logic lane_answer;
+  logic answer;
+
+  // Lanes register the bus at their edge, so their answer comes a cycle after the global unit's.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_answer <= 1'b0;
+    end else begin
+      lane_answer <= access_stage[3] && unit != GLOBAL_UNIT;
+    end
+  end
+
+  assign answer = unit == GLOBAL_UNIT ? access_stage[3] : lane_answer;
+
+`endif
   // answer taken two cycles after bus_valid, acknowledge held until the request falls
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -90,7 +106,11 @@ module rvb_reg_core #(
       end else if (!req_seen && access_stage == 4'd0) begin
         busy <= 1'b0;
       end
+`ifdef BECRUX_RVB_LANES
+      if (answer) begin
+`else
       if (access_stage[3]) begin
+`endif
         ack_rdata <= unit_rdata;
         ack_level <= req_seen;
       end else if (!req_seen) begin
