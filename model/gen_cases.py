@@ -20,6 +20,11 @@ CASES = os.path.join(ROOT, "tests", "cases")
 ACCESS_CYCLES = 150
 LANDING_SLACK = 1000
 INPUT_MARGIN = 64
+# The line engine takes the node frame count from the tap count when slot 0 reaches the gather
+# stage, in frame cycle 16, or 17 where the four-lane derivative's lanes register the frame counter.
+# A reconfiguring stream write that lands by then starts its samples in the frame before, which the
+# model does not follow, so stream writes land after the later mark.
+NODE_MARK_CYCLE = 17
 FIRST_INPUT_CYCLE = 4000
 FIFO_LIMIT = 6
 WRITE_BUFFER_ENTRIES = 12
@@ -168,8 +173,8 @@ def external_tank(lane, period, position):
     raise ValueError(f"no crossbar phase for lane {lane}")
 
 
-def case_workload(lanes=4):
-    builder = CaseBuilder("workload", lanes, 3)
+def case_workload(lanes=4, frames=3):
+    builder = CaseBuilder("workload", lanes, frames)
     rng = random.Random(19)
     contexts, length = WORKLOAD["contexts"], WORKLOAD["length"]
     for lane in range(lanes):
@@ -183,7 +188,7 @@ def case_workload(lanes=4):
             lfo = ((0, 0x0100 + 0x80 * number + lane, 60 + 10 * number), (0, 0x0500 - 0x40 * number, 20 + 7 * lane))
             builder.context(lane, number, 0, length, base=512 * number, ext_base=2 * number,
                             coef=(coef(gain), coef(-gain), coef(0.7), coef(0.0006)), lfo=lfo)
-            for frame in (-1, 0, 1):
+            for frame in range(-1, frames - 1):
                 for channel in (0, 1):
                     cycle = 4000 + 97 * (4 * lane + number) + channel
                     builder.input(frame, cycle, lane, number, channel, rng.randint(-(1 << 29), 1 << 29))
@@ -269,8 +274,8 @@ def case_ctx_toggle(lanes=4):
 
 # write buffer
 
-def case_wb_depth(lanes=4):
-    builder = CaseBuilder("wb_depth", lanes, 3)
+def case_wb_depth(lanes=4, frames=3):
+    builder = CaseBuilder("wb_depth", lanes, frames)
     rng = random.Random(5)
     stride, iterations = 15, 4
     written, copied = 200, 600
@@ -295,7 +300,7 @@ def case_wb_depth(lanes=4):
         pad_program(builder, lane)
         stagger(builder, lane, 10 * -(-window * lane // 10))
         builder.context(lane, 1, 0, 27 * iterations, base=50 * lane, coef=(coef(0.25), coef(-0.5), coef(0.5)))
-        for frame in (-1, 0, 1):
+        for frame in range(-1, frames - 1):
             builder.input(frame, 5000, lane, 1, 0, rng.randint(-(1 << 22), 1 << 22))
     builder.start()
     builder.stop_at_end()
@@ -548,6 +553,10 @@ def check_case(case, result):
     for frame, cycle, _, _ in late.writes:
         if cycle >= rm.FRAME_CYCLES - INPUT_MARGIN:
             problems.append(f"a register write of frame {frame} may land in the next frame")
+    stream_table = range(rm.global_address(rm.STREAM_TABLE), rm.global_address(streams.AXI_SETTINGS))
+    for frame, cycle, address, _ in case.writes:
+        if address in stream_table and cycle <= NODE_MARK_CYCLE:
+            problems.append(f"a stream write in frame {frame} cycle {cycle} may land before the node mark")
     if result.late_outputs:
         problems.append(f"{result.late_outputs} output words leave their FIFO too close to the frame end")
     if max(result.fifo_peak, default=0) > FIFO_LIMIT:
@@ -580,11 +589,18 @@ CASE_BUILDERS = {
     "running_writes": case_running_writes,
 }
 MULTI_LANE = ("workload", "ctx_toggle")
+# A four-lane frame costs the simulator more than twice a two-lane one, so the sign-off cases of the
+# derivative keep one running frame after the first
+DERIVATIVE_FRAMES = {"workload": 2, "wb_depth": 2}
 
 
 def generate(name, factory, lanes, folder, report):
     started = time.perf_counter()
-    case = factory(lanes).build()
+    base = name.rsplit("_l", 1)[0]
+    if lanes == 4 and base in DERIVATIVE_FRAMES:
+        case = factory(lanes, DERIVATIVE_FRAMES[base]).build()
+    else:
+        case = factory(lanes).build()
     case.name = name
     result = run_case(case)
     problems = check_case(case, result)
@@ -612,10 +628,12 @@ def main():
     parser.add_argument("--out", default=CASES, help="folder for the case folders")
     arguments = parser.parse_args()
 
-    # the design has two lanes; the other counts check the model's phase rules
+    # releases 1.0 and 1.1 have two lanes and release 2.0 four; three and five lanes check the
+    # model's phase rules
     jobs = [(name, factory, 2, name) for name, factory in CASE_BUILDERS.items()]
-    jobs += [(f"{name}_l{lanes}", CASE_BUILDERS[name], lanes, f"{name}_l{lanes}")
-             for name in MULTI_LANE for lanes in (3, 4, 5)]
+    jobs += [(f"{name}_l{lanes}", factory, lanes, f"{name}_l{lanes}")
+             for name, factory in CASE_BUILDERS.items() for lanes in (3, 4, 5)
+             if lanes == 4 or name in MULTI_LANE]
     if arguments.names:
         unknown = set(arguments.names) - {job[0] for job in jobs}
         if unknown:

@@ -3,6 +3,18 @@
 package bench_pkg;
 
   localparam int FRAME_CYCLES = 24000;
+
+  // The derivative's lanes register the frame counter at their edge, and the crossbar's
+  // phase reload and the line engine's marks follow them by the same cycles.
+`ifdef BECRUX_RVB_LANES
+  localparam int LANE_LATENCY = 1;
+`else
+  localparam int LANE_LATENCY = 0;
+`endif
+
+  // a sin_frame pulse in port frame cycles 1 to this one ends a frame before the line
+  // cache counts it
+  localparam int LAST_UNCOUNTED_CYCLE = 3 + LANE_LATENCY;
   localparam int MAX_LANES = 5;
   localparam int CONTEXTS = 16;
   localparam int BANK_WORDS = 2048;

@@ -63,8 +63,14 @@ module tb_becrux_rvb;
 
   logic         scan_en = 0;
   logic         test_mode = 0;
-  logic [35:0]  scan_in = '0;
-  logic [35:0]  scan_out;
+`ifdef BECRUX_RVB_LANES
+  // hub chains and each lane's own
+  localparam int SCAN_CHAINS = 24 + 13 * `BECRUX_RVB_LANES;
+`else
+  localparam int SCAN_CHAINS = 36;
+`endif
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   becrux_rvb dut (
     .clk_core      (clk_core),
@@ -430,10 +436,11 @@ module tb_becrux_rvb;
   endtask
 
   // after align_frames, a second pulse ends frame 0 early, so frame 1 begins soon;
-  // the lanes must stay stopped until then
+  // the lanes must stay stopped until then. The cycles are given for two lanes, and
+  // every further lane's run request takes one more access.
   task automatic shorten_frame_zero(input int cycles);
     longint pulse;
-    pulse = core_cycle + longint'(cycles);
+    pulse = core_cycle + longint'(cycles + 150 * (lanes - 2));
     sample_in.pulse_frame(pulse);
     short_frame_begin = frame_origin;
     frame_origin = pulse - FRAME_CYCLES;
@@ -530,6 +537,7 @@ module tb_becrux_rvb;
       "streams": external_tests.streams();
       "frame_align": frame_tests.frame_align();
       "stream_taps": tap_tests.stream_taps();
+      "external_pairs": tap_tests.external_pairs();
       "reset_alone": reset_tests.resets_alone();
       "reset_cycles": reset_tests.reset_each_cycle();
       "reset_random": reset_tests.resets_random();

@@ -101,10 +101,14 @@ module tb_case;
   // as the one before it has finished
   task automatic apply_run_writes(input string name);
     longint target;
+    longint queued;
     longint started;
     int frame;
+    int last_frame;
     writes_done = 0;
     early_writes_done = 0;
+    queued = 0;
+    last_frame = -2;
     foreach (run_writes[i]) begin
       frame = (run_writes[i][79:64] == 16'hFFFF) ? -1 : int'(run_writes[i][79:64]);
       if (frame >= 0) begin
@@ -112,12 +116,19 @@ module tb_case;
         wait (frames_placed);
       end
       target = frame_start_cycle(frame + 1) + longint'(run_writes[i][63:48]);
+
+      // A write may begin 150 cycles after the one before it in its frame and land 1,000
+      // cycles after that, as the generator allows, so its bound counts from its turn.
+      if (frame != last_frame || target > queued)
+        queued = target;
+      last_frame = frame;
       tb_becrux_rvb.wait_until_cycle(target);
       started = core_cycle;
       tb_becrux_rvb.regs.write(run_writes[i][47:32], run_writes[i][31:0]);
-      check(core_cycle - target <= 1500,
-            $sformatf("case %s: run write %0d to %04h finished %0d cycles after its cycle", name,
-                      i, run_writes[i][47:32], core_cycle - target));
+      check(core_cycle - queued <= 1500,
+            $sformatf("case %s: run write %0d to %04h finished %0d cycles after its turn", name,
+                      i, run_writes[i][47:32], core_cycle - queued));
+      queued += 150;
       if (started > target + 1)
         note($sformatf("case %s: run write %0d started %0d cycles late", name, i,
                        started - target));

@@ -459,8 +459,8 @@ module tb_tests_external;
   int generation_at_enable [16];
 
   function automatic bit runs(int lane, int r);
-    // lane 1 is stopped in frame 2, for the register checks
-    if (lane == 1 && r == 2)
+    // lane 1 is stopped in frame 2, for the register checks, and only lanes 0 and 1 run
+    if ((lane == 1 && r == 2) || lane > 1)
       return 0;
     foreach (run_frame[i])
       if (run_frame[i] == r)
@@ -478,16 +478,34 @@ module tb_tests_external;
     return (stream == 0) ? 1 : (8 * lane + stream) % 4;
   endfunction
 
-  // lane 0: nodes of streams 0 to 2 at offsets 0, 6, 12, taps of streams 0 to 2 at
-  // offsets that reach their read rings, an interpolated pair on stream 0, a tap of
-  // stream 0 at an offset that reaches another bank, and the node of stream 3
+  // the next even offset from a start at which the lane reaches the bank
+  function automatic int offset_to_bank(int lane, int from, int bank);
+    int offset;
+    offset = from + (from % 2);
+    while (served_bank(lane, offset) != bank)
+      offset += 2;
+    return offset;
+  endfunction
+
+  // lane 0: nodes of streams 0 to 2 at offsets 0, 2P and 4P, taps of streams 0 to 2
+  // at offsets that reach their read rings, an interpolated pair on stream 0, a tap
+  // of stream 0 at an offset that reaches another bank, and the node of stream 3
   task automatic load_stream_lanes();
     instr_t ops [$];
     instr_t op;
     int tap_at [3];
+    int pair_at;
+    int miss_at;
     logic [23:0] coef [4];
 
-    for (int i = 0; i < 28; i++)
+    tap_at[0] = offset_to_bank(0, 3 * period, stream_read_bank(0, 0));
+    tap_at[1] = offset_to_bank(0, tap_at[0] + 2, stream_read_bank(0, 1));
+    tap_at[2] = offset_to_bank(0, tap_at[1] + 2, stream_read_bank(0, 2));
+    pair_at = offset_to_bank(0, tap_at[2] + 2, stream_read_bank(0, 0));
+    miss_at = pair_at + 2;
+    while (served_bank(0, miss_at) == stream_read_bank(0, 0))
+      miss_at += 2;
+    for (int i = 0; i < miss_at + 2; i++)
       ops.push_back(nop());
     for (int s = 0; s < 3; s++) begin
       op = nop();
@@ -500,9 +518,8 @@ module tb_tests_external;
       op.node_acc = 2'(s);
       op.node_bank = BANK_EXTERNAL;
       op.ext_stream = 3'(s);
-      ops[6 * s] = op;
+      ops[period * s] = op;
     end
-    tap_at = '{18, 20, 22};
     for (int s = 0; s < 3; s++) begin
       op = nop();
       op.tap_bank = BANK_EXTERNAL;
@@ -518,7 +535,7 @@ module tb_tests_external;
     op = nop();
     op.tap_bank = BANK_EXTERNAL;
     op.lfo_sel = 1;
-    ops[24] = op;
+    ops[pair_at] = op;
     op.lfo_sel = 0;
     op.interp = 1;
     op.add_src = ADD_TAP;
@@ -527,7 +544,7 @@ module tb_tests_external;
     op.node_acc = 3;
     op.out_en = 1;
     op.out_chan = 1;
-    ops[25] = op;
+    ops[pair_at + 1] = op;
     op = nop();
     op.tap_bank = BANK_EXTERNAL;
     op.add_src = ADD_TAP;
@@ -535,15 +552,15 @@ module tb_tests_external;
     op.acc_we = 1;
     op.node_acc = 3;
     op.out_en = 1;
-    ops[26] = op;
+    ops[miss_at] = op;
     op = nop();
     op.node_bank = BANK_EXTERNAL;
     op.ext_stream = 3;
     op.node_acc = 2;
-    ops[27] = op;
+    ops[miss_at + 1] = op;
     tb_becrux_rvb.load_program(0, 100, ops);
     coef = '{COEF_MINUS_ONE, 24'h300000, 24'h0, 24'h0};
-    tb_becrux_rvb.lane_tests.set_context(0, 1, 100, 28, 0, coef);
+    tb_becrux_rvb.lane_tests.set_context(0, 1, 100, ops.size(), 0, coef);
     // depth 1 keeps the integer part of the LFO offset at 0 and sweeps the fraction
     tb_becrux_rvb.context_write(0, 1, FIELD_LFO0 + 1, 32'h0531);
     tb_becrux_rvb.context_write(0, 1, FIELD_LFO0 + 2, 32'd1);
@@ -639,7 +656,7 @@ module tb_tests_external;
     for (int f = 0; f < 8; f++)
       tb_becrux_rvb.regs.expect_read(global_stream_reg(11, f), 32'hFFFF_FFFF, 0,
                                      $sformatf("streams: stream 11 field %0d after reset", f));
-    tb_becrux_rvb.regs.expect_read(global_stream_reg(16, 2), 32'hFFFF_FFFF, 0,
+    tb_becrux_rvb.regs.expect_read(global_stream_reg(8 * lanes, 2), 32'hFFFF_FFFF, 0,
                                    "streams: stream beyond 8 x LANES");
 
     // AXI settings keep their value through writes to other registers
@@ -930,6 +947,7 @@ module tb_tests_external;
     tb_becrux_rvb.axi.random_fill = 1;
     tb_becrux_rvb.axi.fill_seed = longint'(random32());
     tb_becrux_rvb.lane_tests.start();
+    tb_becrux_rvb.lane_tests.register_lanes = 2;
     lanes = tb_becrux_rvb.lanes;
     period = 2 * (lanes + 1);
     global_registers();
@@ -957,7 +975,8 @@ module tb_tests_external;
     tb_becrux_rvb.axi.read_errors.push_back(stream_base(0, 0));
 
     // the frame number steps to a multiple of 32, with no pulse in port frame cycles 1
-    // to 3, which would move the line engine's frame count against the frame number
+    // to LAST_UNCOUNTED_CYCLE, which would move the line engine's frame count against
+    // the frame number
     tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
     while (data[14:0] < 15'd300 || data[14:0] > 15'd23000) begin
       tb_becrux_rvb.wait_core_cycles(800);

@@ -11,8 +11,9 @@ module tb_tests_frame;
   localparam int SHORT_FRAME = 160;
   localparam int WRITES = 4;
 
-  // banks that serve lane 0 at slots 24, 26, 28 and 30, where the taps run
-  int read_bank [4] = '{0, 2, 1, 3};
+  // read rings in the banks that serve lane 0 where the taps run
+  int read_bank [4];
+  int tap_offset [4];
   int delay [4] = '{32, 36, 40, 44};
   logic [23:0] coef [4] = '{COEF_MINUS_ONE, COEF_HALF, 24'h0, 24'h0};
 
@@ -53,13 +54,42 @@ module tb_tests_frame;
       end
   endfunction
 
+  // the bank that serves lane 0 at this offset of a context, or -1 for none
+  function automatic int served_bank(int offset, int phases);
+    int bank;
+    bank = ((-(offset / 2)) % phases + phases) % phases;
+    return (bank < 4) ? bank : -1;
+  endfunction
+
+  // Each tap takes the next even offset that reaches a bank, and with three phases
+  // the fourth tap takes bank 3, which serves lane 0 with bank 0.
+  function automatic void place_taps(int phases);
+    int offset;
+    bit used [4];
+    used = '{0, 0, 0, 0};
+    offset = 0;
+    for (int s = 0; s < 4; s++) begin
+      while (served_bank(offset, phases) < 0)
+        offset += 2;
+      read_bank[s] = served_bank(offset, phases);
+      if (used[read_bank[s]] && read_bank[s] + phases < 4)
+        read_bank[s] += phases;
+      used[read_bank[s]] = 1;
+      tap_offset[s] = offset;
+      offset += 2;
+    end
+  endfunction
+
   // context 0 writes streams 0 to 3 of lane 0, 2P slots apart, from both input
   // channels times -1 and 0.5; context 1 taps the four streams
   task automatic load_programs();
     instr_t ops [$];
     instr_t op;
+    int period;
 
-    for (int i = 0; i < 19; i++)
+    period = 2 * (tb_becrux_rvb.lanes + 1);
+    place_taps(period / 2);
+    for (int i = 0; i < 3 * period + 1; i++)
       ops.push_back(nop());
     for (int s = 0; s < 4; s++) begin
       op = nop();
@@ -72,13 +102,13 @@ module tb_tests_frame;
       op.node_acc = 2'(s);
       op.node_bank = BANK_EXTERNAL;
       op.ext_stream = 3'(s);
-      ops[6 * s] = op;
+      ops[period * s] = op;
     end
     tb_becrux_rvb.load_program(0, 100, ops);
-    tb_becrux_rvb.lane_tests.set_context(0, 0, 100, 19, 0, coef);
+    tb_becrux_rvb.lane_tests.set_context(0, 0, 100, ops.size(), 0, coef);
 
     ops.delete();
-    for (int i = 0; i < 7; i++)
+    for (int i = 0; i <= tap_offset[3]; i++)
       ops.push_back(nop());
     for (int s = 0; s < 4; s++) begin
       op = nop();
@@ -90,11 +120,11 @@ module tb_tests_frame;
       op.node_acc = 2'(s);
       op.out_en = 1;
       op.out_chan = 1'(s % 2);
-      ops[2 * s] = op;
+      ops[tap_offset[s]] = op;
     end
     tb_becrux_rvb.load_program(0, 140, ops);
     tb_becrux_rvb.context_write(0, 1, FIELD_ENTRY, 32'd140);
-    tb_becrux_rvb.context_write(0, 1, FIELD_LENGTH, 32'd7);
+    tb_becrux_rvb.context_write(0, 1, FIELD_LENGTH, 32'(ops.size()));
   endtask
 
   // read ring s in the bank of its tap, write ring 16 + s in bank s
@@ -203,7 +233,7 @@ module tb_tests_frame;
     foreach (pulse_cycles[p]) begin
       pulse += longint'((pulse_cycles[p] == 0) ? FRAME_CYCLES : pulse_cycles[p]);
       tb_becrux_rvb.sample_in.pulse_frame(pulse);
-      if (pulse_cycles[p] >= 1 && pulse_cycles[p] <= 3)
+      if (pulse_cycles[p] >= 1 && pulse_cycles[p] <= LAST_UNCOUNTED_CYCLE)
         early_cuts++;
     end
     listed = "";
@@ -227,9 +257,9 @@ module tb_tests_frame;
     frame_begin = pulse;
     frame_number = int'(data[31:16]);
 
-    // A frame cut in port frame cycles 1 to 3 advances no frame count of the line
-    // cache, so the count is the frame number plus one less those frames. The first
-    // write lands at ring position 3.
+    // A frame cut in port frame cycles 1 to LAST_UNCOUNTED_CYCLE advances no frame
+    // count of the line cache, so the count is the frame number plus one less those
+    // frames. The first write lands at ring position 3.
     first = frame_number + 1;
     while ((first + 1 - early_cuts) % 16 != 3)
       first++;

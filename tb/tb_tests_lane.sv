@@ -17,9 +17,13 @@ module tb_tests_lane;
   bit request_plan [MAX_LANES][PLAN_FRAMES];
   int lanes;
 
+  // lanes that run the register checks
+  int register_lanes;
+
   task automatic start();
     tb_becrux_rvb.reset_and_clear();
     lanes = tb_becrux_rvb.lanes;
+    register_lanes = lanes;
     tb_becrux_rvb.model.reset_all(lanes);
     tb_becrux_rvb.sample_out.clear();
     planned.delete();
@@ -856,7 +860,7 @@ module tb_tests_lane;
   task automatic registers_step(input int step, input int entry, input int k);
     logic [31:0] data;
     int last;
-    last = lanes - 1;
+    last = register_lanes - 1;
     case (step)
       1: begin
         for (int l = 0; l < lanes; l++)
@@ -874,9 +878,9 @@ module tb_tests_lane;
         // errors injected into the next node write of each lane
         inject(0, register_settings[0]);
         inject(1, register_settings[1]);
-        if (lanes > 2)
+        if (register_lanes > 2)
           inject(2, register_settings[2]);
-        if (lanes > 3)
+        if (register_lanes > 3)
           inject(3, register_settings[3]);
 
         // coefficient change, seen from the next frame because slot 12 has passed
@@ -894,7 +898,7 @@ module tb_tests_lane;
         check(data === register_word[63:32],
               $sformatf("registers: dropped microcode write changed the high half to %08h",
                         data));
-        if (lanes == 2) begin
+        if (register_lanes == 2) begin
           inject(0, register_settings[2]);
           tb_becrux_rvb.regs.expect_read(lane_reg(0, LANE_INJECT), 32'h4000, 32'h4000,
                                          "registers: armed bit after arming");
@@ -904,7 +908,7 @@ module tb_tests_lane;
         check_pointer(1, "registers: after a stopped frame");
         tb_becrux_rvb.regs.expect_read(lane_reg(0, LANE_CONTROL), 32'h7, 32'h3,
                                        "registers: control of a running lane");
-        if (lanes == 2)
+        if (register_lanes == 2)
           inject(1, register_settings[3]);
       end
       default: ;

@@ -23,6 +23,10 @@ module tb_tests_taps;
   int generation [MAX_LANES][8];
   bit lane_request [MAX_LANES];
   int next_ring [4];
+  int ring_bank [MAX_LANES][8];
+  int tap_delay [MAX_LANES][8];
+  int used_streams;
+  string run_name;
 
   function automatic logic [15:0] stream_reg(int lane, int stream, int field);
     return 16'hF000 | 16'(8 * (8 * lane + stream) + field);
@@ -32,19 +36,20 @@ module tb_tests_taps;
     return 32'h2000_0000 + 32'h1000 * 32'(8 * lane + stream);
   endfunction
 
-  function automatic int read_bank(int stream);
-    return stream % 4;
-  endfunction
-
   // Neighbouring streams of a lane are 16 samples apart, so in every frame they read
   // different ring halves, and each half holds another block than the neighbour's.
-  function automatic int stream_delay(int stream);
-    return (stream % 2 == 0) ? 48 : 32;
-  endfunction
+  task automatic plan_stream_taps();
+    used_streams = 8;
+    for (int l = 0; l < lanes; l++)
+      for (int s = 0; s < 8; s++) begin
+        ring_bank[l][s] = s % 4;
+        tap_delay[l][s] = (s % 2 == 0) ? 48 : 32;
+      end
+  endtask
 
   // the tap sits 2 d slots into its context, which reaches the stream's bank
   function automatic int bank_step(int lane, int stream);
-    return ((lane - read_bank(stream)) % (lanes + 1) + (lanes + 1)) % (lanes + 1);
+    return ((lane - ring_bank[lane][stream]) % (lanes + 1) + (lanes + 1)) % (lanes + 1);
   endfunction
 
   // one tap program: 2 (P - 1) idle slots and a tap, each context entering it so that
@@ -82,15 +87,15 @@ module tb_tests_taps;
     int read_index;
     int write_bank;
     int write_index;
-    read_index = next_ring[read_bank(stream)]++;
+    read_index = next_ring[ring_bank[lane][stream]]++;
     write_bank = (8 * lane + stream + 1) % 4;
     write_index = next_ring[write_bank]++;
     tb_becrux_rvb.regs.write(stream_reg(lane, stream, STREAM_BASE), stream_base(lane, stream));
     tb_becrux_rvb.regs.write(stream_reg(lane, stream, STREAM_LENGTH), 32'(LINE_WORDS));
-    tb_becrux_rvb.regs.write(stream_reg(lane, stream, STREAM_DELAY), 32'(stream_delay(stream)));
+    tb_becrux_rvb.regs.write(stream_reg(lane, stream, STREAM_DELAY), 32'(tap_delay[lane][stream]));
     tb_becrux_rvb.regs.write(stream_reg(lane, stream, STREAM_RINGS),
                              {17'b0, 5'(write_index), 2'(write_bank), 1'b0, 5'(read_index),
-                              2'(read_bank(stream))});
+                              2'(ring_bank[lane][stream])});
   endtask
 
   // Sample k of a lane l stream lies at ring position (F0 + l + k) mod 16 of block
@@ -110,22 +115,23 @@ module tb_tests_taps;
     return word[32 * (position % 4) +: 32];
   endfunction
 
-  // An enable lands after engine frame cycle 15 of a frame in which the node's ring
+  // An enable lands after the line engine's node mark in a frame in which the node's ring
   // position is in the first word of a write-ring half, so the half counts no word as
   // written. No context writes the nodes, so no half is drained or lost, and the taps
   // play what DRAM holds at their samples' addresses.
   task automatic enable_lane(input int lane);
     logic [31:0] data;
     tb_becrux_rvb.wait_until_cycle(frame_begin + 100);
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < used_streams; s++)
       tb_becrux_rvb.regs.write(stream_reg(lane, s, STREAM_CONTROL), 1);
     enable_frame[lane] = frame_now;
     tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
     check(int'(data[31:16]) == frame_now % 65536,
-          $sformatf("stream_taps: enables of lane %0d ended in frame %0d, not %0d", lane,
+          $sformatf("%s: enables of lane %0d ended in frame %0d, not %0d", run_name, lane,
                     data[31:16], frame_now));
-    for (int s = 0; s < 8; s++) begin
-      tb_becrux_rvb.model.enable_stream(lane, s, frame_now, stream_delay(s), read_bank(s));
+    for (int s = 0; s < used_streams; s++) begin
+      tb_becrux_rvb.model.enable_stream(lane, s, frame_now, tap_delay[lane][s],
+                                        ring_bank[lane][s]);
       for (int k = 1; k < tb_becrux_rvb.model.EXT_SAMPLES; k++)
         tb_becrux_rvb.model.ext_samples[lane][s][k] = dram_sample(lane, s, k);
       tb_becrux_rvb.regs.read(stream_reg(lane, s, STREAM_CONTROL), data);
@@ -145,7 +151,7 @@ module tb_tests_taps;
       tb_becrux_rvb.model.run_frame(l, frame_now, is_running, lane_request[l]);
   endfunction
 
-  // ends a stopped frame with a pulse; a pulse never falls in port frame cycles 4 to 14
+  // ends a stopped frame with a pulse, never between the line engine's two marks
   task automatic pulse_now();
     longint pulse;
     pulse = core_cycle + 20;
@@ -191,6 +197,8 @@ module tb_tests_taps;
     tb_becrux_rvb.lane_tests.start();
     lanes = tb_becrux_rvb.lanes;
     period = 2 * (lanes + 1);
+    run_name = "stream_taps";
+    plan_stream_taps();
 
     for (int b = 0; b < 4; b++)
       next_ring[b] = 0;
@@ -256,6 +264,134 @@ module tb_tests_taps;
     for (int a = 1; a <= 5; a++)
       tb_becrux_rvb.regs.expect_read(16'hF1C0 + 16'(a), 32'hFFFF, 0,
                                      $sformatf("stream_taps: line cache counter %03h",
+                                               12'h1C0 + a));
+  endtask
+
+  // Contexts 0 to 3 of a lane each read one stream as an interpolated pair at offsets 0
+  // and 1. Both slots of a pair fall in one crossbar phase only while the reload keeps
+  // step with the lanes' view of the frame, so a phase one cycle off leaves the second
+  // read with zero and ext_rd_miss, and the interpolated value differs.
+  localparam int PAIR_STREAMS = 4;
+  localparam int PAIR_ENTRY = 120;
+
+  task automatic load_pair_lane(input int lane);
+    instr_t ops [$];
+    instr_t op;
+    logic [23:0] coef [4];
+
+    op = nop();
+    op.tap_bank = BANK_EXTERNAL;
+    op.lfo_sel = 1;
+    ops.push_back(op);
+    op.lfo_sel = 0;
+    op.interp = 1;
+    op.add_src = ADD_TAP;
+    op.acc_dst = 3;
+    op.acc_we = 1;
+    op.node_acc = 3;
+    op.out_en = 1;
+    ops.push_back(op);
+    tb_becrux_rvb.load_program(lane, PAIR_ENTRY, ops);
+
+    // depth 1 keeps the LFO offset below one sample, and each pair takes its own fraction
+    coef = '{24'h0, 24'h0, 24'h0, 24'h0};
+    for (int k = 0; k < PAIR_STREAMS; k++) begin
+      if (k > 0)
+        tb_becrux_rvb.context_write(lane, k, FIELD_EXT_BASE, 32'(k));
+      tb_becrux_rvb.context_write(lane, k, FIELD_LFO0 + 2, 32'd1);
+      tb_becrux_rvb.context_write(lane, k, FIELD_LFO0, 32'(16'h0800 + 16'h1400 * k));
+      tb_becrux_rvb.lane_tests.set_context(lane, k, PAIR_ENTRY, 2, 0, coef);
+    end
+  endtask
+
+  // A context's offsets 0 and 1 reach bank LANE, so lanes 0 to 3 take part. The delays
+  // and the checked frame put the older sample of each pair in the same block as the
+  // newer one, 5 to 11 samples into it.
+  task automatic external_pairs();
+    logic [31:0] data;
+    longint pulse;
+    bit enabled [MAX_LANES];
+    int pair_lanes;
+    int enabled_lanes;
+    int last_enable;
+    int checked;
+
+    tb_becrux_rvb.axi.latency_min = 4;
+    tb_becrux_rvb.axi.latency_max = 30;
+    tb_becrux_rvb.axi.reorder = 1;
+    tb_becrux_rvb.axi.ar_ready_percent = 70;
+    tb_becrux_rvb.axi.random_fill = 1;
+    tb_becrux_rvb.axi.fill_seed = longint'(random32());
+    tb_becrux_rvb.lane_tests.start();
+    lanes = tb_becrux_rvb.lanes;
+    period = 2 * (lanes + 1);
+    pair_lanes = (lanes < 4) ? lanes : 4;
+    run_name = "external_pairs";
+    used_streams = PAIR_STREAMS;
+
+    for (int b = 0; b < 4; b++)
+      next_ring[b] = 0;
+    for (int l = 0; l < pair_lanes; l++) begin
+      for (int s = 0; s < PAIR_STREAMS; s++) begin
+        ring_bank[l][s] = l;
+        tap_delay[l][s] = 32 + s;
+        configure_stream(l, s);
+      end
+      load_pair_lane(l);
+      enabled[l] = 0;
+    end
+    for (int l = 0; l < lanes; l++)
+      lane_request[l] = 0;
+
+    tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
+    while (data[14:0] < 15'd300 || data[14:0] > 15'd23000) begin
+      tb_becrux_rvb.wait_core_cycles(800);
+      tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
+    end
+    pulse = core_cycle + 40;
+    tb_becrux_rvb.sample_in.pulse_frame(pulse);
+    tb_becrux_rvb.wait_until_cycle(pulse + 4);
+    frame_begin = pulse;
+    tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
+    frame_now = int'(data[31:16]);
+
+    last_enable = 0;
+    enabled_lanes = 0;
+    while (enabled_lanes < pair_lanes) begin
+      for (int l = 0; l < pair_lanes; l++)
+        if (!enabled[l] && (frame_now + 1 + l) % 16 == 0) begin
+          enable_lane(l);
+          enabled[l] = 1;
+          enabled_lanes++;
+          last_enable = frame_now;
+        end
+      pulse_now();
+    end
+
+    // sample k - d of a lane l stream then lies 8 + l - s positions into its block
+    checked = last_enable + 41;
+    while ((checked + 1) % 16 != 8)
+      checked++;
+    while (frame_now < checked - 1)
+      pulse_now();
+    run_frame();
+    tb_becrux_rvb.wait_core_cycles(200);
+
+    frame_number_origin = checked;
+    tb_becrux_rvb.compare_outputs("external_pairs", 0, 0);
+    for (int l = 0; l < pair_lanes; l++) begin
+      check(!tb_becrux_rvb.model.unsupported[l],
+            $sformatf("external_pairs: lane %0d tapped a sample beyond the model", l));
+      check(tb_becrux_rvb.model.flags[l][FLAG_EXT_PHASE] == 1'b0,
+            $sformatf("external_pairs: the model gives lane %0d a miss", l));
+      tb_becrux_rvb.lane_tests.expect_model_flags(l, 8'hFF, "external_pairs");
+      for (int s = 0; s < PAIR_STREAMS; s++)
+        tb_becrux_rvb.regs.expect_read(stream_reg(l, s, STREAM_STATUS), 32'h7, 32'h0,
+                                       $sformatf("external_pairs: lane %0d stream %0d status", l, s));
+    end
+    for (int a = 1; a <= 5; a++)
+      tb_becrux_rvb.regs.expect_read(16'hF1C0 + 16'(a), 32'hFFFF, 0,
+                                     $sformatf("external_pairs: line cache counter %03h",
                                                12'h1C0 + a));
   endtask
 

@@ -482,3 +482,16 @@ def test_external_node_writes_keep_apart():
     builder = single_lane("node=x0\nnop\nnode=x1", 3, frames=1)
     with pytest.raises(ModelError):
         run(builder)
+
+
+def test_stream_write_before_the_node_mark_is_refused():
+    from gen_cases import NODE_MARK_CYCLE, check_case
+    from streams import ENABLE, STREAM_CONTROL
+
+    address = rm.global_address(rm.STREAM_TABLE + STREAM_CONTROL)
+    for cycle, refused in ((NODE_MARK_CYCLE, True), (NODE_MARK_CYCLE + 1, False)):
+        builder = single_lane("nop", 1, frames=2)
+        builder.write_at(0, cycle, address, ENABLE)
+        case = builder.build()
+        problems = check_case(case, run_case(case))
+        assert any("node mark" in problem for problem in problems) == refused
