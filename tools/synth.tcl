@@ -1,7 +1,7 @@
 set options [dict create out build/synth threads 4 vts LVT lanes "" files rtl/files.f boxes "" libs build/tech \
     sdc constraints/func.sdc rc "" top becrux_rvb defines "" resets "rst_core_n rst_axi_n rst_reg_n"]
 foreach word $argv {
-    lassign [split $word =] key value
+    regexp {^([^=]*)=(.*)$} $word -> key value
     dict set options $key $value
 }
 set out_dir [dict get $options out]
