@@ -33,26 +33,28 @@ if {$view eq "abstract"} {
 
     # The abstract's obstructions cover the bounding box, notch included. They are cut back
     # to the L, because the notch holds no shape of the block and the chip places the
-    # sample-rate converter bank there.
-    lassign [notch_corner] notch_x notch_y
-    set handle [open $stem.lef]
-    set text [read $handle]
-    close $handle
-    set split [string first "\n  OBS\n" $text]
-    if {$split < 0} {
-        error "handoff: $stem.lef has no obstructions"
-    }
-    set obstructions {}
-    foreach line [split [string range $text $split end] \n] {
-        if {[regexp {^(\s*)RECT\s+0 0 (\S+) (\S+) ;$} $line -> indent width height]} {
-            lappend obstructions "${indent}RECT  0 0 $width $notch_y ;" "${indent}RECT  0 $notch_y $notch_x $height ;"
-        } else {
-            lappend obstructions $line
+    # sample-rate converter bank there. A rectangular level has nothing to cut.
+    if {[setting FLOORPLAN_SHAPE L] ne "rectangle"} {
+        lassign [notch_corner] notch_x notch_y
+        set handle [open $stem.lef]
+        set text [read $handle]
+        close $handle
+        set split [string first "\n  OBS\n" $text]
+        if {$split < 0} {
+            error "handoff: $stem.lef has no obstructions"
         }
+        set obstructions {}
+        foreach line [split [string range $text $split end] \n] {
+            if {[regexp {^(\s*)RECT\s+0 0 (\S+) (\S+) ;$} $line -> indent width height]} {
+                lappend obstructions "${indent}RECT  0 0 $width $notch_y ;" "${indent}RECT  0 $notch_y $notch_x $height ;"
+            } else {
+                lappend obstructions $line
+            }
+        }
+        set handle [open $stem.lef w]
+        puts -nonewline $handle [string range $text 0 [expr {$split - 1}]][join $obstructions \n]
+        close $handle
     }
-    set handle [open $stem.lef w]
-    puts -nonewline $handle [string range $text 0 [expr {$split - 1}]][join $obstructions \n]
-    close $handle
 
     # taps, fill and decaps have no function
     set physical {}

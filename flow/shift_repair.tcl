@@ -3,7 +3,7 @@ set started [clock milliseconds]
 
 define_corners SS FF
 foreach corner {SS FF} {
-    foreach lib [concat [read_list $::env(LIBRARY_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs]] {
+    foreach lib [concat [read_list $::env(LIBRARY_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs] [block_libraries $corner]] {
         read_liberty -corner $corner $lib
     }
 }
@@ -24,6 +24,10 @@ set_propagated_clock [all_clocks]
 # hold is repaired here with SCAN_IN_HOLD_MARGIN_PS more, by an earlier minimum arrival.
 set first 0
 foreach {clock chains} $::env(SCAN_DOMAIN_CHAINS) {
+    # A level whose clock port is named otherwise than its clock pairs the two in SCAN_CLOCK_NAMES.
+    if {[info exists ::env(SCAN_CLOCK_NAMES)] && [dict exists $::env(SCAN_CLOCK_NAMES) $clock]} {
+        set clock [dict get $::env(SCAN_CLOCK_NAMES) $clock]
+    }
     set scan_inputs {}
     for {set index $first} {$index < $first + $chains} {incr index} {
         lappend scan_inputs "$::env(SCAN_IN)\[$index\]"

@@ -12,7 +12,7 @@ if {[info exists ::env(ROUTE_CHECK_STAGE)]} {
 
 define_corners SS FF
 foreach corner {SS FF} {
-    foreach lib [concat [read_list $libraries/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs]] {
+    foreach lib [concat [read_list $libraries/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs] [block_libraries $corner]] {
         read_liberty -corner $corner $lib
     }
 }
@@ -64,10 +64,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 # macros that are not fixed, reach past the die, or overlap another macro
 set block [ord::get_db_block]
 set die [$block getDieArea]
-# the die is an L whose notch takes the northeast corner of its box
-lassign [notch_corner] notch_x notch_y
-set notch_x [dbu $notch_x]
-set notch_y [dbu $notch_y]
+# the die is an L whose notch takes the northeast corner of its box, or a rectangle
+if {[info exists ::env(FLOORPLAN_SHAPE)] && $::env(FLOORPLAN_SHAPE) eq "rectangle"} {
+    set notch_x [$die xMax]
+    set notch_y [$die yMax]
+} else {
+    lassign [notch_corner] notch_x notch_y
+    set notch_x [dbu $notch_x]
+    set notch_y [dbu $notch_y]
+}
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -118,6 +123,12 @@ foreach line [split [read $handle] \n] {
         continue
     }
     if {[string match */SI $name]} {
+        continue
+    }
+    # the same heads inside a hardened block, whose own view has them cut in this mode too
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && [string match $::env(SCAN_IN)* [get_property $pin lib_pin_name]]
+            && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
         continue
     }
     set port [get_ports -quiet $name]
