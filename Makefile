@@ -30,6 +30,8 @@ include tools/sim.mk
 # equivalence of the last netlist of the flow, the routed one
 EQUIV_LAYOUT_DEF := $(FLOW_OUT)/detail_route/$(DESIGN_NAME).def
 include tools/equiv.mk
+# own checks of the four-lane derivative across its two levels
+include flow/checks4.mk
 
 SIGNOFF ?= signoff
 CONFIG ?= signoff/becrux_rvb.toml

@@ -8,6 +8,16 @@ set corner $::env(CLOCK_SLEW_CORNER)
 foreach lib [concat [read_list $::env(LIBRARY_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs]] {
     read_liberty $lib
 }
+# a level with hardened blocks times them by their own views
+if {[info exists ::env(BLOCK_LIB_DIR)]} {
+    set views [read_list $::env(BLOCK_LIB_DIR)/$corner.libs]
+    if {![llength $views]} {
+        error "no timing view of the blocks in $::env(BLOCK_LIB_DIR)/$corner.libs"
+    }
+    foreach lib $views {
+        read_liberty $lib
+    }
+}
 read_def $::env(CLOCK_SLEW_DEF)
 
 # the SDC's clock-path slew limits, by clock

@@ -12,7 +12,9 @@ SETTINGS = (
     "TECH_LEF CELL_LEFS MACRO_LEFS CORE_UTILIZATION PLACED_UTILIZATION_MAX NOTCH_WIDTH_SHARE "
     "NOTCH_HEIGHT_SHARE DELAY_MACRO MICROCODE_MACRO CACHE_MACRO MACRO_CHANNEL MACRO_HALO MACRO_GAP "
     "CHANNEL_OPEN_DEPTH MIN_STRIP WEST_PORTS SOUTH_PORTS SCAN_CHAINS SCAN_IN SCAN_OUT "
-    "SYNC_FIRST_STAGE CLOCK_PORTS SIGNAL_LAYERS CLOCK_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL"
+    "SYNC_FIRST_STAGE CLOCK_PORTS SIGNAL_LAYERS CLOCK_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL "
+    "FLOORPLAN_SHAPE FLOORPLAN_MACROS FLOORPLAN_ROW_MACROS FLOORPLAN_ROW_FLUSH FLOORPLAN_ORIENTATIONS FLOORPLAN_OPEN_BAND "
+    "NORTH_PORTS"
 ).split()
 TOP_SIGNAL_LAYER = 7
 FLIPPED = {"MX", "R180"}
@@ -20,9 +22,10 @@ PINS_RIGHT = {"MY", "R180"}
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
 
 
-def read_settings(config):
+def read_settings(configs):
     rule = "print:\n" + "".join(f"\t@echo '{name}=$({name})'\n" for name in SETTINGS)
-    text = subprocess.run(["make", "--no-print-directory", "-s", "-f", config, "-f", "-", "print"],
+    files = [word for config in configs for word in ("-f", config)]
+    text = subprocess.run(["make", "--no-print-directory", "-s", *files, "-f", "-", "print"],
                           input=rule, capture_output=True, text=True, check=True).stdout
     return dict(line.split("=", 1) for line in text.splitlines() if "=" in line)
 
@@ -132,11 +135,14 @@ def layer_number(layer):
     return int(layer[1:]) if layer and layer[1:].isdigit() else 0
 
 
-def outline(design):
+def outline(design, rectangle=False):
     points = design["die"]
     xs = sorted({x for x, _ in points})
     ys = sorted({y for _, y in points})
     width, height = xs[-1], ys[-1]
+    if rectangle:
+        # a rectangle is an L whose notch is empty
+        return width, height, (width, height) if len(xs) == 2 and len(ys) == 2 else None
     inner = [(x, y) for x, y in points if 0 < x < width and 0 < y < height]
     return width, height, inner[0] if len(points) == 6 and len(inner) == 1 else None
 
@@ -171,9 +177,13 @@ def boxes(design, lefs):
     return macros, cells
 
 
-def area_of(design, lefs, with_taps):
+def area_of(design, lefs, with_taps, contents=None):
     macro_area = cell_area = 0.0
     for item in design["components"].values():
+        if contents and item["master"] in contents:
+            macro_area += contents[item["master"]][0]
+            cell_area += contents[item["master"]][1]
+            continue
         master = lefs.get(item["master"])
         if master is None:
             continue
@@ -185,32 +195,40 @@ def area_of(design, lefs, with_taps):
     return macro_area, cell_area
 
 
-def check_outline(report, settings, design, lefs, placed, record_start=False):
+def check_outline(report, settings, design, lefs, placed, record_start=False, record_placed=False, contents=None):
     stage = "placed design" if placed else "floorplan"
-    width, height, notch = outline(design)
+    rectangle = settings.get("FLOORPLAN_SHAPE") == "rectangle"
+    width, height, notch = outline(design, rectangle)
     faults = []
     if notch is None:
-        report.check(f"outline of the {stage}", ["the die is not an L of six corners"])
+        report.check(f"outline of the {stage}", ["the die is not a rectangle" if rectangle else "the die is not an L of six corners"])
         return None
-    notch_width = 1 - notch[0] / width
-    notch_height = 1 - notch[1] / height
-    if abs(notch_width - float(settings["NOTCH_WIDTH_SHARE"])) > 0.005:
-        faults.append(f"notch width {notch_width:.3f} of the box")
-    if abs(notch_height - float(settings["NOTCH_HEIGHT_SHARE"])) > 0.005:
-        faults.append(f"notch height {notch_height:.3f} of the box")
-    report.check(f"outline of the {stage}", faults, f"box {width:.2f} x {height:.2f} um, notch corner at {notch[0]:.2f}, {notch[1]:.2f}")
+    if rectangle:
+        report.check(f"outline of the {stage}", [], f"rectangle {width:.2f} x {height:.2f} um")
+    else:
+        notch_width = 1 - notch[0] / width
+        notch_height = 1 - notch[1] / height
+        if abs(notch_width - float(settings["NOTCH_WIDTH_SHARE"])) > 0.005:
+            faults.append(f"notch width {notch_width:.3f} of the box")
+        if abs(notch_height - float(settings["NOTCH_HEIGHT_SHARE"])) > 0.005:
+            faults.append(f"notch height {notch_height:.3f} of the box")
+        report.check(f"outline of the {stage}", faults, f"box {width:.2f} x {height:.2f} um, notch corner at {notch[0]:.2f}, {notch[1]:.2f}")
     l_area = width * height - (width - notch[0]) * (height - notch[1])
     if placed:
         macro_area, cell_area = area_of(design, lefs, with_taps=True)
         utilization = (macro_area + cell_area) / l_area
         limit = float(settings["PLACED_UTILIZATION_MAX"])
-        faults = [f"{utilization:.3f} over {limit}"] if utilization > limit else []
-        report.check("placed utilization", faults, f"{utilization:.3f} of the L, cells with taps and macros")
+        if record_placed:
+            print(f"RECORD placed utilization: {utilization:.3f} of the outline, cells with taps and macros, not judged against {limit}")
+        else:
+            faults = [f"{utilization:.3f} over {limit}"] if utilization > limit else []
+            report.check("placed utilization", faults, f"{utilization:.3f} of the L, cells with taps and macros")
     else:
-        macro_area, cell_area = area_of(design, lefs, with_taps=False)
+        macro_area, cell_area = area_of(design, lefs, with_taps=False, contents=contents)
         utilization = (macro_area + cell_area) / l_area
         target = float(settings["CORE_UTILIZATION"])
-        summary = f"{utilization:.4f} of the L ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros)"
+        area = "outline" if rectangle else "L"
+        summary = f"{utilization:.4f} of the {area} ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros)"
         if record_start:
             # an implementation inside an outline that another netlist set
             print(f"RECORD starting utilization: {summary}, not judged against {target}")
@@ -225,6 +243,9 @@ def check_macros(report, settings, design, lefs, shape):
     macros, _ = boxes(design, lefs)
     faults = []
     expected = {settings["DELAY_MACRO"]: 12, settings["MICROCODE_MACRO"]: 4, settings["CACHE_MACRO"]: 4}
+    if settings.get("FLOORPLAN_MACROS"):
+        expected = {master: int(count) for master, count in
+                    (item.split("=") for item in settings["FLOORPLAN_MACROS"].split())}
     counts = defaultdict(int)
     for box, orient, master in macros.values():
         counts[master] += 1
@@ -239,7 +260,8 @@ def check_macros(report, settings, design, lefs, shape):
         for other in names[index + 1:]:
             if overlaps(box, macros[other][0], -1e-6):
                 faults.append(f"{name} overlaps {other}")
-    report.check("macros placed", faults, f"{len(macros)} macros inside the L, none overlapping")
+    inside = "the outline" if notch == (width, height) else "the L"
+    report.check("macros placed", faults, f"{len(macros)} macros inside {inside}, none overlapping")
 
     # macros either share a whole edge (back-to-back pairs) or keep the gap that the spacing rules need
     faults = []
@@ -257,8 +279,32 @@ def check_macros(report, settings, design, lefs, shape):
                 faults.append(f"{name} and {other} are {max(apart_x, apart_y):.3f} um apart")
     report.check("macro spacing", faults, f"back-to-back pairs abut, all other macros at least {gap} um apart")
 
+    if settings.get("FLOORPLAN_ORIENTATIONS"):
+        check_orientations(report, settings, macros)
+    if expected.get(settings["DELAY_MACRO"], 0):
+        check_rows(report, settings, macros, width, height)
+    check_tracks(report, settings, design, lefs, macros)
+    return macros
+
+
+def check_orientations(report, settings, macros):
+    rules = [item.split("=", 1) for item in settings["FLOORPLAN_ORIENTATIONS"].split()]
+    faults = []
+    for pattern, allowed in rules:
+        names = [name for name in macros if name == pattern or "[" not in pattern and fnmatch.fnmatchcase(name, pattern)]
+        if not names:
+            faults.append(f"no macro {pattern}")
+        for name in names:
+            if macros[name][1] not in allowed.split(","):
+                faults.append(f"{name} is {macros[name][1]}, not {allowed.replace(',', ' or ')}")
+    report.check("macro orientation", faults, ", ".join(f"{pattern} {allowed}" for pattern, allowed in rules))
+
+
+def check_rows(report, settings, macros, width, height):
     faults = []
     channel = float(settings["MACRO_CHANNEL"])
+    per_row = int(settings.get("FLOORPLAN_ROW_MACROS") or 6)
+    flush = dict(item.split("=") for item in (settings.get("FLOORPLAN_ROW_FLUSH") or "A=west B=east").split())
     delay = {name: item for name, item in macros.items() if item[2] == settings["DELAY_MACRO"]}
     rows = defaultdict(list)
     for name, (box, orient, master) in delay.items():
@@ -274,12 +320,12 @@ def check_macros(report, settings, design, lefs, shape):
         if orient not in allowed:
             faults.append(f"{name} in row {row} is {orient}, not {' or '.join(sorted(allowed))}")
     for row in ("A", "B"):
-        if len(rows[row]) != 6:
-            faults.append(f"row {row} holds {len(rows[row])} delay macros, 6 expected")
-    if rows["A"] and min(delay[name][0][0] for name in rows["A"]) > 1e-3:
-        faults.append("row A is not flush with the west edge")
-    if rows["B"] and abs(max(delay[name][0][2] for name in rows["B"]) - width) > 1e-3:
-        faults.append("row B is not flush with the east edge")
+        if len(rows[row]) != per_row:
+            faults.append(f"row {row} holds {len(rows[row])} delay macros, {per_row} expected")
+        if rows[row] and flush[row] == "west" and min(delay[name][0][0] for name in rows[row]) > 1e-3:
+            faults.append(f"row {row} is not flush with the west edge")
+        if rows[row] and flush[row] == "east" and abs(max(delay[name][0][2] for name in rows[row]) - width) > 1e-3:
+            faults.append(f"row {row} is not flush with the east edge")
     for row, members in rows.items():
         members.sort(key=lambda name: delay[name][0][0])
         for left, right in zip(members, members[1:]):
@@ -291,11 +337,19 @@ def check_macros(report, settings, design, lefs, shape):
                 faults.append(f"row {row}: backs of {left} and {right} are {gap:.3f} um apart")
             if facing == 1:
                 faults.append(f"row {row}: {left} and {right} are not mirrored as a pair")
-    report.check("macro rows and orientation", faults, "row A flipped (MX, R180) in the northwest, row B upright (R0, MY) in the southeast, pin edges across channels")
+    places = {"A": "in the northwest" if flush["A"] == "west" else "flush east",
+              "B": "in the southeast" if flush["B"] == "east" else "flush west"}
+    report.check("macro rows and orientation", faults, f"row A flipped (MX, R180) {places['A']}, row B upright (R0, MY) "
+                 f"{places['B']}, pin edges across channels")
 
+
+def check_tracks(report, settings, design, lefs, macros):
+    memories = {settings["DELAY_MACRO"], settings["MICROCODE_MACRO"], settings["CACHE_MACRO"]}
     faults = [] if "M4" in design["tracks"] else ["the design has no M4 tracks"]
     offset, pitch = design["tracks"].get("M4", (0.012, 0.048))
     for name, (box, orient, master) in macros.items():
+        if master not in memories:
+            continue
         pin = next(pin for pin, direction in lefs[master]["pins"].items() if direction == "INPUT")
         rect = lefs[master]["rects"][pin]
         local = (rect[1] + rect[3]) / 2
@@ -304,7 +358,6 @@ def check_macros(report, settings, design, lefs, shape):
         if abs(error - round(error)) > 0.01:
             faults.append(f"{name}: pin {pin} at y {y:.4f} is off the M4 tracks")
     report.check("macros on track", faults, "signal pins on the M4 track grid")
-    return macros
 
 
 def check_keepouts(report, settings, design, lefs, shape, macros):
@@ -330,18 +383,22 @@ def check_keepouts(report, settings, design, lefs, shape, macros):
             else:
                 regions.append((f"channel beside {left}", (a[2], low, b[0], high - depth)))
     row_a = [box for box, _, master in macros.values() if master == settings["DELAY_MACRO"] and abs(box[3] - height) < 0.05]
-    if row_a and notch[0] - max(box[2] for box in row_a) > 1e-3:
+    if row_a and notch[0] - max(box[2] for box in row_a) > 1e-3 and notch != (width, height):
         east = max(box[2] for box in row_a)
         regions.append(("strip beside row A", (east, min(box[1] for box in row_a) + depth, notch[0], height)))
     edges = [(0, 0, 0, height), (width, 0, width, notch[1]), (notch[0], notch[1], notch[0], height),
              (0, 0, width, 0), (0, height, notch[0], height), (notch[0], notch[1], width, notch[1])]
     solids = [item[0] for item in macros.values()]
+    # Rows run east to west, so a band between two macro rows keeps its taps however low it is.
+    open_band = settings.get("FLOORPLAN_OPEN_BAND") == "yes"
     for index, a in enumerate(solids):
         for b in solids[index + 1:]:
             for first, second in ((a, b), (b, a)):
                 gap = second[0] - first[2]
                 if 1e-3 < gap < strip - 1e-3 and min(first[3], second[3]) > max(first[1], second[1]):
                     regions.append(("narrow strip", (first[2], max(first[1], second[1]), second[0], min(first[3], second[3]))))
+                if open_band:
+                    continue
                 gap = second[1] - first[3]
                 if 1e-3 < gap < strip - 1e-3 and min(first[2], second[2]) > max(first[0], second[0]):
                     regions.append(("narrow strip", (max(first[0], second[0]), first[3], min(first[2], second[2]), second[1])))
@@ -367,7 +424,8 @@ def check_keepouts(report, settings, design, lefs, shape, macros):
             if overlaps(box, solid, halo - 1e-3):
                 faults.append(f"{name} within {halo} um of a macro")
                 break
-    report.check("keep-outs", faults, f"{len(cells)} cells clear of the notch, {len(regions)} channel and strip regions and macro halos")
+    notch_text = " of" if notch == (width, height) else " of the notch,"
+    report.check("keep-outs", faults, f"{len(cells)} cells clear{notch_text} {len(regions)} channel and strip regions and macro halos")
 
 
 def check_pins(report, settings, design, shape, macros):
@@ -377,6 +435,7 @@ def check_pins(report, settings, design, shape, macros):
     south_high = min((box[0] for box, _, master in macros.values() if box[1] < 1e-6 and master == settings["DELAY_MACRO"]), default=width)
     west = settings["WEST_PORTS"].split()
     south = settings["SOUTH_PORTS"].split()
+    north = (settings.get("NORTH_PORTS") or "").split()
     faults = []
     for name, pin in design["pins"].items():
         if pin["net"] in ("VDD", "VSS") or name in ("VDD", "VSS"):
@@ -390,6 +449,9 @@ def check_pins(report, settings, design, shape, macros):
             faults.append(f"{name} on {pin['layer']}")
         if abs(x - notch[0]) < 1e-3 and y > notch[1] or abs(y - notch[1]) < 1e-3 and x > notch[0]:
             faults.append(f"{name} on the notch")
+        elif any(fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(base, pattern) for pattern in north):
+            if abs(y - height) > 0.1:
+                faults.append(f"{name} at ({x:.2f}, {y:.2f}) is not on the north edge")
         elif any(fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(base, pattern) for pattern in west):
             if x > 0.1 or not west_low <= y <= west_high:
                 faults.append(f"{name} at ({x:.2f}, {y:.2f}) is not on the west edge between the rows")
@@ -398,7 +460,8 @@ def check_pins(report, settings, design, shape, macros):
                 faults.append(f"{name} at ({x:.2f}, {y:.2f}) is not on the south edge west of row B")
         else:
             faults.append(f"{name} has no side")
-    report.check("pins", faults, f"west edge {west_low:.1f} to {west_high:.1f} um, south edge to {south_high:.1f} um, none on the notch, M1 to M7")
+    sides = f"north edge {' '.join(north)}, " if north else ""
+    report.check("pins", faults, f"{sides}west edge {west_low:.1f} to {west_high:.1f} um, south edge to {south_high:.1f} um, none on the notch, M1 to M7")
 
 
 def check_layers(report, settings, design):
@@ -576,25 +639,57 @@ def check_chains(report, settings, design, lefs, chains_file):
     report.check("scan chains", faults, f"{sum(map(len, chains))} flops in {len(chains)} chains ({summary})")
 
 
+def block_contents(netlist, lefs):
+    """Macro and cell area of a block's synthesized netlist."""
+    macro_area = cell_area = 0.0
+    with open(netlist) as handle:
+        for line in handle:
+            match = re.match(r"^\s*([A-Za-z]\w*)\s+\\?\S+\s*\(", line)
+            if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
+                continue
+            master = lefs.get(match.group(1))
+            if master is None:
+                sys.exit(f"FAIL floorplan: {netlist} uses {match.group(1)}, which no LEF defines")
+            area = master["size"][0] * master["size"][1]
+            if master["class"].startswith("BLOCK"):
+                macro_area += area
+            else:
+                cell_area += area
+    if macro_area + cell_area == 0:
+        sys.exit(f"FAIL floorplan: no cells in {netlist}")
+    return macro_area, cell_area
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", action="append", help="make file of settings, in order (flow/config.mk)")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed and stitched design")
     parser.add_argument("--chains", help="chain listing of the stitching stage")
     parser.add_argument("--record-starting-utilization", action="store_true",
                         help="report the starting utilization without judging it, for a layout in a kept outline")
+    parser.add_argument("--record-placed-utilization", action="store_true",
+                        help="report the placed utilization without judging it, for a block sized by its cell density")
+    parser.add_argument("--block-contents", action="append", default=[],
+                        help="MASTER=NETLIST, a hardened block counted by its synthesized cells and macros")
     args = parser.parse_args()
 
-    settings = read_settings(args.config)
+    settings = read_settings(args.config or ["flow/config.mk"])
     lefs = read_lefs([settings["TECH_LEF"]] + settings["CELL_LEFS"].split() + settings["MACRO_LEFS"].split())
     report = Report()
 
+    contents = {}
+    for item in args.block_contents:
+        master, _, netlist = item.partition("=")
+        contents[master] = block_contents(netlist, lefs)
+        print(f"{master} counted as its contents: {contents[master][0]:.0f} um2 of macros, {contents[master][1]:.0f} um2 of cells")
+
     floorplan = read_def(args.floorplan)
-    check_outline(report, settings, floorplan, lefs, placed=False, record_start=args.record_starting_utilization)
+    check_outline(report, settings, floorplan, lefs, placed=False, record_start=args.record_starting_utilization,
+                  contents=contents)
 
     placed = read_def(args.placed)
-    shape = check_outline(report, settings, placed, lefs, placed=True)
+    shape = check_outline(report, settings, placed, lefs, placed=True, record_placed=args.record_placed_utilization)
     if shape:
         macros = check_macros(report, settings, placed, lefs, shape)
         check_keepouts(report, settings, placed, lefs, shape, macros)

@@ -45,16 +45,38 @@ def netlist_masters(path):
     return masters
 
 
+def design_name(path):
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] in (["DESIGN"], ["module"]) and len(words) > 1:
+                return words[1].rstrip(";(")
+    sys.exit(f"check_vt_share: {path} names no design")
+
+
+def read_masters(path):
+    return def_masters(path) if path.endswith(".def") else netlist_masters(path)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="DEF (.def) or Verilog netlist (.v)")
     parser.add_argument("--max-slvt-pct", type=float, default=28.0)
+    parser.add_argument("--block", action="append", default=[],
+                        help="DESIGN=COUNT, a hardened block's own DEF or netlist, its cells counted COUNT times")
     options = parser.parse_args()
 
-    if options.design.endswith(".def"):
-        masters = def_masters(options.design)
-    else:
-        masters = netlist_masters(options.design)
+    masters = read_masters(options.design)
+    for item in options.block:
+        design, _, count = item.rpartition("=")
+        if not design or not count.isdigit() or int(count) < 1:
+            sys.exit(f"check_vt_share: --block takes DESIGN=COUNT, not {item}")
+        block = read_masters(design)
+        placed = masters.count(design_name(design))
+        if placed != int(count):
+            sys.exit(f"VT SHARE FAIL: {options.design} holds {placed} instances of {design_name(design)}, not {count}")
+        masters += block * int(count)
+        print(f"{design}: {len(block)} instances, counted {count} times")
 
     counts = Counter()
     other = 0

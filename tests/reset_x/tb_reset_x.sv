@@ -68,7 +68,12 @@ module tb_reset_x;
   logic          m_axi_rvalid = 1'b0;
   wire           m_axi_rready;
 
-  wire  [35:0]   scan_out;
+`ifdef BECRUX_RVB_LANES
+  localparam int SCAN_CHAINS = 24 + 13 * `BECRUX_RVB_LANES;
+`else
+  localparam int SCAN_CHAINS = 36;
+`endif
+  wire  [SCAN_CHAINS-1:0] scan_out;
 
   becrux_rvb dut (
     .clk_core      (clk_core),
@@ -127,7 +132,7 @@ module tb_reset_x;
     .m_axi_rready  (m_axi_rready),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (36'd0),
+    .scan_in       ('0),
     .scan_out      (scan_out)
   );
 

@@ -2,7 +2,12 @@
 
 module tb_scan_shift;
 
+`ifdef BECRUX_RVB_LANES
+  // the hub's chains, then each lane's own
+  localparam int CHAINS = 24 + 13 * `BECRUX_RVB_LANES;
+`else
   localparam int CHAINS = 36;
+`endif
   localparam int MAX_CHAIN_LENGTH = 8192;
   localparam int EXTRA_CYCLES = 64;
   localparam int REPORT_LIMIT = 5;

@@ -1,0 +1,1 @@
+`define BECRUX_RVB_LANES 3

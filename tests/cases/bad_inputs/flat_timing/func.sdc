@@ -1,0 +1,5 @@
+create_clock -name clk_core -period 300 [get_ports clk_core]
+set_clock_uncertainty -setup 26 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+set_input_delay 0 -clock clk_core [get_ports d]
+set_output_delay 0 -clock clk_core [get_ports q]
