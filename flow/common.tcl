@@ -137,3 +137,12 @@ proc buffer_bare_ports {} {
     }
     puts "buffer_bare_ports: [llength $bare] input ports given a buffer"
 }
+
+# Liberty of the hardened blocks that a level places, one list a corner in BLOCK_LIB_DIR;
+# none where the setting is absent
+proc block_libraries {corner} {
+    if {![info exists ::env(BLOCK_LIB_DIR)] || $::env(BLOCK_LIB_DIR) eq ""} {
+        return {}
+    }
+    return [read_list $::env(BLOCK_LIB_DIR)/$corner.libs]
+}

@@ -3,7 +3,7 @@ set started [clock milliseconds]
 
 define_corners SS FF
 foreach corner {SS FF} {
-    foreach lib [concat [read_list $::env(LIBRARY_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs]] {
+    foreach lib [concat [read_list $::env(LIBRARY_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs] [block_libraries $corner]] {
         read_liberty -corner $corner $lib
     }
 }

@@ -5,11 +5,16 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
 
 # The functional constraints hold scan_en by case analysis, which would keep its net
-# from being buffered, so the repair runs with the enable free.
-unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+# from being buffered, so the repair runs with the enable free. A level may free more
+# ports held at 0 (REPAIR_FREE_PORTS).
+set free_ports $::env(SCAN_ENABLE)
+if {[info exists ::env(REPAIR_FREE_PORTS)]} {
+    set free_ports $::env(REPAIR_FREE_PORTS)
+}
+unset_case_analysis [get_ports $free_ports]
 buffer_ports
 repair_design
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+set_case_analysis 0 [get_ports $free_ports]
 
 # Setup repair aims at the margin that the kit update's wire capacitance will take.
 estimate_parasitics -placement
