@@ -1,0 +1,145 @@
+source [file join [file dirname [info script]] .. common.tcl]
+set started [clock milliseconds]
+
+# setup at the slow corner, hold at the fast one
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib [concat [read_list $::env(LIBRARY_DIR)/$corner.libs] [read_list $::env(TECH_DIR)/macros.libs] [block_libraries $corner]] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $out_root/detail_place/$design.odb
+read_constraints
+
+# The platform prices clock wires at 51 ohm/um, more than twice what the tree gets on M5.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+proc is_register_clock {iterm} {
+    set lib_pin [get_lib_pins -quiet [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+    return [expr {[llength $lib_pin] && [get_property [lindex $lib_pin 0] is_register_clock]}]
+}
+
+proc is_memory {inst} {
+    set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
+    return [expr {[llength $cell] && [get_property [lindex $cell 0] is_memory]}]
+}
+
+# cache SRAM clock pins off their nets, to be hung on the register tree below
+# The lanes stay on the net: the tree builder counts each lane's own insertion delay
+# from its timing model, so that a lane's registers are clocked with the hub's.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![is_memory $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [is_register_clock $iterm]} {
+            lappend macro_clocks $iterm $net
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off their nets"
+
+# trees
+set buffers [lmap size $::env(CTS_BUFFERS) {string cat $size _ASAP7_75t_L}]
+clock_tree_synthesis -root_buf [lindex $buffers end] -buf_list $buffers \
+    -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SLEW) -load_ratio $::env(CTS_LOAD_RATIO)
+
+# the buffers of a tree that drive register clock pins
+proc leaf_buffers {net} {
+    set leaves {}
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_buffer]} {
+            lappend leaves {*}[leaf_buffers [$output getNet]]
+        } elseif {![[$inst getMaster] isBlock] && [is_register_clock $iterm]} {
+            set drives_registers 1
+        }
+    }
+    if {$drives_registers} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend leaves [$iterm getInst]
+            }
+        }
+    }
+    return $leaves
+}
+
+# SRAM clock pins onto the register tree
+# Each macro gets a copy of the nearest leaf buffer, fed from that buffer's input, so that
+# the macro is clocked with the registers beside it. The copy stands at the clock pin, or
+# halfway there where the pin is far from the leaf.
+set leaves [dict create]
+foreach {iterm net} $macro_clocks {
+    if {![dict exists $leaves $net]} {
+        dict set leaves $net [leaf_buffers $net]
+    }
+}
+foreach {iterm net} $macro_clocks {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set nearest ""
+    set best 0
+    foreach leaf [dict get $leaves $net] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no register tree drives [$net getName], the clock of [$inst getName]"
+    }
+    set name clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set clock_net [odb::dbNet_create $block ${name}_net]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $clock_net
+    $iterm connect $clock_net
+    lassign [$nearest getLocation] leaf_x leaf_y
+    set share [expr {$best > [dbu $::env(CTS_MAX_WIRE)] ? 0.5 : 0.0}]
+    $buffer setLocation [expr {round($pin_x + $share * ($leaf_x - $pin_x))}] [expr {round($pin_y + $share * ($leaf_y - $pin_y))}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %-50s from %-40s %6.1f um" [$inst getName] [$nearest getName] [microns $best]]
+}
+# buffers made here through the database have no supply connections yet
+global_connect
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -include_internal_latency
+
+# lane clock pins against the hub's registers
+# A lane's registers see the latency at its pin plus the lane's own insertion delay.
+set reports $out_root/cts
+file mkdir $reports
+set listing [open $reports/latency.txt w]
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock == 1"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+puts $listing [format "hub registers: %d, mean clock arrival %.1f ps" [llength $arrivals] \
+    [expr {[::tcl::mathop::+ 0.0 {*}$arrivals] / max(1, [llength $arrivals])}]]
+foreach pin [get_pins -quiet g_lane*/clk] {
+    puts $listing [format "%s arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+close $listing
+report_clock_latency -include_internal_latency > $reports/clock_latency.txt
+
+save_stage cts
+puts [format "cts: %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
