@@ -111,7 +111,22 @@ design-files-check:
 	$(PYTHON) scripts/speed_grade_design.py --period-ns $(GRADE_1200_PERIOD_NS) --out design_1200.json --check
 
 # the command that CI runs
-test: front bench-long place early floorplan-check route-check power-grid equiv eco-ci release-checksums grade-ci
+test: front bench-long place early floorplan-check route-check power-grid equiv eco-ci release-checksums grade-ci \
+	derivative-ci
+
+# Release 2.0 in CI: both levels through detailed routing with their route and early checks, the
+# lane first, because the top reads its hand-off views, and the design and bench checks of both
+# configurations. The top is made in a call of its own, after the lane's views exist.
+LANE_CONFIG := signoff/rvb_lane.toml
+TOP4_CONFIG := signoff/becrux_rvb4.toml
+.PHONY: derivative-ci derivative-front
+derivative-ci: $(TECH_DIR)/stamp
+	$(MAKE) LEVEL=rvb_lane route-check early floorplan-check handoff
+	$(MAKE) LEVEL=becrux_rvb4 route-check early
+	$(MAKE) derivative-front
+derivative-front:
+	$(SIGNOFF) run $(LANE_CONFIG) --only design,bench -j 4 --out build/rvb_lane/signoff_front
+	$(SIGNOFF) run $(TOP4_CONFIG) --only design,bench -j 4 --out build/becrux_rvb4/signoff_front
 
 front:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/front
@@ -147,10 +162,12 @@ early: $(FLOW_PLACED)
 
 # the whole sign-off run and the project's own checks, by release: 1.0 is the frozen block
 # and its kit-update ECO, 1.1 the 1.2 GHz grade. All three configurations take several hours.
-SIGNOFF_RELEASES ?= 1.0 1.1
+SIGNOFF_RELEASES ?= 1.0 1.1 2.0
 SIGNOFF_FLAGS ?= --release -j 8
+# Release 2.0 is not signed off yet, so its runs are whole runs without the release bars.
+SIGNOFF_FLAGS_2_0 ?= -j 8
 RELEASE_CHECKS := floorplan-check vt-share route-check power-grid clock-slew reset-x-rtl reset-x-netlist equiv
-.PHONY: signoff signoff-1.0 signoff-1.1 release-checks
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 release-checks
 signoff: $(addprefix signoff-,$(SIGNOFF_RELEASES))
 	$(MAKE) model-check MODEL_CHECK_RELEASES="$(if $(filter 1.0,$(SIGNOFF_RELEASES)),frozen eco) \
 		$(if $(filter 1.1,$(SIGNOFF_RELEASES)),1200)"
@@ -168,6 +185,17 @@ signoff-1.1: $(FLOW_FINAL).def
 	$(MAKE) GRADE=1200 gds
 	$(SIGNOFF) run $(GRADE_1200_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) GRADE=1200 release-checks withdrawn
+
+# Release 2.0: the lane's whole run, then the top's, whose levels check reads the lane's report,
+# then the own checks across both levels. A failed run does not stop the rest, but fails the target.
+signoff-2.0:
+	$(MAKE) LEVEL=rvb_lane gds handoff
+	$(MAKE) LEVEL=becrux_rvb4 gds
+	status=0; \
+	$(SIGNOFF) run $(LANE_CONFIG) $(SIGNOFF_FLAGS_2_0) --out build/rvb_lane/signoff/rvb_lane || status=1; \
+	$(SIGNOFF) run $(TOP4_CONFIG) $(SIGNOFF_FLAGS_2_0) --out build/becrux_rvb4/signoff/becrux_rvb4 || status=1; \
+	$(MAKE) -k checks4 || status=1; \
+	exit $$status
 
 release-checks:
 	$(MAKE) $(RELEASE_CHECKS)

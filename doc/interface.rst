@@ -516,7 +516,8 @@ The engine counts frame cycles 0 to 23,999 of ``clk_core`` from the core reset.
 The port frame runs two cycles ahead of the engine's frame, so port frame cycle
 c comes two cycles before engine frame cycle c. A word accepted in port frame
 cycle c reaches its lane in engine frame cycle c, so input words are placed by
-port frame cycles.
+port frame cycles. At four lanes, see the specification, section Four-lane
+derivative.
 
 ``sin_frame`` is sampled at every edge. While every lane is stopped (lane
 register 0x600 bit 1 is 0 in every lane), a pulse makes its own cycle port frame
@@ -614,7 +615,9 @@ read in global register 0x202 has F = N + 1 - K, where K counts the frames since
 the core reset that a ``sin_frame`` pulse ended before their engine frame cycle
 3, that is by a pulse in port frame cycles 1 to 3. A frame that a pulse ends
 later counts once, wherever it ends, so a pulse in any cycle leaves every delay
-exact. Only the DRAM layout of the frames that follow moves with K.
+exact. Only the DRAM layout of the frames that follow moves with K. At four
+lanes, see the specification, section Four-lane derivative, for these frame
+cycles and those below.
 
 The samples of a stream are numbered from its last reconfiguring write. Sample 0
 belongs to the frame in which the write lands, or to the frame before if the

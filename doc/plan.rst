@@ -375,7 +375,8 @@ Core-side register bus
 ----------------------
 
 The register port delivers each access to the core as a one-cycle request.
-Every unit that owns registers answers in exactly two cycles.
+Every unit that owns registers answers in exactly two cycles. At four lanes, see
+section Four-lane derivative.
 
 .. list-table::
    :header-rows: 1
@@ -1079,3 +1080,5 @@ eco-check``):
      - a chain of the ECO netlist does not shift its pattern through
 
 .. include:: plan/speed_grade.rst
+
+.. include:: plan/four_lane.rst

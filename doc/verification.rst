@@ -329,7 +329,8 @@ the external runs keep the lines within their delay bounds, fill every
 write-ring half from its first word, and compare outputs only before an AXI
 reset. The line engine's frame count is the frame number of register 0x202
 plus one while no ``sin_frame`` pulse has ended a frame before its cycle 3
-(interface specification, section Frame count and DRAM layout). The
+(interface specification, section Frame count and DRAM layout), cycle 4 at
+four lanes. The
 ``external`` and ``axi_reset`` runs enable a lane's streams in a frame whose
 number plus the lane plus one is a multiple of 16, which makes block 0 start
 with the enable frame (DRAM word 0 holds samples 0 to 3), and step the frame

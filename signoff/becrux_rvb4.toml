@@ -39,3 +39,5 @@ name = "rvb_lane"
 lef = "build/becrux_rvb4/lane/rvb_lane.lef"
 gds = "build/becrux_rvb4/lane/rvb_lane.gds"
 lib = { slow = "build/becrux_rvb4/lane/rvb_lane_SS.lib", typical = "build/becrux_rvb4/lane/rvb_lane_TT.lib", fast = "build/becrux_rvb4/lane/rvb_lane_FF.lib" }
+# the lane's whole sign-off run, which make signoff-2.0 writes before the top's
+report = "build/rvb_lane/signoff/rvb_lane/report.json"

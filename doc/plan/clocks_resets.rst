@@ -300,7 +300,7 @@ The engine's frame runs a fixed two cycles behind the frame at the ports. When
 ``sin_frame`` is high at the pin in a cycle, ``frame_cycle`` is 0 two cycles
 later. A word accepted on ``sin_data`` in a cycle reaches its lane two cycles
 later, so it arrives with the same ``frame_cycle`` as the port frame cycle in
-which it was accepted.
+which it was accepted. At four lanes, see section Four-lane derivative.
 
 While every lane is stopped, each ``sin_frame`` pulse restarts the counter,
 which reads 0 two cycles after the pulse and begins a new frame with

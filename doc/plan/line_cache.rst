@@ -107,7 +107,8 @@ The line engine counts tap frames when slot 0 reaches the lookup stage (frame
 cycle 5), and the node frame count takes the tap frame count when slot 0
 reaches the gather stage (frame cycle 16). A slot's tap and node therefore
 belong to the frame in which the slot was issued, even after a frame that
-``sin_frame`` cut between the two stages.
+``sin_frame`` cut between the two stages. At four lanes, see section Four-lane
+derivative.
 Between the lane registers and the cache-end registers there is only wire, and
 there is only the response register between the macro outputs and the wire
 back to the lane. In the lookup cycle the request registers are followed only by

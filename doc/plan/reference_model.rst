@@ -120,7 +120,8 @@ because the outcome would then depend on timing that the bench does not control.
   runs every case a second time with each write landing as late as 150 cycles an
   access and 1,000 cycles of delay allow, and the outcome must not change.
   Writes that change the schedule come after the last context start of their
-  frame, and stream enables land after frame cycle 16.
+  frame, and stream enables land after frame cycle 16. At four lanes, see
+  section Four-lane derivative.
 * Every lane is stopped by a write early in the last frame, so the registers
   read after the run no longer change.
 * Input words stay at least 64 cycles away from a frame boundary, and words in
