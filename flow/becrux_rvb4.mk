@@ -103,6 +103,15 @@ export REPAIR_FREE_PORTS := scan_en test_mode
 # it so that the spine keeps tracks for the lanes' ports
 export PLACE_DENSITY := 0.50
 
+# floorplan check: the L holds the contents of both levels, each lane counted by its synthesized
+# netlist. The placed utilization of the released ceiling counts a lane by its outline, so it is
+# only recorded.
+export FLOORPLAN_MACROS := $(CACHE_MACRO)=4 rvb_lane=4
+export FLOORPLAN_ORIENTATIONS := g_lane[0].u_lane=R0 g_lane[1].u_lane=MY g_lane[2].u_lane=R0 g_lane[3].u_lane=MY \
+	*u_line_cache*=MX,R180
+FLOORPLAN_CHECK_FLAGS := --config flow/becrux_rvb4.mk --block-contents rvb_lane=$(LANE_NETLIST) \
+	--record-placed-utilization
+
 # every stage follows these settings, as the released stages follow flow/config.mk
 TOP4_STAGES := floorplan scan_swap pdn pins global_place scan_stitch resize detail_place cts cts_repair shift_repair \
 	global_route detail_route final

@@ -34,12 +34,35 @@ FLAT_MODES ?= func=constraints/becrux_rvb4_func.sdc shift=constraints/becrux_rvb
 FLAT_CORNERS ?= SS=max FF=min
 FLAT_JOBS ?= 2
 FLAT_FLAGS ?=
+CHECKS4_FLAT_OUT ?= $(CHECKS4_OUT)/flat_timing
 flat-timing:
 	$(PYTHON) scripts/check_flat_timing.py --top $(TOP4_LAYOUT_NETLIST) --block $(LANE_LAYOUT_NETLIST) --copies $(LANE_COPIES) \
 		--top-spef '$(TOP4_LAYOUT_SPEF)' --block-spef '$(LANE_LAYOUT_SPEF)' $(addprefix --mode ,$(FLAT_MODES)) \
 		$(addprefix --corner ,$(FLAT_CORNERS)) --libraries $(KIT_UPDATE_DIR) --macros $(TECH_DIR)/macros.libs \
 		--pending signoff/pending --executable $(OPENROAD_EXE) --jobs $(FLAT_JOBS) --threads $(FLOW_THREADS) \
-		--out $(CHECKS4_OUT)/flat_timing $(FLAT_FLAGS)
+		--out $(CHECKS4_FLAT_OUT) $(FLAT_FLAGS)
+
+# Flat timing at placement: each level's netlist of its last placed stage, with parasitics
+# estimated from where the cells stand. The tree is built by then, because the flat session
+# propagates every clock.
+FLAT_PLACED_STAGE ?= shift_repair
+FLAT_PLACED_OUT ?= $(CHECKS4_OUT)/placed
+.PHONY: flat-timing-placed placed-parasitics
+# It reads the stage as the flow left it and never runs the flow.
+placed-parasitics:
+	test -s $(FLOW_OUT)/$(FLAT_PLACED_STAGE)/$(DESIGN_NAME).odb
+	mkdir -p $(FLAT_PLACED_OUT)/$(LEVEL)
+	PLACED_STAGE=$(FLAT_PLACED_STAGE) PLACED_OUT=$(FLAT_PLACED_OUT)/$(LEVEL) $(OPENROAD_EXE) -no_init -exit \
+		flow/top4/placed_parasitics.tcl > $(FLAT_PLACED_OUT)/$(LEVEL)/parasitics.log 2>&1 \
+		|| { tail -n 30 $(FLAT_PLACED_OUT)/$(LEVEL)/parasitics.log; exit 1; }
+flat-timing-placed:
+	$(CHECKS4_MAKE) LEVEL=rvb_lane placed-parasitics
+	$(CHECKS4_MAKE) LEVEL=becrux_rvb4 placed-parasitics
+	$(CHECKS4_MAKE) flat-timing LANE_LAYOUT_NETLIST=$(FLAT_PLACED_OUT)/rvb_lane/placed.v \
+		TOP4_LAYOUT_NETLIST=$(FLAT_PLACED_OUT)/becrux_rvb4/placed.v \
+		LANE_LAYOUT_SPEF='$(FLAT_PLACED_OUT)/rvb_lane/{corner}.spef' \
+		TOP4_LAYOUT_SPEF='$(FLAT_PLACED_OUT)/becrux_rvb4/{corner}.spef' \
+		CHECKS4_FLAT_OUT=$(CHECKS4_OUT)/flat_timing_placed
 
 # Each level is held to its own share of the IR-drop limit by sign-off, and the drops add.
 IR_SUM_MAX_PCT ?= 3
@@ -57,16 +80,6 @@ withdrawn4: $(TECH_DIR)/stamp
 	done; exit $$status
 
 # floorplan and scan targets, clock slew and equivalence of each level, in that level's settings
-# The top's L holds the contents of both levels, with each lane counted by its synthesized
-# netlist. The placed utilization of the released ceiling counts a lane by its outline, so it is
-# only recorded.
-ifeq ($(LEVEL),becrux_rvb4)
-export FLOORPLAN_MACROS := $(CACHE_MACRO)=4 rvb_lane=$(LANE_COPIES)
-export FLOORPLAN_ORIENTATIONS := g_lane[0].u_lane=R0 g_lane[1].u_lane=MY g_lane[2].u_lane=R0 g_lane[3].u_lane=MY \
-	*u_line_cache*=MX,R180
-FLOORPLAN_CHECK_FLAGS := --config flow/becrux_rvb4.mk --block-contents rvb_lane=$(LANE_SYNTH_NETLIST) \
-	--record-placed-utilization
-endif
 floorplan-check4:
 	status=0; for level in rvb_lane becrux_rvb4; do $(CHECKS4_MAKE) LEVEL=$$level floorplan-check || status=1; done; \
 		exit $$status

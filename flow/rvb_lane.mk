@@ -44,9 +44,11 @@ $(FLOW_OUT)/floorplan/$(DESIGN_NAME).odb: flow/lane/macros.tcl flow/rvb_lane.mk
 # power grid: the lane's straps end on M7, which carries its supply pins. The top's M8 straps
 # cross them every TOP_M8_PITCH um, the first of VDD at TOP_M8_FIRST um above the lane's south
 # edge and those of VSS half a pitch higher, and the crossings are the lane's feed points.
+# The top centers its first VDD strap at its grid offset (half the bump pitch modulo the strap
+# pitch, less 1 um), 4 um above its core's south edge, on which every lane stands.
 export LANE_SUPPLY_LAYER := M7
 export TOP_M8_PITCH := 10
-export TOP_M8_FIRST := 4.27
+export TOP_M8_FIRST := 4
 
 # pins: all on the north edge, in groups from west to east. The register bus is decoded into
 # the whole lane in the cycle that it arrives, so its group ends over the logic column.
@@ -71,6 +73,9 @@ export CLOCK_PORTS := clk
 export SCAN_CHAINS := 13
 export SCAN_DOMAIN_CHAINS := clk 13
 export SCAN_CLOCK_NAMES := clk clk_core
+# Every chain starts and ends at the flops nearest its ports on the north edge, because the
+# functional bound on scan_out leaves the lane only a short wire (constraints/rvb_lane_func.sdc).
+export SCAN_PORT_FLOPS := yes
 
 # placement and repair
 # The released block kept 45 ps of setup slack for the kit update's wire capacitance. The lane is

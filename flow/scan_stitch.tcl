@@ -255,6 +255,100 @@ set numbered {}
 foreach chain $chains index $indices {
     lappend numbered [list $index $chain]
 }
+
+# port flops of a hardened block
+# With SCAN_PORT_FLOPS = yes, each chain starts at the single flop nearest its scan_in port and
+# ends at the one nearest its scan_out port, taken from whichever chain of its domain held it.
+# The block's functional bound on its scan ports then covers a short wire, and the top's wire
+# and the block's clock insertion keep the rest of the period.
+if {[info exists ::env(SCAN_PORT_FLOPS)] && $::env(SCAN_PORT_FLOPS) eq "yes"} {
+    proc port_center {name} {
+        set box [[[ord::get_db_block] findBTerm $name] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    proc nearest_single {candidates point taken} {
+        lassign $point x y
+        set best ""
+        set best_distance 0
+        foreach unit $candidates {
+            lassign $unit ux uy members
+            if {[llength $members] != 1 || [dict exists $taken [lindex $members 0]]} {
+                continue
+            }
+            set distance [expr {abs($ux - $x) + abs($uy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [lindex $members 0]
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "no single scan flop is left for a chain's port"
+        }
+        return $best
+    }
+
+    set taken [dict create]
+    set ends {}
+    foreach item $numbered {
+        lassign $item index chain
+        set domain [lindex $chain 0]
+        set head [nearest_single [dict get $units $domain] [port_center $::env(SCAN_IN)\[$index\]] $taken]
+        dict set taken $head 1
+        set tail [nearest_single [dict get $units $domain] [port_center $::env(SCAN_OUT)\[$index\]] $taken]
+        dict set taken $tail 1
+        lappend ends [list $head $tail]
+    }
+    set moved {}
+    foreach item $numbered end $ends {
+        lassign $item index chain
+        lassign $chain domain flops
+        set kept {}
+        foreach inst $flops {
+            if {![dict exists $taken $inst]} {
+                lappend kept $inst
+            }
+        }
+        lappend moved [list $index [list $domain [concat [lindex $end 0] $kept [lindex $end 1]]]]
+    }
+
+    # The port flops near one edge mostly come from one chain, so single flops move back from
+    # the longest chain of a domain to the shortest, each ahead of the receiving chain's last flop.
+    foreach domain [dict keys $domains] {
+        while {1} {
+            set longest -1
+            set shortest -1
+            for {set position 0} {$position < [llength $moved]} {incr position} {
+                lassign [lindex $moved $position 1] chain_domain flops
+                if {$chain_domain ne $domain} {
+                    continue
+                }
+                if {$longest < 0 || [llength $flops] > [llength [lindex $moved $longest 1 1]]} {
+                    set longest $position
+                }
+                if {$shortest < 0 || [llength $flops] < [llength [lindex $moved $shortest 1 1]]} {
+                    set shortest $position
+                }
+            }
+            set long_flops [lindex $moved $longest 1 1]
+            set short_flops [lindex $moved $shortest 1 1]
+            if {[llength $long_flops] - [llength $short_flops] <= 1} {
+                break
+            }
+            set from [expr {[llength $long_flops] - 2}]
+            while {$from > 0 && [dict exists $paired [lindex $long_flops $from]]} {
+                incr from -1
+            }
+            if {$from <= 0} {
+                error "no single scan flop can leave the longest chain of $domain"
+            }
+            set flop [lindex $long_flops $from]
+            lset moved $longest 1 1 [lreplace $long_flops $from $from]
+            lset moved $shortest 1 1 [linsert $short_flops end-1 $flop]
+        }
+    }
+    set numbered $moved
+}
 foreach item [lsort -integer -index 0 $numbered] {
     lassign $item index chain
     lassign $chain domain flops

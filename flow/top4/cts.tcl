@@ -76,43 +76,65 @@ proc leaf_buffers {net} {
 }
 
 # SRAM clock pins onto the register tree
-# Each macro gets a copy of the nearest leaf buffer, fed from that buffer's input, so that
-# the macro is clocked with the registers beside it. The copy stands at the clock pin, or
-# halfway there where the pin is far from the leaf.
+# Each macro gets a copy of the leaf buffer that clocks most of the registers launching its
+# address, fed from that buffer's input. The tree is about 500 ps deep because it waits for the
+# lanes' insertion, so a macro on the nearest leaf of another branch lost about 60 ps to on-chip
+# variation against its address registers. The copy stands at the clock pin, or two fifths of
+# the way to the leaf where the pin is far from it, because the macro's clock pin loads its wire
+# more than the copy's input does (61.5 ps of slew at typical from halfway, against 60).
 set leaves [dict create]
 foreach {iterm net} $macro_clocks {
     if {![dict exists $leaves $net]} {
         dict set leaves $net [leaf_buffers $net]
     }
 }
+
+proc launching_leaf {inst candidates} {
+    set counts [dict create]
+    foreach start [get_fanin -to [get_pins [$inst getName]/addr_in*] -flat -startpoints_only] {
+        set cell [get_cells -quiet -of_objects $start]
+        if {![llength $cell]} {
+            continue
+        }
+        set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        foreach driver [[$clock_pin getNet] getITerms] {
+            if {[$driver isOutputSignal] && [lsearch -exact $candidates [$driver getInst]] >= 0} {
+                dict incr counts [$driver getInst]
+            }
+        }
+    }
+    set chosen ""
+    dict for {leaf count} $counts {
+        if {$chosen eq "" || $count > [dict get $counts $chosen]} {
+            set chosen $leaf
+        }
+    }
+    return $chosen
+}
+
 foreach {iterm net} $macro_clocks {
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] -> pin_x pin_y
-    set nearest ""
-    set best 0
-    foreach leaf [dict get $leaves $net] {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
-        }
+    set leaf [launching_leaf $inst [dict get $leaves $net]]
+    if {$leaf eq ""} {
+        error "no leaf of [$net getName] clocks a register that launches the address of [$inst getName]"
     }
-    if {$nearest eq ""} {
-        error "no register tree drives [$net getName], the clock of [$inst getName]"
-    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
     set name clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
     set clock_net [odb::dbNet_create $block ${name}_net]
     $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
     [$buffer findITerm Y] connect $clock_net
     $iterm connect $clock_net
-    lassign [$nearest getLocation] leaf_x leaf_y
-    set share [expr {$best > [dbu $::env(CTS_MAX_WIRE)] ? 0.5 : 0.0}]
+    set share [expr {$distance > [dbu $::env(CTS_MAX_WIRE)] ? 0.4 : 0.0}]
     $buffer setLocation [expr {round($pin_x + $share * ($leaf_x - $pin_x))}] [expr {round($pin_y + $share * ($leaf_y - $pin_y))}]
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %-50s from %-40s %6.1f um" [$inst getName] [$nearest getName] [microns $best]]
+    puts [format "cts: %-50s from %-40s %6.1f um" [$inst getName] [$leaf getName] [microns $distance]]
 }
 # buffers made here through the database have no supply connections yet
 global_connect
