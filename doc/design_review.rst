@@ -485,3 +485,186 @@ Run names are those of ``runs/runs.rst``.
      - The block has two lanes (section Size), which the section now states.
        The IR drop uses the 20 macros that the layout holds.
      - sign-off ``ir`` of the grade
+
+Four-lane derivative review
+===========================
+
+The plan of release 2.0 was reviewed before any work started, with findings D1
+to D4 in the design review record, section Four-lane derivative. Section
+Four-lane derivative of the specification was then reviewed by a reviewer who
+had only the requirements and that section, with findings R1 to R18. Trial
+routes of both levels had run by then (lane-1 and top-1 in ``runs/runs.rst``);
+the first full pass (the routed runs that the whole sign-off runs read) came
+after it. Run names are those of ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - The first lane outline (95 x 330 um) could not hold its contents, and
+       the shared logic was undercounted at 36,000 cells.
+     - major
+     - The lane is sized from its contents and the L drawn around four lanes
+       in the base with the hub in the arm. Measured: lane 107.73 x 343.44 um,
+       hub 49,406 cells, L 461.97 x 559.98 um at 55.1% (section Four-lane
+       derivative, Outline).
+     - floorplan check of both levels (``make floorplan-check4``): the lane
+       passes, the top fails its starting utilization, listed in
+       ``signoff/pending``
+   * - D2
+     - A register on the external-read request or on the frame counter's
+       outputs splits an interpolated external pair across two bank phases
+       while the crossbar still reloads at frame cycle 3.
+     - major
+     - The lanes register the frame counter (k = 1), and the crossbar's reload
+       moves to frame cycle 4 and the line engine's marks to 6 and 17 under
+       the same define. No register was added on the request or the data.
+     - engine bench run ``external_pairs`` at four lanes, which fails with
+       the reload put back at 3 (bad input ``external_pairs``); lane bench
+       runs ``external`` and ``workload``
+   * - D3
+     - Testing the lane where it stands puts four lane netlists into every
+       gate-level run of the top.
+     - major
+     - The lane has a bench of its own (``tb/lane``), written from the
+       specification, with stand-ins for the hub.
+     - the lane's whole sign-off run (bench, gate-level runs, coverage,
+       mutants)
+   * - D4
+     - Deleting the lane's ``LANE`` parameter breaks releases 1.0 and 1.1.
+     - minor
+     - ``LANE`` stays as an unused default; only the define's branch of the
+       top instantiates the lane without an override.
+     - ``make release-checksums`` (both releases, 8 of 8 files) on a clean
+       clone of 2c4cc5b and in CI
+   * - R1
+     - The 842 ps crossing rule leaves out clock OCV on the two trees, which
+       share little of their path (hub registers at 561 ps, lane pins at
+       257 to 264 ps, lane tree 275 to 321 ps).
+     - major
+     - Agreed that the shares are estimates. Each crossing is judged by flat
+       timing with both levels' trees and 5% OCV, not by the shares.
+     - ``make flat-timing`` on the whole runs
+   * - R2
+     - With the hub's registers at 561 ps of latency, the stream outputs
+       cannot meet the 350 ps output delay against an ideal clock.
+     - major
+     - None. Port budgets count from the mean clock arrival at the port
+       registers, as sign-off times them; the top's stream ports pass
+       there.
+     - sign-off ``slack`` of the top
+   * - R3
+     - A register on the external-read response does not move the lookup, so
+       moving the reload with it splits every pair.
+     - major
+     - Agreed. No register is planned on the request or the response; the
+       section no longer names one.
+     - engine bench run ``external_pairs``
+   * - R4
+     - The top's drop analysis counted only its own macros, not the lanes'
+       current.
+     - major
+     - Sign-off counts each copy of a hardened block with its own run's
+       power at the top. The 1.5% and 1.5% split follows the 3% limit per
+       rail, since the drops add.
+     - sign-off ``power`` and ``ir`` of the top; ``make ir-sum``
+   * - R5
+     - The tree is balanced to the latest lane insertion only; lane registers
+       sit 30 ps early to 24 ps late against the hub's mean.
+     - moderate
+     - Measured on the routed top, where hold and setup across the boundary
+       are judged flat.
+     - ``make flat-timing``; sign-off ``clocks`` at both levels
+   * - R6
+     - The clock that the hub's shares refer to was not stated.
+     - moderate
+     - The shares count from the mean clock arrival at the lane's registers,
+       as sign-off's port budgets do. The section says so.
+     - sign-off ``slack`` of the lane
+   * - R7
+     - With ``out_pop`` registered, a push into a full output FIFO in the
+       cycle of the hub's pop is dropped, where release 1.0 kept it.
+     - moderate
+     - Kept, and stated in the section: the output FIFO is then full because
+       the output stream is held, and the word is flagged by
+       ``out_overflow`` as any other dropped word. No bench case aims at that
+       cycle.
+     - not covered (listed weakness)
+   * - R8
+     - A word pushed at the end of a frame may be tagged with the next frame.
+     - moderate
+     - None. A word carries the frame in which it leaves its lane's FIFO
+       (interface specification, Output stream); the tag is taken from the
+       frame number delayed to the lanes' frame.
+     - engine bench runs ``streams`` and ``workload`` at four lanes
+   * - R9
+     - A copy of the reset synchronizer's last stage at the spine would put
+       wire between synchronizer stages.
+     - moderate
+     - No copy is made. The reset crossing met at the routed top (hub to lane
+       3 at +66.6 ps in the top's own timing).
+     - ``make flat-timing``
+   * - R10
+     - The 48 ps stated for the external-read response does not follow from
+       its row.
+     - moderate
+     - The figure came from the lane's first routed layout at a provisional
+       share. The section now gives the measured crossings of the routed
+       levels.
+     - ``make flat-timing``
+   * - R11
+     - 62% cannot be reached with four lanes in the base: the base is 75.6%
+       of the L, and lanes, channel and spine need more than 62% of it.
+     - moderate
+     - Agreed. The miss is listed in ``signoff/pending`` with the figure
+       (55.1%) and its causes, and the lane is held to its cell density.
+     - floorplan check of the top
+   * - R12
+     - The requirements' flow is a flat close, a freeze and an ECO; the
+       derivative is two levels on the kit update.
+     - moderate
+     - None. Release 2.0 is the four-lane engine that the requirements plan
+       for a later release, built on the kit update from its start, so it
+       needs no ECO; one RTL serves every release through the define.
+     - release checksums of 1.0 and 1.1
+   * - R13
+     - The spine width (20 um) was not derived.
+     - moderate
+     - It was set by global routing: 15 um overflowed by 1,615 tracks at the
+       notch's inner corner, 20 um routes with 0 violations.
+     - top-1 global and detailed route
+   * - R14
+     - A gate-level bench of the top with four lane netlists exceeds one level.
+     - moderate
+     - None needed: sign-off simulates a hardened block as its RTL at the top.
+     - sign-off ``gatesim`` of the top
+   * - R15
+     - The logic column's width did not follow from its contents.
+     - minor
+     - The lane's floorplan script derives it and prints the derivation; the
+       section gives the result.
+     - ``flow/lane/floorplan.tcl`` log of the first full pass
+   * - R16
+     - ``equiv4`` would fail on ``scan_out``, which the RTL ties low.
+     - minor
+     - None: equivalence holds ``scan_en`` at 0 and removes the scan outputs.
+     - ``make equiv4`` (both levels equivalent)
+   * - R17
+     - The clock slew check named no corners or modes.
+     - minor
+     - It reads every clock pin at SS, TT and FF in both modes and holds TT
+       to the kit's 60 ps; the section says so.
+     - ``make clock-slew4``
+   * - R18
+     - The cell ceilings were undefined and the channel figure was rounded
+       without saying so.
+     - minor
+     - The ceilings are the specification's limits, twice the planned cells;
+       the channel is given with its rounding to the site grid.
+     - ``signoff run`` size check at both levels

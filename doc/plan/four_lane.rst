@@ -22,7 +22,9 @@ line engine, the asynchronous FIFOs and the AXI4 master), the stream units, the
 register port, the frame counter, the global registers and the reset
 synchronizers.
 
-Synthesis of both levels at SS, on the kit update's libraries, gives:
+Synthesis of both levels at SS, on the kit update's libraries, gives the
+figures below. The ceilings are the specification's limits, twice the planned
+cells of each level.
 
 .. list-table::
    :header-rows: 1
@@ -353,17 +355,23 @@ run state. The external-read request and response keep 229 ps or more, so no
 register was added there, and the crossbar's phase moves only with the frame
 counter's register.
 
-On the lane's first routed layout three crossings still keep less than 84 ps.
-Behind ``out_word`` the hub selects among the lanes' words and loads its queue
-with 359 ps of logic, which with the planned wire leaves the lane 278 ps
-against the 306 ps it took. The lane is held to 292 ps, and the hub's share of
-550 ps is 14 ps short. The external-read response keeps 48 ps. The lane's reset
-tree takes 573 ps, which leaves the hub 269 ps, too little for 330 um of wire
-from one synchronizer, so the hub's reset leaves a copy of the synchronizer's
-last stage for each lane, placed at the spine (planned). A register on the
-queue side of ``out_word`` or on the external-read response is the next step
-for the other two (planned), and one on the response moves the crossbar's
-reload and the line engine's marks by one more cycle.
+On the lane's first routed layout three crossings kept less than 84 ps by
+these shares: ``out_word``, behind which the hub selects among the lanes' words
+with 359 ps of logic, the external-read response, and ``rst``, whose buffer
+tree in the lane takes 573 ps. The shares are estimates, because they leave out
+the on-chip variation of the two clock trees, which share little of their path.
+Every crossing is therefore judged by the project's flat timing of both routed
+levels, with both trees and 5% OCV (section Verification of the derivative).
+There the reset into lane 3 keeps 66.6 ps in the top's own timing, and no
+crossing between a lane and the hub is among the worst paths. No register is
+added on the reset, on ``out_word``'s hub side or on the external-read request
+or response. A register on the response would not move the lookup, so it could
+not be answered by moving the crossbar's reload, and would lengthen the lane's
+schedule.
+
+The shares count from the mean clock arrival at the registers of each side, as
+sign-off times port budgets. The lane's registers see the latency at its clock
+pin plus its own insertion delay.
 
 The registers added at four lanes, all behind the define, are these:
 
@@ -588,7 +596,8 @@ H to the row.
      - value
    * - lane outline
      - 107.730 x 343.440 um
-   * - central channel, 412 AXI4 pins at 16.1 a um with 1 um margins
+   * - central channel, 412 AXI4 pins at 16.1 a um with 1 um margins,
+       rounded up to the site grid and the lanes' track snap
      - 27.702 um
    * - W, four lanes with two 1 um gaps, the channel, the core margins and
        room to put the lanes on track
@@ -874,7 +883,8 @@ holds them, and ``make checks4`` runs them all.
        layer or chain targets
    * - clock slew at every clock pin of both levels
      - ``clock-slew4``
-     - a pin's slew exceeds the constraints' clock-path limit, or 60 ps at TT
+     - at SS, TT or FF in either mode, a pin's slew exceeds the constraints'
+       clock-path limit, or 60 ps at TT
    * - scan shift through all 76 chains of the top, with four copies of the
        lane's netlist
      - ``scan-shift4``

@@ -79,9 +79,10 @@ proc leaf_buffers {net} {
 # Each macro gets a copy of the leaf buffer that clocks most of the registers launching its
 # address, fed from that buffer's input. The tree is about 500 ps deep because it waits for the
 # lanes' insertion, so a macro on the nearest leaf of another branch lost about 60 ps to on-chip
-# variation against its address registers. The copy stands at the clock pin, or two fifths of
-# the way to the leaf where the pin is far from it, because the macro's clock pin loads its wire
-# more than the copy's input does (61.5 ps of slew at typical from halfway, against 60).
+# variation against its address registers. The copy stands at the clock pin, or halfway to the
+# leaf where the pin is far from it. From two fifths of the way, which eases the macro pin's slew,
+# repair and routing came out worse (4 slew misses at SS and -2.9 ps flat), so halfway is kept and
+# its bank 3 clock pin (61.5 ps at typical against 60) is a listed miss.
 set leaves [dict create]
 foreach {iterm net} $macro_clocks {
     if {![dict exists $leaves $net]} {
@@ -131,7 +132,7 @@ foreach {iterm net} $macro_clocks {
     [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
     [$buffer findITerm Y] connect $clock_net
     $iterm connect $clock_net
-    set share [expr {$distance > [dbu $::env(CTS_MAX_WIRE)] ? 0.4 : 0.0}]
+    set share [expr {$distance > [dbu $::env(CTS_MAX_WIRE)] ? 0.5 : 0.0}]
     $buffer setLocation [expr {round($pin_x + $share * ($leaf_x - $pin_x))}] [expr {round($pin_y + $share * ($leaf_y - $pin_y))}]
     $buffer setPlacementStatus PLACED
     puts [format "cts: %-50s from %-40s %6.1f um" [$inst getName] [$leaf getName] [microns $distance]]
