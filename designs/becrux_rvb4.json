@@ -105,7 +105,8 @@
   "macros": [
     "fakeram7_2048x39",
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rvb_lane"
   ],
   "platform": "asap7",
   "flow": {

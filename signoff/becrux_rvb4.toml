@@ -41,3 +41,12 @@ gds = "build/becrux_rvb4/lane/rvb_lane.gds"
 lib = { slow = "build/becrux_rvb4/lane/rvb_lane_SS.lib", typical = "build/becrux_rvb4/lane/rvb_lane_TT.lib", fast = "build/becrux_rvb4/lane/rvb_lane_FF.lib" }
 # the lane's whole sign-off run, which make signoff-2.0 writes before the top's
 report = "build/rvb_lane/signoff/rvb_lane/report.json"
+
+# The lanes' chains reach their scan inputs straight from the top's ports. In the functional
+# mode the tester holds those pins, and scan_en = 0 deselects every scan data pin in the lanes.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "tester pins into the lanes' scan data pins, which scan_en = 0 deselects in this mode"
