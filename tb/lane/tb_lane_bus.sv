@@ -29,6 +29,7 @@ module tb_lane_bus (
   longint      answer_cycle = -1;
   bit          lost = 0;
   int          accesses = 0;
+  logic        in_reset = 1;
 
   initial begin
     bus_valid = 0;
@@ -37,41 +38,41 @@ module tb_lane_bus (
     bus_wdata = '0;
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     cycle <= cycle + 1;
-
-  // read data stands only in the second cycle after the request
-  always @(negedge clk) begin
-    if (bus_valid)
-      answer_cycle = cycle + 2;
-    if (!rst && cycle != answer_cycle && bus_rdata != 0)
-      fail($sformatf("bus_rdata is %08h in cycle %0d, outside the answer of an access", bus_rdata,
-                     cycle));
+    in_reset <= rst;
   end
 
-  // the register core: fields are loaded one cycle ahead of bus_valid and held until the next
-  // access, the answer is taken two cycles after it, and the next request comes two cycles later
+  // read data stands only in the third cycle after the request
+  always @(negedge clk)
+    if (!in_reset && cycle != answer_cycle && bus_rdata != 0)
+      fail($sformatf("bus_rdata is %08h in cycle %0d, outside the answer of an access", bus_rdata,
+                     cycle));
+
+  // The register core, driven at the falling edge: the lane registers the bus at its edge, so
+  // a request stands in the cycle of the falling edge that raises it and is answered in the
+  // third cycle after it. The fields are loaded one cycle ahead of bus_valid and held until
+  // the cycle after the answer.
   initial begin
     request_t request;
     forever begin
-      @(posedge clk);
-      if (requests.size() == 0)
-        continue;
+      do
+        @(negedge clk);
+      while (requests.size() == 0);
       request = requests.pop_front();
       lost = 0;
       bus_we <= request.we;
       bus_addr <= request.addr;
       bus_wdata <= request.wdata;
-      @(posedge clk);
-      bus_valid <= !rst;
-      @(posedge clk);
-      bus_valid <= 0;
-      @(posedge clk);
       @(negedge clk);
+      bus_valid <= !in_reset;
+      answer_cycle = cycle + 3;
+      @(negedge clk);
+      bus_valid <= 0;
+      repeat (2)
+        @(negedge clk);
       answer = bus_rdata;
-      if (rst || lost)
-        lost = 1;
-      else if (request.compare)
+      if (!lost && request.compare)
         check((answer & request.mask) === (request.value & request.mask),
               $sformatf("%s: register %03h reads %08h, expected %08h under mask %08h",
                         request.what, request.addr, answer, request.value & request.mask,
@@ -100,21 +101,22 @@ module tb_lane_bus (
     return posted;
   endfunction
 
-  // a read whose request stands in the cycle that follows this edge, called at the edge that
-  // ends a reset; fields and request come together, as nothing else is queued then
+  // a read whose request stands in this cycle, called at the falling edge that ends a reset;
+  // fields and request come together, as nothing else is queued then
   logic [31:0] first_answer = '0;
 
-  task automatic read_at_edge(input logic [11:0] addr);
+  task automatic read_at_fall(input logic [11:0] addr);
     bus_we <= 0;
     bus_addr <= addr;
     bus_wdata <= '0;
     bus_valid <= 1;
+    answer_cycle = cycle + 3;
     fork
       begin
-        @(posedge clk);
-        bus_valid <= 0;
-        @(posedge clk);
         @(negedge clk);
+        bus_valid <= 0;
+        repeat (2)
+          @(negedge clk);
         first_answer = bus_rdata;
         accesses++;
       end

@@ -31,7 +31,9 @@ module tb_lane_output (
     end
   end
 
-  always @(negedge clk)
+  // the word is taken at the edge that ends the cycle of out_pop, where a reset that the lane
+  // sees at that edge cancels it
+  always @(posedge clk)
     if (!rst && out_pop) begin
       check(out_valid === 1'b1, "output word fetched while out_valid is low");
       words.push_back(out_word);

@@ -49,6 +49,17 @@ module tb_rvb_lane;
   logic        running_frame;
   logic        clear_busy;
 
+  // the hub's registers as the lane's pins see them, half a cycle late
+  logic [14:0] lane_frame_cycle = '0;
+  logic        lane_frame_start = 0;
+  logic        lane_in_valid = 0;
+  logic [3:0]  lane_in_context = '0;
+  logic        lane_in_channel = 0;
+  logic [31:0] lane_in_sample = '0;
+  logic        lane_out_pop = 0;
+  logic [31:0] lane_ext_rd_data = '0;
+  logic        lane_ext_rd_miss = 0;
+
   bit     tests_started = 0;
   bit     tests_done = 0;
   real    period_ns = 0.868;
@@ -64,25 +75,25 @@ module tb_rvb_lane;
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
-    .frame_cycle   (frame_cycle),
-    .frame_start   (frame_start),
+    .frame_cycle   (lane_frame_cycle),
+    .frame_start   (lane_frame_start),
     .bus_valid     (bus_valid),
     .bus_we        (bus_we),
     .bus_addr      (bus_addr),
     .bus_wdata     (bus_wdata),
     .bus_rdata     (bus_rdata),
-    .in_valid      (in_valid),
-    .in_context    (in_context),
-    .in_channel    (in_channel),
-    .in_sample     (in_sample),
+    .in_valid      (lane_in_valid),
+    .in_context    (lane_in_context),
+    .in_channel    (lane_in_channel),
+    .in_sample     (lane_in_sample),
     .out_valid     (out_valid),
     .out_word      (out_word),
-    .out_pop       (out_pop),
+    .out_pop       (lane_out_pop),
     .ext_rd_valid  (ext_rd_valid),
     .ext_rd_stream (ext_rd_stream),
     .ext_rd_older  (ext_rd_older),
-    .ext_rd_data   (ext_rd_data),
-    .ext_rd_miss   (ext_rd_miss),
+    .ext_rd_data   (lane_ext_rd_data),
+    .ext_rd_miss   (lane_ext_rd_miss),
     .ext_wr_valid  (ext_wr_valid),
     .ext_wr_stream (ext_wr_stream),
     .ext_wr_data   (ext_wr_data),
@@ -155,6 +166,22 @@ module tb_rvb_lane;
 
   always #(period_ns / 2.0) clk = !clk;
 
+  // Every input of the lane changes at the falling edge, so that no simulator can order it
+  // against the lane's rising edge. The stand-ins' registers load at the rising edge as the
+  // hub's do, and the lane takes their value at the next one, as it takes the hub's. The bus
+  // stand-in and the reset drive the falling edge themselves.
+  always @(negedge clk) begin
+    lane_frame_cycle <= frame_cycle;
+    lane_frame_start <= frame_start;
+    lane_in_valid <= in_valid;
+    lane_in_context <= in_context;
+    lane_in_channel <= in_channel;
+    lane_in_sample <= in_sample;
+    lane_out_pop <= out_pop;
+    lane_ext_rd_data <= ext_rd_data;
+    lane_ext_rd_miss <= ext_rd_miss;
+  end
+
   always @(posedge clk)
     cycle <= cycle + 1;
 
@@ -174,7 +201,7 @@ module tb_rvb_lane;
     rst_seen <= {rst_seen[0], rst};
 
   always @(negedge clk)
-    if (rst && rst_seen == 2'b11) begin
+    if (rst_seen == 2'b11) begin
       check(!out_valid, "out_valid is high during reset");
       check(!ext_rd_valid, "ext_rd_valid is high during reset");
       check(!ext_wr_valid, "ext_wr_valid is high during reset");
@@ -243,7 +270,7 @@ module tb_rvb_lane;
   endfunction
 
   always @(negedge clk)
-    if (!rst && frame_start && model_on)
+    if (!rst_seen[0] && frame_start && model_on)
       model_frame(int'(frame_number));
 
   // fetched words against the model, in order
@@ -283,17 +310,18 @@ module tb_rvb_lane;
     return int'(frame_number);
   endfunction
 
-  // reset of the given length; the stand-ins of the hub are reset with it
+  // reset of the given length, in rising edges that see it; the stand-ins of the hub are
+  // reset with it
   task automatic lane_reset(input int length, input bit read_after = 0);
-    @(posedge clk);
-    rst <= 1;
     model_on = 0;
+    @(negedge clk);
+    rst <= 1;
     repeat (length)
-      @(posedge clk);
+      @(negedge clk);
     rst <= 0;
     release_cycle = cycle + 1;
     if (read_after)
-      bus.read_at_edge(LANE_CONTROL);
+      bus.read_at_fall(LANE_CONTROL);
     fork
       begin
         @(negedge clk);
@@ -331,9 +359,9 @@ module tb_rvb_lane;
     while (frame_cycle < 15'd40)
       @(posedge clk);
     old_frame = frame_now();
-    @(posedge clk);
+    @(negedge clk);
     align <= 1;
-    @(posedge clk);
+    @(negedge clk);
     align <= 0;
     @(posedge clk);
     check(running || frame_now() == old_frame + 1, "alignment made no frame boundary");
