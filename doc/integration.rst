@@ -393,9 +393,11 @@ Known limits
    * - limit
      - consequence
    * - ``LANES`` = 2
-     - 48,000 slots per frame and 16 external streams, where four lanes were
-       planned. Three lanes would exceed the cell count that one sign-off level
-       fits (specification, section Size)
+     - releases 1.0 and 1.1 give 48,000 slots per frame and 16 external
+       streams, where four lanes were planned. Three lanes would exceed the
+       cell count that one sign-off level fits (specification, section Size).
+       Release 2.0, not yet signed off, builds four lanes in two levels
+       (specification, section Four-lane derivative)
    * - typical-only SRAM views
      - timing, power and IR figures that involve the macros are estimates.
        With the macros' delays scaled to the kit's corner spread, the grade's

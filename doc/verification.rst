@@ -797,3 +797,97 @@ commits, so no RTL or bench change made the difference. Verilator was not
 affected, because the sign-off bench passes the same time scale.
 ``bench_pkg.sv`` now sets it, and ``reset_alone`` and ``reset_random`` pass
 without the option.
+
+Four-lane derivative
+====================
+
+Release 2.0 is verified at its two levels. The engine bench runs at four lanes
+from ``designs/becrux_rvb4.json``, which sets ``BECRUX_RVB_LANES`` = 4 for the
+design and the bench. Its sixteen runs pass at four lanes (top-whole-1) and take
+155 s together, against the 40 s asked for: the simulator runs about 6,500
+core cycles a second at four lanes, and ``frame_align`` and ``streams`` need
+five and six running frames. Every case has an ``_l4`` sibling, written by
+``model/gen_cases.py``. The run ``external_pairs`` reads interpolated pairs at
+offsets 0 and 1 from the line cache in every lane (review D2); with the
+crossbar's reload put back at frame cycle 3 under the define it fails with 20
+check failures (bad input ``external_pairs``), where ``stream_taps`` passes.
+
+The lane has a bench of its own, ``tb_rvb_lane`` (``tb/lane``), written from
+the specification by someone other than the RTL's author (review D3). It drives
+one lane through its ports, with stand-ins for the frame counter, the register
+bus, the streams and the crossbar's responses, and checks the lane against the
+bench's lane model. Its ten runs take 35.5 s together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it exercises
+   * - ``workload``
+     - four contexts of 6,000 slots, input words, LFO pairs, an external pair
+       and external node writes; prints ``FIGURE lane_slots_per_frame`` and
+       gives the lane's activity for power
+   * - ``registers``
+     - reset values, field widths, held halves, writes dropped while running,
+       flags, the stop request, and read data only in the answer cycle
+   * - ``contexts``
+     - alignment to 2P = 10 slots, disabled and empty contexts, loops, the
+       program wrapping, schedule changes and an overrun
+   * - ``taps``
+     - whole-frame delays, modulated pairs, the pointer wrapping and a full
+       write buffer
+   * - ``allpass``
+     - two interleaved chains, saturation at both rails, accumulator operands
+   * - ``secded``
+     - eight injection settings and both error counters past bit 7
+   * - ``external``
+     - pairs at offsets 0 and 1 in every crossbar phase, misses, a disabled
+       stream
+   * - ``streams``
+     - input and output words, underrun and ``out_overflow``
+   * - ``reset``
+     - reset mid-frame with an access in flight, a read in the first cycle
+       after it, and the clear engine
+   * - ``random``
+     - random programs over all 16 contexts
+
+The stand-ins first drove the lane's inputs at the rising edge. The RTL and the
+synthesized netlist resolved that race in the bench's favour, so the bench had
+taken a register answer two cycles after ``bus_valid`` where the lane answers
+in the third; the final netlist, whose clock passes the tree's buffers, failed
+(lane-whole-1, gate-level runs 10 of 20). The stand-ins now drive after the
+edge, and the runs pass on both netlists from every start.
+
+The project's own checks across both levels are make targets of
+``flow/checks4.mk``, each seen to fail on its bad input in
+``tests/cases/bad_inputs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+   * - ``flat-timing``
+     - both levels' final netlists and parasitics, the lane read for each of its
+       four copies, setup at SS and hold at FF in both modes; every boundary
+       net annotated on both sides
+   * - ``flat-timing-placed``
+     - the same on the placed levels with parasitics estimated from placement
+   * - ``ir-sum``
+     - the drops of both levels added per rail, against 3%
+   * - ``vt-share4``
+     - SLVT over every instance, each lane counted four times
+   * - ``floorplan-check4``
+     - the floorplan and scan targets of each level
+   * - ``clock-slew4``
+     - slew at every clock pin of both levels, SS, TT and FF, both modes
+   * - ``scan-shift4``
+     - all 76 chains through the top's ports, with four copies of the lane's
+       netlist
+   * - ``reset-x4-rtl``, ``reset-x4-netlist``
+     - four-state reset at four lanes, on the RTL and on both levels' netlists
+   * - ``equiv4``
+     - each level's routed netlist against its RTL (the top with the lanes as
+       black boxes)
+   * - ``withdrawn4``
+     - no withdrawn cell of the kit update in either final netlist

@@ -232,3 +232,68 @@ otherwise. A dash means the figure does not exist at that stage.
      - 0
      - 20,531 (sign-off cell area)
      - 1.2 GHz speed grade
+   * - d896156
+     - release 1.0 kit-update layout, timing through every lane port
+       (lane-ports-1)
+     - -152 (frame_start with 330 um of planned wire, estimate)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Four-lane derivative
+   * - 8667dca
+     - synthesis of both levels at four lanes: lane, hub
+     - -28, -1 (estimates)
+     - -
+     - -
+     - -
+     - -
+     - 5,671.5, 7,432.1
+     - Four-lane derivative
+   * - c23e309
+     - lane, final (lane-1), sign-off slack and electrical
+     - +36.2
+     - 0
+     - +9.2
+     - 80 congested gcells, no overflow left
+     - 0
+     - -
+     - Four-lane derivative
+   * - 2c4cc5b
+     - top, final (top-1), flow's own extraction
+     - -355 (lane scan_out ports)
+     - -2,815
+     - +10.1
+     - 263 edges over the adjusted capacity
+     - 0
+     - -
+     - Four-lane derivative
+   * - 63a73cc
+     - lane (lane-2) and top (top-2), sign-off slack and electrical
+     - +29.5 lane, +57.8 top
+     - 0
+     - +9.6 lane, +10.2 top
+     - -
+     - 0
+     - -
+     - Four-lane derivative
+   * - 559024b
+     - top (top-3), route check
+     - +50.7
+     - 0
+     - +10.0
+     - -
+     - 0
+     - -
+     - Four-lane derivative
+   * - 559024b
+     - lane, whole sign-off run (lane-whole-1): SIGNOFF FAIL, gatesim, power
+       and ir
+     - +29.5
+     - 0
+     - +9.6
+     - none
+     - 0
+     - 7,236.9 (sign-off cell area)
+     - Four-lane derivative

@@ -41,3 +41,16 @@ becrux_rvb_eco,setup_slack_ns,0.018822
 becrux_rvb_eco,synth_cells,99948
 becrux_rvb_eco,timed_endpoints,119639
 becrux_rvb_eco,wire_length_um,1.06158e+06
+rvb_lane,bench_lane_slots_per_frame,24000
+rvb_lane,cell_area_um2,7236.93
+rvb_lane,core_area_um2,36755.5
+rvb_lane,die_area_um2,36998.8
+rvb_lane,excepted_endpoints,52
+rvb_lane,exceptions,6
+rvb_lane,hold_slack_ns,0.009602
+rvb_lane,max_delays_ns,0.82
+rvb_lane,period_ns,0.868
+rvb_lane,setup_slack_ns,0.029461
+rvb_lane,synth_cells,32784
+rvb_lane,timed_endpoints,43338
+rvb_lane,wire_length_um,373998

@@ -13,17 +13,59 @@ settings. The design has 20 SRAM macros and about 100,000 synthesized cells.
 After the freeze it was moved onto the late kit update by an ECO on the frozen
 database. Release 1.1 adds a 1.2 GHz speed grade of the same RTL (0.833 ns),
 implemented anew on the updated kit inside the same outline and pins.
+Release 2.0, open, is the engine at the four lanes that the requirements plan
+(36 macros, about 184,000 synthesized cells), built in two levels on the
+updated kit: a hardened lane placed four times, and a top that holds the shared
+logic.
 
 ![Final layout of the frozen release](runs/layout.png)
 
 The specification is `doc/plan.rst` (its section Kit update gives the ECO,
-and its section Speed grade the 1.2 GHz grade),
+its section Speed grade the 1.2 GHz grade, and its section Four-lane
+derivative release 2.0),
 the ports and registers are in `doc/interface.rst`, the integration notes in
 `doc/integration.rst`, the test plan in `doc/verification.rst` and the design
 review in `doc/design_review.rst`. The runs are recorded in `runs/`, and the
 tools and their versions in `tools/README.rst`.
 
 ## Status
+
+**Release 2.0 (four-lane derivative) is open: its first full pass is done,
+and it is not signed off.** Both levels are laid out to GDS on the kit update
+and have had a whole sign-off run (run record Four-lane derivative):
+
+- The lane (`make LEVEL=rvb_lane`, 32,784 synthesized cells, 107.73 x
+  343.44 um) ended lane-whole-1 in **SIGNOFF FAIL** with 24 checks passed:
+  setup +29.5 ps at SS, hold +9.6 ps at FF, DRC, LVS, equivalence, coverage
+  (100% of lines and branches) and mutants (27 of 30, 17 of 20) passed. Its gate-level
+  runs failed on the final netlist alone (10 of 20), and with them the power
+  and drop checks, which run the workload there: the lane's bench drives its
+  inputs at the clock edge, a race that the RTL and the synthesized netlist
+  resolve in the bench's favour and the clock tree's buffers do not.
+- The top (`make LEVEL=becrux_rvb4`, hub 49,406 cells with four lanes) fails
+  top-whole-1 (SIGNOFF FAIL): setup +48.4 ps at SS and hold +10.0 ps at FF in
+  both modes, electrical, LVS, equivalence, bench (16 runs at four lanes),
+  gate-level runs (22 of 22), coverage and routing passed. The design check
+  failed on the lane missing from the design file's macros and the crossings
+  check on 52 paths from the scan inputs to the lanes' scan inputs; both are
+  mended in commit 6fbdbad. Power and drop failed because the top's run began
+  before the lane's had written its report, which they read.
+- The project's flat timing of both routed levels passed: setup +8.2 ps at SS
+  and hold +5.0 ps at FF in the functional mode, +529.7 ps and +5.0 ps in
+  shift; the worst path between a lane and the hub keeps +43.6 ps (setup) and
+  +34.8 ps (hold) (`make flat-timing` on the whole runs).
+- The outline is an L with a box of 461.97 x 559.98 um and the notch corner
+  at (277.18, 363.96) um, 222,472 um2. Its starting utilization is 55.1%
+  against 62%: at 62% the contents of both levels (122,642 um2) would need an
+  L of 197,809 um2, but four lanes of 107.73 um in the base, the 27.7 um
+  channel that the 412 AXI4 pins need and the 20 um spine that routing needs
+  set the box (specification, section Four-lane derivative).
+
+**RTL freeze of release 2.0: commit 8667dca.** The derivative's RTL is the
+released RTL with the branch of the define `BECRUX_RVB_LANES`; later RTL
+changes need a reason from a report, a review finding or a failing test.
+Releases 1.0 and 1.1 still rebuild to their checksums with it
+(`make release-checksums`, 8 of 8 files in a clean clone of 2c4cc5b).
 
 **Release 1.1 (the 1.2 GHz grade) is commit f7dcd54 (tag release-1.1).**
 `make signoff SIGNOFF_RELEASES=1.1` passed on it in a fresh clone: the
@@ -108,30 +150,30 @@ before it). Later RTL changes need a reason from a report, a review finding or
 a failing test, named in the commit message. The ECO leaves the RTL and the
 frozen flow as they are.
 
-| target | specification | frozen release (1.0) | kit-update ECO (1.0) | 1.2 GHz grade (1.1) |
-|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +31.5 ps at 0.868 ns, worst path into an SRAM (typical-only view) (release-2) | +18.8 ps at 0.868 ns with the raised capacitance, between two SRAMs (eco-release-1) | +61.9 ps at 0.833 ns with the raised capacitance, between two microcode SRAMs (typical-only view) (grade-release-1) |
-| hold at FF, 8 ps uncertainty | met | +9.6 ps, func and shift (release-2) | +9.9 ps, func and shift (eco-release-1) | +8.9 ps, func and shift (grade-release-1) |
-| fabric and register clocks | 1.0 and 5.0 ns | met, in the WNS above (release-2) | met, in the WNS above (eco-release-1) | met, in the WNS above (grade-release-1) |
-| crossing bound | one core period | 0.868 ns, met (release-2) | met (eco-release-1) | 0.833 ns, met (grade-release-1) |
-| throughput | 24,000 slots a lane a frame | 24,000 at 48 kHz (`bench_lane_slots_per_frame`, release-2) | 24,000 (eco-release-1) | 24,000 at 50 kHz, bench at 0.833 ns (grade-release-1) |
-| lanes | 2 to 5 | 2, set by the first synthesis | 2 | 2 |
-| instances | about 85,000 | 99,948 synthesized cells (99,625 logic, 28,725 registers) and 20 macros; 120,576 placed (release-2) | 568 cells added, none removed, resized or moved (eco-5); 121,144 placed (eco-release-1) | 100,441 synthesized cells and 20 macros; 121,030 placed (grade-release-1) |
-| withdrawn cells | none after the ECO | none in the frozen netlist | none (own check, eco-5) | none (own check, `make signoff`, grade-release-1) |
-| outline | L, notch 40% x 35% at the northeast, 62% starting utilization | box 304.884 x 401.490 um, notch corner (182.952, 261.090) um, die-area goal 122,409 um2 met, starting utilization 62.0% (floorplan check) | as frozen (frozen check) | as frozen (frozen check, grade-release-1); starting utilization 62.01% recorded (floorplan check) |
-| pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | as frozen, with pin order (frozen check) | as frozen, with pin order and ports (frozen check, grade-release-1) |
-| layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-2) | 0 router violations (eco-release-1) | 0 router violations (grade-release-1) |
-| SLVT share | at most 28% of cells | 4.54% of the final layout (own check at 7acb40f; 5.04% was the placed design's) | 4.84% (own check) | 8.49% of the final layout (own check, `make signoff`, grade-release-1) |
-| static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points (release-2) | 0.37% VDD, 0.49% VSS (eco-release-1) | 0.42% VDD, 0.52% VSS (grade-release-1) |
-| power | reported | 92.4 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-2) | 92.8 mW, 64.3 mW of it the SRAM estimates (eco-release-1) | 96.7 mW, 67.0 mW of it the SRAM estimates at 1.2 GHz (grade-release-1) |
-| clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) | 52.6 ps (own check, raised capacitance, `make signoff`, grade-release-1) |
-| full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist | 28,719 flops in 36 chains; passes on the final netlist (`make signoff`, grade-release-1) |
-| macros, power grid and supply pins | as frozen after the ECO | recorded | as frozen (own checks) | macros in their 1.0 places; grid and supply pins as frozen (own check, `make signoff`, grade-release-1) |
-| equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) | equivalent (sign-off equiv and rtl checks, grade-release-1; own check, `make signoff`, grade-release-1) |
-| coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) | the same draw and survivors (grade-release-1) |
-| DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-2, `make signoff` at dbe9d68; also release-1) | SIGNOFF PASS with `--release` (eco-release-1, the same `make signoff`) | SIGNOFF PASS with `--release` (grade-release-1, `make signoff SIGNOFF_RELEASES=1.1` at f7dcd54) |
+| target | specification | frozen release (1.0) | kit-update ECO (1.0) | 1.2 GHz grade (1.1) | four-lane derivative (2.0, open) |
+|---|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +31.5 ps at 0.868 ns, worst path into an SRAM (typical-only view) (release-2) | +18.8 ps at 0.868 ns with the raised capacitance, between two SRAMs (eco-release-1) | +61.9 ps at 0.833 ns with the raised capacitance, between two microcode SRAMs (typical-only view) (grade-release-1) | lane +29.5 ps (lane-whole-1), top +48.4 ps (top-whole-1) at 0.868 ns; flat +8.2 ps (`make flat-timing`) |
+| hold at FF, 8 ps uncertainty | met | +9.6 ps, func and shift (release-2) | +9.9 ps, func and shift (eco-release-1) | +8.9 ps, func and shift (grade-release-1) | lane +9.6 ps, top +10.0 ps (top-whole-1), flat +5.0 ps, func and shift |
+| fabric and register clocks | 1.0 and 5.0 ns | met, in the WNS above (release-2) | met, in the WNS above (eco-release-1) | met, in the WNS above (grade-release-1) | met, in the top's WNS (top-whole-1) |
+| crossing bound | one core period | 0.868 ns, met (release-2) | met (eco-release-1) | 0.833 ns, met (grade-release-1) | 0.868 ns, met (top-whole-1) |
+| throughput | 24,000 slots a lane a frame | 24,000 at 48 kHz (`bench_lane_slots_per_frame`, release-2) | 24,000 (eco-release-1) | 24,000 at 50 kHz, bench at 0.833 ns (grade-release-1) | 24,000 in every lane (`bench_lane_slots_per_frame`, engine bench at four lanes and lane bench, lane-whole-1, top-whole-1) |
+| lanes | 2 to 5 | 2, set by the first synthesis | 2 | 2 | 4 |
+| instances | about 85,000 | 99,948 synthesized cells (99,625 logic, 28,725 registers) and 20 macros; 120,576 placed (release-2) | 568 cells added, none removed, resized or moved (eco-5); 121,144 placed (eco-release-1) | 100,441 synthesized cells and 20 macros; 121,030 placed (grade-release-1) | lane 32,784 synthesized cells and 8 macros, hub 49,406 and 4 macros: 180,542 cells and 36 macros in all |
+| withdrawn cells | none after the ECO | none in the frozen netlist | none (own check, eco-5) | none (own check, `make signoff`, grade-release-1) | none in either level's final netlist (own check) |
+| outline | L, notch 40% x 35% at the northeast, 62% starting utilization | box 304.884 x 401.490 um, notch corner (182.952, 261.090) um, die-area goal 122,409 um2 met, starting utilization 62.0% (floorplan check) | as frozen (frozen check) | as frozen (frozen check, grade-release-1); starting utilization 62.01% recorded (floorplan check) | L, box 461.97 x 559.98 um, notch corner (277.18, 363.96) um; starting utilization 55.1% against 62%, missed (floorplan check, listed) |
+| pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | as frozen, with pin order (frozen check) | as frozen, with pin order and ports (frozen check, grade-release-1) | met at the top (floorplan check); the lane's on its north edge |
+| layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-2) | 0 router violations (eco-release-1) | 0 router violations (grade-release-1) | 0 router violations at both levels |
+| SLVT share | at most 28% of cells | 4.54% of the final layout (own check at 7acb40f; 5.04% was the placed design's) | 4.84% (own check) | 8.49% of the final layout (own check, `make signoff`, grade-release-1) | 7.10% of every instance, each lane counted four times (own check) |
+| static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points (release-2) | 0.37% VDD, 0.49% VSS (eco-release-1) | 0.42% VDD, 0.52% VSS (grade-release-1) | not measured: the drop checks of both levels did not run (lane-whole-1, top-whole-1) |
+| power | reported | 92.4 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-2) | 92.8 mW, 64.3 mW of it the SRAM estimates (eco-release-1) | 96.7 mW, 67.0 mW of it the SRAM estimates at 1.2 GHz (grade-release-1) | not measured (as the drop) |
+| clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) | 52.6 ps (own check, raised capacitance, `make signoff`, grade-release-1) | lane 55.3 ps; top 61.5 ps at cache bank 3's clock pin at TT, over 60 ps (own check, listed) |
+| full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist | 28,719 flops in 36 chains; passes on the final netlist (`make signoff`, grade-release-1) | 76 chains (24 hub, 13 per lane of 800 flops); shift simulation through all with four copies of the lane netlist passes |
+| macros, power grid and supply pins | as frozen after the ECO | recorded | as frozen (own checks) | macros in their 1.0 places; grid and supply pins as frozen (own check, `make signoff`, grade-release-1) | no ECO; the top's M8 straps meet each lane's M7 pins at 4 + 10 i um |
+| equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) | equivalent (sign-off equiv and rtl checks, grade-release-1; own check, `make signoff`, grade-release-1) | both levels' routed netlists equivalent (own check; sign-off equiv at both levels) |
+| coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) | lane 100% of lines and branches (lane-whole-1); top passed (top-whole-1) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) | the same draw and survivors (grade-release-1) | lane 27 of 30, 17 of 20 (lane-whole-1); top not finished when this was written (top-whole-1) |
+| DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-1); top not finished when this was written (top-whole-1) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-2, `make signoff` at dbe9d68; also release-1) | SIGNOFF PASS with `--release` (eco-release-1, the same `make signoff`) | SIGNOFF PASS with `--release` (grade-release-1, `make signoff SIGNOFF_RELEASES=1.1` at f7dcd54) | lane SIGNOFF FAIL (lane-whole-1), top SIGNOFF FAIL (top-whole-1); not signed off |
 
 ## Building and testing
 
@@ -150,7 +192,14 @@ release 1.0 netlist, final DEFs and GDS with their recorded sha256
 (`make release-checksums`). Last it builds the 1.2 GHz grade through detailed
 routing with the same early, floorplan, route, power grid and equivalence
 checks, and runs the grade's design and bench checks, so that the bench runs at
-0.833 ns (`make grade-ci`). From a clean clone of commit 48d76ae with an empty HOME,
+0.833 ns (`make grade-ci`). For release 2.0 it builds the lane and then the
+top through detailed routing, each with its route check and early check (the
+lane with its floorplan check too), and runs the design and bench checks of
+both configurations (`make derivative-ci`), and it compares release 1.1's
+netlist, final DEF and GDS with `runs/release_1.1.sha256` as well. CI at commit 559024b took 32 min 21 s with
+two sign-off runs beside it, and failed only the top's design check, mended in
+commit 6fbdbad.
+From a clean clone of commit 48d76ae with an empty HOME,
 `.ci/run` passed in 20 min 36 s on an otherwise quiet machine of 15 cores
 (29 min 55 s for commit 34963cf with the grade's release run and two DRC runs
 beside it; release 1.0's CI took 20 min 43 s). Later commits change only
@@ -161,9 +210,13 @@ the RTL, the release 1.0 checksums matched, and the grade's bench passed at
 0.833 ns.
 
 `make signoff` builds everything from a clean checkout to the GDS and runs, for
-each release in `SIGNOFF_RELEASES` (default `1.0 1.1`), the sign-off command at
+each release in `SIGNOFF_RELEASES` (default `1.0 1.1 2.0`), the sign-off command at
 the release bars with every own check: for 1.0 the frozen block and then the
-ECO, for 1.1 the grade (with the withdrawn-cell check). It ends with the
+ECO, for 1.1 the grade (with the withdrawn-cell check), for 2.0 the lane's whole
+run and then the top's, with the own checks across both levels
+(`make checks4`). Release 2.0's runs are whole runs without the release bars
+(`SIGNOFF_FLAGS_2_0`, default `-j 8`) until it is signed off. The combined
+`make signoff` with release 2.0 has not run in one call. It ends with the
 hand-off views and their model check. All three configurations take several
 hours: with `SIGNOFF_FLAGS="--release -j 10"`, release 1.0 took 2 h 24 min on
 the machine alone, about 70 minutes for each release run, and release 1.1
@@ -197,11 +250,15 @@ Other targets:
 | `make model-check` | the timing models of all three layouts against flat timing of the block at a small top, at SS, TT and FF |
 | `make signoff` | from a clean checkout: the configurations of the releases in `SIGNOFF_RELEASES` at the release bars and every own check, then the hand-off views and their model check |
 | `make GRADE=1200 TARGET` | any flow or check target for the 1.2 GHz grade, in `build/grade_1200` |
-| `make release-checksums` | rebuilds release 1.0's netlist, final DEFs and GDS and compares them with `runs/release_1.0.sha256` |
+| `make release-checksums` | rebuilds release 1.0's netlist, final DEFs and GDS and release 1.1's netlist, final DEF and GDS, and compares them with `runs/release_1.0.sha256` and `runs/release_1.1.sha256` |
 | `make grade-ci` | the grade's flow through detailed routing with its checks, and its design and bench checks at 0.833 ns |
 | `make grade-measure`, `make grade-timing`, `make grade-timing-sram` | the released kit-update layout and the grade's final layout at 0.833 ns by path group, and the grade with the SRAMs at the kit's corner spread |
 | `make withdrawn` | no withdrawn cell in a final netlist |
 | `make design-files` | rewrites `design_1200.json` from `design.json` at 0.833 ns |
+| `make LEVEL=rvb_lane TARGET`, `make LEVEL=becrux_rvb4 TARGET` | any flow or check target for release 2.0's lane or top, in `build/rvb_lane` or `build/becrux_rvb4` (the lane's hand-off views first: `make LEVEL=rvb_lane gds handoff`) |
+| `make derivative-ci` | both levels through detailed routing with their checks, and both configurations' design and bench checks |
+| `make signoff-2.0` | release 2.0: both levels to GDS, the lane's whole run, the top's, and `make checks4` |
+| `make checks4` | own checks across both levels: `flat-timing`, `ir-sum`, `vt-share4`, `floorplan-check4`, `clock-slew4`, `scan-shift4`, `reset-x4-rtl`, `reset-x4-netlist`, `equiv4`, `withdrawn4` (and `flat-timing-placed` on the placed levels) |
 
 The project needs the sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools named in
