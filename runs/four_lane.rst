@@ -185,6 +185,22 @@ gate-level runs then passed 20 of 20 and the workload on the final netlist
 11,259 checks with none failed, and a bench that expects the answer in the
 second cycle fails on the RTL and the final netlist alike.
 
+lane-whole-2 (61 min 52 s, beside the top's run and CI) read the same lane
+layout with the mended bench and ended in **SIGNOFF PASS**, 27 checks passed
+and 7 with nothing to judge::
+
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+          drop/VDD 0.16186 % (at most 1.5), drop/VSS 0.22886 % (at most 1.5)
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS rvb_lane: 27 passed; not applicable: frozen, antenna, rebuilt,
+    levels, goals, faults, record
+
+Power is 41.4 mW at TT on the workload, 27.2 mW of it the SRAM estimates;
+coverage 100% of lines and 98.95% of branches (the late context read and one
+``else`` are not reached); mutants 27 of 30 and 17 of 20.
+
 top-whole-1 passed setup (+48.4 ps at SS, func; +529.6 ps in shift) and hold
 (+10.0 ps at FF), electrical, LVS, equivalence, the RTL check, the bench (16
 runs, 158 s), the gate-level runs (22 of 22), coverage and routing. It

@@ -297,3 +297,21 @@ otherwise. A dash means the figure does not exist at that stage.
      - 0
      - 7,236.9 (sign-off cell area)
      - Four-lane derivative
+   * - 5390fbc
+     - lane, whole sign-off run (lane-whole-2): SIGNOFF PASS
+     - +29.5
+     - 0
+     - +9.6
+     - none
+     - 0
+     - 7,236.9 (sign-off cell area)
+     - Four-lane derivative
+   * - 559024b
+     - flat timing of both routed levels (flat-1): pass
+     - +8.2
+     - 0
+     - +5.0
+     - -
+     - -
+     - -
+     - Four-lane derivative

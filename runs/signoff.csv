@@ -50,6 +50,7 @@ rvb_lane,exceptions,6
 rvb_lane,hold_slack_ns,0.009602
 rvb_lane,max_delays_ns,0.82
 rvb_lane,period_ns,0.868
+rvb_lane,power_mw,41.3893
 rvb_lane,setup_slack_ns,0.029461
 rvb_lane,synth_cells,32784
 rvb_lane,timed_endpoints,43338

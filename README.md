@@ -35,13 +35,14 @@ and it is not signed off.** Both levels are laid out to GDS on the kit update
 and have had a whole sign-off run (run record Four-lane derivative):
 
 - The lane (`make LEVEL=rvb_lane`, 32,784 synthesized cells, 107.73 x
-  343.44 um) ended lane-whole-1 in **SIGNOFF FAIL** with 24 checks passed:
-  setup +29.5 ps at SS, hold +9.6 ps at FF, DRC, LVS, equivalence, coverage
-  (100% of lines and branches) and mutants (27 of 30, 17 of 20) passed. Its gate-level
-  runs failed on the final netlist alone (10 of 20), and with them the power
-  and drop checks, which run the workload there: the lane's bench drives its
-  inputs at the clock edge, a race that the RTL and the synthesized netlist
-  resolve in the bench's favour and the clock tree's buffers do not.
+  343.44 um) is signed off at its level: its second whole run, lane-whole-2,
+  ended in **SIGNOFF PASS** with 27 checks passed and 7 with nothing to judge
+  (setup +29.5 ps at SS, hold +9.6 ps at FF, 41.4 mW at TT, IR drop 0.23%,
+  gate-level runs 20 of 20, mutants 27 of 30 and 17 of 20). The first,
+  lane-whole-1, had failed its gate-level runs on the final netlist, and with
+  them power and drop: the lane's bench drove its inputs at the clock edge, a
+  race that the RTL and the synthesized netlist resolved in the bench's favour
+  and the clock tree's buffers did not (commit 5390fbc).
 - The top (`make LEVEL=becrux_rvb4`, hub 49,406 cells with four lanes) fails
   top-whole-1 (SIGNOFF FAIL): setup +48.4 ps at SS and hold +10.0 ps at FF in
   both modes, electrical, LVS, equivalence, bench (16 runs at four lanes),
@@ -152,11 +153,11 @@ frozen flow as they are.
 
 | target | specification | frozen release (1.0) | kit-update ECO (1.0) | 1.2 GHz grade (1.1) | four-lane derivative (2.0, open) |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +31.5 ps at 0.868 ns, worst path into an SRAM (typical-only view) (release-2) | +18.8 ps at 0.868 ns with the raised capacitance, between two SRAMs (eco-release-1) | +61.9 ps at 0.833 ns with the raised capacitance, between two microcode SRAMs (typical-only view) (grade-release-1) | lane +29.5 ps (lane-whole-1), top +48.4 ps (top-whole-1) at 0.868 ns; flat +8.2 ps (`make flat-timing`) |
-| hold at FF, 8 ps uncertainty | met | +9.6 ps, func and shift (release-2) | +9.9 ps, func and shift (eco-release-1) | +8.9 ps, func and shift (grade-release-1) | lane +9.6 ps, top +10.0 ps (top-whole-1), flat +5.0 ps, func and shift |
+| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +31.5 ps at 0.868 ns, worst path into an SRAM (typical-only view) (release-2) | +18.8 ps at 0.868 ns with the raised capacitance, between two SRAMs (eco-release-1) | +61.9 ps at 0.833 ns with the raised capacitance, between two microcode SRAMs (typical-only view) (grade-release-1) | lane +29.5 ps (lane-whole-2), top +48.4 ps (top-whole-1) at 0.868 ns; flat +8.2 ps (`make flat-timing`) |
+| hold at FF, 8 ps uncertainty | met | +9.6 ps, func and shift (release-2) | +9.9 ps, func and shift (eco-release-1) | +8.9 ps, func and shift (grade-release-1) | lane +9.6 ps (lane-whole-2), top +10.0 ps (top-whole-1), flat +5.0 ps, func and shift |
 | fabric and register clocks | 1.0 and 5.0 ns | met, in the WNS above (release-2) | met, in the WNS above (eco-release-1) | met, in the WNS above (grade-release-1) | met, in the top's WNS (top-whole-1) |
 | crossing bound | one core period | 0.868 ns, met (release-2) | met (eco-release-1) | 0.833 ns, met (grade-release-1) | 0.868 ns, met (top-whole-1) |
-| throughput | 24,000 slots a lane a frame | 24,000 at 48 kHz (`bench_lane_slots_per_frame`, release-2) | 24,000 (eco-release-1) | 24,000 at 50 kHz, bench at 0.833 ns (grade-release-1) | 24,000 in every lane (`bench_lane_slots_per_frame`, engine bench at four lanes and lane bench, lane-whole-1, top-whole-1) |
+| throughput | 24,000 slots a lane a frame | 24,000 at 48 kHz (`bench_lane_slots_per_frame`, release-2) | 24,000 (eco-release-1) | 24,000 at 50 kHz, bench at 0.833 ns (grade-release-1) | 24,000 in every lane (`bench_lane_slots_per_frame`, engine bench at four lanes and lane bench, lane-whole-2, top-whole-1) |
 | lanes | 2 to 5 | 2, set by the first synthesis | 2 | 2 | 4 |
 | instances | about 85,000 | 99,948 synthesized cells (99,625 logic, 28,725 registers) and 20 macros; 120,576 placed (release-2) | 568 cells added, none removed, resized or moved (eco-5); 121,144 placed (eco-release-1) | 100,441 synthesized cells and 20 macros; 121,030 placed (grade-release-1) | lane 32,784 synthesized cells and 8 macros, hub 49,406 and 4 macros: 180,542 cells and 36 macros in all |
 | withdrawn cells | none after the ECO | none in the frozen netlist | none (own check, eco-5) | none (own check, `make signoff`, grade-release-1) | none in either level's final netlist (own check) |
@@ -164,16 +165,16 @@ frozen flow as they are.
 | pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | as frozen, with pin order (frozen check) | as frozen, with pin order and ports (frozen check, grade-release-1) | met at the top (floorplan check); the lane's on its north edge |
 | layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-2) | 0 router violations (eco-release-1) | 0 router violations (grade-release-1) | 0 router violations at both levels |
 | SLVT share | at most 28% of cells | 4.54% of the final layout (own check at 7acb40f; 5.04% was the placed design's) | 4.84% (own check) | 8.49% of the final layout (own check, `make signoff`, grade-release-1) | 7.10% of every instance, each lane counted four times (own check) |
-| static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points (release-2) | 0.37% VDD, 0.49% VSS (eco-release-1) | 0.42% VDD, 0.52% VSS (grade-release-1) | not measured: the drop checks of both levels did not run (lane-whole-1, top-whole-1) |
-| power | reported | 92.4 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-2) | 92.8 mW, 64.3 mW of it the SRAM estimates (eco-release-1) | 96.7 mW, 67.0 mW of it the SRAM estimates at 1.2 GHz (grade-release-1) | not measured (as the drop) |
+| static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points (release-2) | 0.37% VDD, 0.49% VSS (eco-release-1) | 0.42% VDD, 0.52% VSS (grade-release-1) | lane 0.23% (lane-whole-2); the top's drop and the sum per rail TOP_IR |
+| power | reported | 92.4 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-2) | 92.8 mW, 64.3 mW of it the SRAM estimates (eco-release-1) | 96.7 mW, 67.0 mW of it the SRAM estimates at 1.2 GHz (grade-release-1) | lane 41.4 mW at TT on its workload, 27.2 mW of it the SRAM estimates (lane-whole-2); top TOP_POWER |
 | clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) | 52.6 ps (own check, raised capacitance, `make signoff`, grade-release-1) | lane 55.3 ps; top 61.5 ps at cache bank 3's clock pin at TT, over 60 ps (own check, listed) |
 | full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist | 28,719 flops in 36 chains; passes on the final netlist (`make signoff`, grade-release-1) | 76 chains (24 hub, 13 per lane of 800 flops); shift simulation through all with four copies of the lane netlist passes |
 | macros, power grid and supply pins | as frozen after the ECO | recorded | as frozen (own checks) | macros in their 1.0 places; grid and supply pins as frozen (own check, `make signoff`, grade-release-1) | no ECO; the top's M8 straps meet each lane's M7 pins at 4 + 10 i um |
 | equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) | equivalent (sign-off equiv and rtl checks, grade-release-1; own check, `make signoff`, grade-release-1) | both levels' routed netlists equivalent (own check; sign-off equiv at both levels) |
-| coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) | lane 100% of lines and branches (lane-whole-1); top passed (top-whole-1) |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) | the same draw and survivors (grade-release-1) | lane 27 of 30, 17 of 20 (lane-whole-1); top not finished when this was written (top-whole-1) |
-| DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-1); top not finished when this was written (top-whole-1) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-2, `make signoff` at dbe9d68; also release-1) | SIGNOFF PASS with `--release` (eco-release-1, the same `make signoff`) | SIGNOFF PASS with `--release` (grade-release-1, `make signoff SIGNOFF_RELEASES=1.1` at f7dcd54) | lane SIGNOFF FAIL (lane-whole-1), top SIGNOFF FAIL (top-whole-1); not signed off |
+| coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) | lane passes (lane-whole-2); top passed (top-whole-1) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) | the same draw and survivors (grade-release-1) | lane 27 of 30, 17 of 20 (lane-whole-2); top not finished when this was written (top-whole-1) |
+| DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-2); top not finished when this was written (top-whole-1) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-2, `make signoff` at dbe9d68; also release-1) | SIGNOFF PASS with `--release` (eco-release-1, the same `make signoff`) | SIGNOFF PASS with `--release` (grade-release-1, `make signoff SIGNOFF_RELEASES=1.1` at f7dcd54) | lane SIGNOFF PASS (lane-whole-2), top SIGNOFF FAIL (top-whole-1); not signed off |
 
 ## Building and testing
 
@@ -196,9 +197,12 @@ checks, and runs the grade's design and bench checks, so that the bench runs at
 top through detailed routing, each with its route check and early check (the
 lane with its floorplan check too), and runs the design and bench checks of
 both configurations (`make derivative-ci`), and it compares release 1.1's
-netlist, final DEF and GDS with `runs/release_1.1.sha256` as well. CI at commit 559024b took 32 min 21 s with
-two sign-off runs beside it, and failed only the top's design check, mended in
-commit 6fbdbad.
+netlist, final DEF and GDS with `runs/release_1.1.sha256` as well. `.ci/run` passed from a clean clone of commit 5390fbc
+with an empty HOME in 63 min 20 s, with two whole sign-off runs of release 2.0
+beside it all the time, over the 40 minutes aimed at; its time on a quiet
+machine was not measured with release 2.0 (later commits change documents,
+records and the pending list). At commit 559024b it had failed only the top's
+design check (32 min 21 s, also under load), mended in commit 6fbdbad.
 From a clean clone of commit 48d76ae with an empty HOME,
 `.ci/run` passed in 20 min 36 s on an otherwise quiet machine of 15 cores
 (29 min 55 s for commit 34963cf with the grade's release run and two DRC runs
