@@ -218,6 +218,23 @@ inputs are listed as static crossings in the functional mode, where
 read the lane's report, which did not exist when the top's run began: the top
 was started while the lane's run was still going, to save time.
 
+After lane-whole-2, the top ran again with ``--only
+design,crossings,levels,power,ir`` (top-rerun-1, 14 min 27 s)::
+
+    PASS  design       14 of 14 items passed
+    PASS  crossings    12 of 12 items passed
+          note: listed with a reason, and not verified: static/scan_in
+    OPEN  power        error run: power.macro_mw: fakeram7_2048x39 must be a macro of
+                       the layout, with a power above zero
+    OPEN  ir           the same
+    PASS  levels       1 of 1 items passed
+
+The locked power figures of the top list the lanes' delay and microcode
+memories, which stand inside the hardened lanes and are counted by the lane's
+own run (41.4 mW a copy), while the command requires each listed memory to be
+a macro of the top's layout. Both rows stay in ``signoff/pending``; the top's
+power and drop, and with them ``make ir-sum``, are not measured.
+
 Flat timing (flat-1)
 --------------------
 

@@ -315,3 +315,13 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - -
      - Four-lane derivative
+   * - 102a283
+     - top, sign-off ``--only design,crossings,levels,power,ir`` (top-rerun-1):
+       power and drop open
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Four-lane derivative

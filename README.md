@@ -50,7 +50,16 @@ and have had a whole sign-off run (run record Four-lane derivative):
   failed on the lane missing from the design file's macros and the crossings
   check on 52 paths from the scan inputs to the lanes' scan inputs; both are
   mended in commit 6fbdbad. Power and drop failed because the top's run began
-  before the lane's had written its report, which they read.
+  before the lane's had written its report, which they read. After the lane's
+  PASS, a run of the top with `--only design,crossings,levels,power,ir`
+  (top-rerun-1, commit 102a283) passed design, crossings and the levels check;
+  power and drop stay open, because the locked power figures of the top name
+  the lane's own memories, which the command requires to be macros of the top's
+  layout (listed in `signoff/pending`). DRC found 25,542
+  markers of rule M4.W.3 (an M4 vertical shape whose width is an even multiple
+  of the minimum) on 527 of the die's 2,632 windows, first at (245.53, 342.87)
+  um, at the north edge of lane 2, where the top's wires meet the lane's pins;
+  the cause is not yet found, and the lane's own draw was clean.
 - The project's flat timing of both routed levels passed: setup +8.2 ps at SS
   and hold +5.0 ps at FF in the functional mode, +529.7 ps and +5.0 ps in
   shift; the worst path between a lane and the hub keeps +43.6 ps (setup) and
@@ -165,15 +174,15 @@ frozen flow as they are.
 | pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | as frozen, with pin order (frozen check) | as frozen, with pin order and ports (frozen check, grade-release-1) | met at the top (floorplan check); the lane's on its north edge |
 | layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-2) | 0 router violations (eco-release-1) | 0 router violations (grade-release-1) | 0 router violations at both levels |
 | SLVT share | at most 28% of cells | 4.54% of the final layout (own check at 7acb40f; 5.04% was the placed design's) | 4.84% (own check) | 8.49% of the final layout (own check, `make signoff`, grade-release-1) | 7.10% of every instance, each lane counted four times (own check) |
-| static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points (release-2) | 0.37% VDD, 0.49% VSS (eco-release-1) | 0.42% VDD, 0.52% VSS (grade-release-1) | lane 0.23% (lane-whole-2); the top's drop and the sum per rail TOP_IR |
-| power | reported | 92.4 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-2) | 92.8 mW, 64.3 mW of it the SRAM estimates (eco-release-1) | 96.7 mW, 67.0 mW of it the SRAM estimates at 1.2 GHz (grade-release-1) | lane 41.4 mW at TT on its workload, 27.2 mW of it the SRAM estimates (lane-whole-2); top TOP_POWER |
+| static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points (release-2) | 0.37% VDD, 0.49% VSS (eco-release-1) | 0.42% VDD, 0.52% VSS (grade-release-1) | lane 0.16% VDD, 0.23% VSS (lane-whole-2); the top's drop and the sum per rail not measured (top-rerun-1, listed) |
+| power | reported | 92.4 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-2) | 92.8 mW, 64.3 mW of it the SRAM estimates (eco-release-1) | 96.7 mW, 67.0 mW of it the SRAM estimates at 1.2 GHz (grade-release-1) | lane 41.4 mW at TT on its workload, 27.2 mW of it the SRAM estimates (lane-whole-2); the top's not measured (top-rerun-1, listed) |
 | clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) | 52.6 ps (own check, raised capacitance, `make signoff`, grade-release-1) | lane 55.3 ps; top 61.5 ps at cache bank 3's clock pin at TT, over 60 ps (own check, listed) |
 | full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist | 28,719 flops in 36 chains; passes on the final netlist (`make signoff`, grade-release-1) | 76 chains (24 hub, 13 per lane of 800 flops); shift simulation through all with four copies of the lane netlist passes |
 | macros, power grid and supply pins | as frozen after the ECO | recorded | as frozen (own checks) | macros in their 1.0 places; grid and supply pins as frozen (own check, `make signoff`, grade-release-1) | no ECO; the top's M8 straps meet each lane's M7 pins at 4 + 10 i um |
 | equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) | equivalent (sign-off equiv and rtl checks, grade-release-1; own check, `make signoff`, grade-release-1) | both levels' routed netlists equivalent (own check; sign-off equiv at both levels) |
 | coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) | lane passes (lane-whole-2); top passed (top-whole-1) |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) | the same draw and survivors (grade-release-1) | lane 27 of 30, 17 of 20 (lane-whole-2); top not finished when this was written (top-whole-1) |
-| DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-2); top not finished when this was written (top-whole-1) |
+| DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-2); top fails rule M4.W.3 with 25,542 markers on 527 of 2,632 windows (top-whole-1), listed |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-2, `make signoff` at dbe9d68; also release-1) | SIGNOFF PASS with `--release` (eco-release-1, the same `make signoff`) | SIGNOFF PASS with `--release` (grade-release-1, `make signoff SIGNOFF_RELEASES=1.1` at f7dcd54) | lane SIGNOFF PASS (lane-whole-2), top SIGNOFF FAIL (top-whole-1); not signed off |
 
 ## Building and testing
