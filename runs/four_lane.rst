@@ -201,10 +201,18 @@ Power is 41.4 mW at TT on the workload, 27.2 mW of it the SRAM estimates;
 coverage 100% of lines and 98.95% of branches (the late context read and one
 ``else`` are not reached); mutants 27 of 30 and 17 of 20.
 
-top-whole-1 passed setup (+48.4 ps at SS, func; +529.6 ps in shift) and hold
-(+10.0 ps at FF), electrical, LVS, equivalence, the RTL check, the bench (16
-runs, 158 s), the gate-level runs (22 of 22), coverage and routing. It
+top-whole-1 (158 min 19 s, the longest part the 527 DRC windows and the
+mutants) ended in SIGNOFF FAIL with 22 checks passed: setup (+48.4 ps at SS,
+func; +529.6 ps in shift) and hold (+10.0 ps at FF), clocks, electrical, LVS,
+equivalence, the RTL check, the bench (16 runs, 158 s), the gate-level runs (22
+of 22), coverage (99.25% of lines, 97.71% of branches) and routing. It
 failed::
+
+    FAIL  mutants    fail all: 83.333 % (at least 85), 25 of 30 caught
+                     survivors 4, 11, 15, 26, 28; control 14 of 20 passed
+    FAIL  drc        fail rule/M4.W.3: 25542 of 'M4 vertical width may not be an even
+                     integer multiple of its minimum width' at (245.53, 342.87) ...
+    ERROR levels     macro.report: there is no file build/rvb_lane/signoff/rvb_lane/report.json
 
     FAIL  design     fail macros: 1 macros of the RTL are missing from "macros": rvb_lane
     FAIL  crossings  fail unlisted/func: 52 crossings with no [[crossing]] entry:

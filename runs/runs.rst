@@ -325,3 +325,13 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - -
      - Four-lane derivative
+   * - 559024b
+     - top, whole sign-off run (top-whole-1): SIGNOFF FAIL, design, crossings,
+       mutants, power, ir, drc, levels
+     - +48.4
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 9,747.4 (sign-off cell area)
+     - Four-lane derivative

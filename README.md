@@ -43,10 +43,12 @@ and have had a whole sign-off run (run record Four-lane derivative):
   them power and drop: the lane's bench drove its inputs at the clock edge, a
   race that the RTL and the synthesized netlist resolved in the bench's favour
   and the clock tree's buffers did not (commit 5390fbc).
-- The top (`make LEVEL=becrux_rvb4`, hub 49,406 cells with four lanes) fails
-  top-whole-1 (SIGNOFF FAIL): setup +48.4 ps at SS and hold +10.0 ps at FF in
-  both modes, electrical, LVS, equivalence, bench (16 runs at four lanes),
-  gate-level runs (22 of 22), coverage and routing passed. The design check
+- The top (`make LEVEL=becrux_rvb4`, hub 49,406 cells with four lanes) ended
+  top-whole-1 (158 min) in **SIGNOFF FAIL** with 22 checks passed: setup
+  +48.4 ps at SS and hold +10.0 ps at FF in both modes, clocks, electrical,
+  LVS, equivalence, bench (16 runs at four lanes), gate-level runs (22 of 22),
+  coverage (99.25% of lines, 97.71% of branches) and routing. Mutants caught 25
+  of 30 against 26 (14 of 20 in control passed). The design check
   failed on the lane missing from the design file's macros and the crossings
   check on 52 paths from the scan inputs to the lanes' scan inputs; both are
   mended in commit 6fbdbad. Power and drop failed because the top's run began
@@ -180,8 +182,8 @@ frozen flow as they are.
 | full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist | 28,719 flops in 36 chains; passes on the final netlist (`make signoff`, grade-release-1) | 76 chains (24 hub, 13 per lane of 800 flops); shift simulation through all with four copies of the lane netlist passes |
 | macros, power grid and supply pins | as frozen after the ECO | recorded | as frozen (own checks) | macros in their 1.0 places; grid and supply pins as frozen (own check, `make signoff`, grade-release-1) | no ECO; the top's M8 straps meet each lane's M7 pins at 4 + 10 i um |
 | equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) | equivalent (sign-off equiv and rtl checks, grade-release-1; own check, `make signoff`, grade-release-1) | both levels' routed netlists equivalent (own check; sign-off equiv at both levels) |
-| coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) | lane passes (lane-whole-2); top passed (top-whole-1) |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) | the same draw and survivors (grade-release-1) | lane 27 of 30, 17 of 20 (lane-whole-2); top not finished when this was written (top-whole-1) |
+| coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) | lane 100% of lines, 98.95% of branches (lane-whole-2); top 99.25% and 97.71% (top-whole-1) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) | the same draw and survivors (grade-release-1) | lane 27 of 30, 17 of 20 (lane-whole-2); top 25 of 30 (fails, listed) and 14 of 20 in control (top-whole-1) |
 | DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-2); top fails rule M4.W.3 with 25,542 markers on 527 of 2,632 windows (top-whole-1), listed |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-2, `make signoff` at dbe9d68; also release-1) | SIGNOFF PASS with `--release` (eco-release-1, the same `make signoff`) | SIGNOFF PASS with `--release` (grade-release-1, `make signoff SIGNOFF_RELEASES=1.1` at f7dcd54) | lane SIGNOFF PASS (lane-whole-2), top SIGNOFF FAIL (top-whole-1); not signed off |
 
