@@ -1,5 +1,5 @@
 Four-lane derivative, first full pass
-====================================
+=====================================
 
 Release 2.0 builds the engine at four lanes in two levels, the hardened lane
 and the top (specification, section Four-lane derivative). All runs below used

@@ -79,6 +79,21 @@ changes need a reason from a report, a review finding or a failing test.
 Releases 1.0 and 1.1 still rebuild to their checksums with it
 (`make release-checksums`, 8 of 8 files in a clean clone of 2c4cc5b).
 
+Open in release 2.0, each in `signoff/pending` where a check fails: the top's
+starting utilization (55.1% against 62%, which four lanes in the base cannot
+reach), the top's power and drop (the locked power figures of the top name the
+lanes' own memories) and so the sum of both levels' drops, the top's DRC
+(M4.W.3 at lane 2's north edge), five surviving mutants at the top, and one
+clock pin of the top at 61.5 ps against 60 ps at TT. Weaknesses: the engine
+bench takes 158 s at four lanes against the 40 s asked for; CI took 63 min
+under load; the flat hold margin is 5.0 ps; a full output FIFO drops a push
+in the cycle of the hub's pop, where release 1.0 kept it, and no bench case
+aims at it; the hub's chains hold about 530 flops, the lanes' 800; the
+placement-stage flat check fails on 267 constant nets that its estimate leaves
+unannotated; trial routes of both levels ran before the specification's
+section was reviewed; the combined `make signoff` with release 2.0 has not
+run in one call.
+
 **Release 1.1 (the 1.2 GHz grade) is commit f7dcd54 (tag release-1.1).**
 `make signoff SIGNOFF_RELEASES=1.1` passed on it in a fresh clone: the
 sign-off command's release run of the grade (grade-release-1) ended in
