@@ -93,6 +93,7 @@
       "+test=inputs",
       "+test=streams",
       "+test=stream_taps",
+      "+test=read_error_beats",
       "+test=external_pairs",
       "+test=reset_alone",
       "+test=reset_cycles",

@@ -169,6 +169,16 @@ about 920,000 ``clk_core`` cycles together.
        the stream status and generations, the lane flags and the line cache
        counters 0x1C1 to 0x1C5, which must show no underrun, loss or restart.
      - R2, R10
+   * - ``+test=read_error_beats``
+     - The first block read of each of lane 0's eight streams answers one R
+       beat with an error and the other three with OKAY: SLVERR on beats 0,
+       1, 2 and 3, DECERR on beats 0 and 2, EXOKAY on beats 1 and 3. Frames
+       are cut short with ``sin_frame`` pulses. Each failed block must be read
+       again, 0x1C5 must count the eight beats, and every stream's status bit
+       2 must be set, whichever beat carried the error. With the error taken
+       from the last beat alone (bad input ``read_error_beats``) it fails on
+       the six streams whose error is not on beat 3, at two and four lanes.
+     - none
    * - ``+test=reset_alone``
      - Lanes running with stream and register traffic. A register reset with
        a read in flight and an AXI reset, each alone and each followed by a

@@ -88,6 +88,19 @@ module tb_axi_slave (
   int error_beats = 0;
   int error_responses = 0;
 
+  // reads that answer one beat with an error response: the first burst that starts in
+  // [low, high) gives response resp on beat beat and OKAY on the others
+  typedef struct {
+    logic [31:0] low;
+    logic [31:0] high;
+    int          beat;
+    logic [1:0]  resp;
+  } beat_error_t;
+  beat_error_t beat_errors [$];
+  logic [31:0] beat_error_blocks [$];
+  int          failing_beat = -1;
+  logic [1:0]  failing_resp = 2'b00;
+
   // every AR and AW in order, with its attributes
   request_t read_requests [$];
   request_t write_requests [$];
@@ -416,6 +429,8 @@ module tb_axi_slave (
           read_beat++;
           rdata <= peek(read_burst.address + 32'(read_beat) * 16);
           rlast <= read_beat == int'(read_burst.length);
+          if (!read_failing)
+            rresp <= (read_beat == failing_beat) ? failing_resp : 2'b00;
         end
       end
       if (!reading && !hold_r) begin
@@ -435,6 +450,23 @@ module tb_axi_slave (
             unlist(read_errors, read_burst.address);
             rresp <= 2'b10;
           end
+          failing_beat = -1;
+          begin
+            int armed;
+            armed = -1;
+            foreach (beat_errors[i])
+              if (armed < 0 && read_burst.address >= beat_errors[i].low
+                  && read_burst.address < beat_errors[i].high)
+                armed = i;
+            if (armed >= 0) begin
+              failing_beat = beat_errors[armed].beat;
+              failing_resp = beat_errors[armed].resp;
+              beat_errors.delete(armed);
+              beat_error_blocks.push_back(read_burst.address);
+            end
+          end
+          if (!read_failing && failing_beat == 0)
+            rresp <= failing_resp;
           rdata <= peek(read_burst.address);
           rlast <= read_burst.length == 0;
           rvalid <= 1;

@@ -538,6 +538,7 @@ module tb_becrux_rvb;
       "frame_align": frame_tests.frame_align();
       "stream_taps": tap_tests.stream_taps();
       "external_pairs": tap_tests.external_pairs();
+      "read_error_beats": tap_tests.read_error_beats();
       "reset_alone": reset_tests.resets_alone();
       "reset_cycles": reset_tests.reset_each_cycle();
       "reset_random": reset_tests.resets_random();

@@ -395,4 +395,92 @@ module tb_tests_taps;
                                                12'h1C0 + a));
   endtask
 
+  // Every stream of lane 0 has its first block read answered with an error response on
+  // one beat, OKAY on the others. Each error is counted in 0x1C5, the block is read
+  // again, and the stream's status bit 2 is set whichever beat carried the error
+  // (specification, Stream table and Line cache counters).
+  localparam int ERROR_FRAMES = 90;
+
+  task automatic read_error_beats();
+    logic [31:0] data;
+    longint pulse;
+    int error_beat [8];
+    logic [1:0] error_resp [8];
+    int reads;
+    int refetched;
+
+    tb_becrux_rvb.axi.latency_min = 4;
+    tb_becrux_rvb.axi.latency_max = 30;
+    tb_becrux_rvb.axi.reorder = 1;
+    tb_becrux_rvb.axi.ar_ready_percent = 70;
+    tb_becrux_rvb.axi.random_fill = 1;
+    tb_becrux_rvb.axi.fill_seed = longint'(random32());
+    tb_becrux_rvb.lane_tests.start();
+    lanes = tb_becrux_rvb.lanes;
+    period = 2 * (lanes + 1);
+    run_name = "read_error_beats";
+    plan_stream_taps();
+
+    // SLVERR on each beat in turn, then DECERR and EXOKAY on two beats each
+    error_beat = '{0, 1, 2, 3, 0, 2, 1, 3};
+    error_resp = '{2'b10, 2'b10, 2'b10, 2'b10, 2'b11, 2'b11, 2'b01, 2'b01};
+    for (int b = 0; b < 4; b++)
+      next_ring[b] = 0;
+    for (int s = 0; s < 8; s++) begin
+      configure_stream(0, s);
+      tb_becrux_rvb.axi.beat_errors.push_back('{stream_base(0, s), stream_base(0, s) + 32'h1000,
+                                                error_beat[s], error_resp[s]});
+    end
+    for (int l = 0; l < lanes; l++)
+      lane_request[l] = 0;
+
+    tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
+    while (data[14:0] < 15'd300 || data[14:0] > 15'd23000) begin
+      tb_becrux_rvb.wait_core_cycles(800);
+      tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
+    end
+    pulse = core_cycle + 40;
+    tb_becrux_rvb.sample_in.pulse_frame(pulse);
+    tb_becrux_rvb.wait_until_cycle(pulse + 4);
+    frame_begin = pulse;
+    tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
+    frame_now = int'(data[31:16]);
+    while ((frame_now + 1) % 16 != 0)
+      pulse_now();
+    enable_lane(0);
+    pulse_now();
+
+    // stopped frames until every armed error was answered and its block read again
+    for (int f = 0; f < ERROR_FRAMES; f++) begin
+      refetched = 0;
+      if (tb_becrux_rvb.axi.beat_errors.size() == 0)
+        foreach (tb_becrux_rvb.axi.beat_error_blocks[b]) begin
+          reads = 0;
+          foreach (tb_becrux_rvb.axi.read_requests[i])
+            if (tb_becrux_rvb.axi.read_requests[i].address == tb_becrux_rvb.axi.beat_error_blocks[b])
+              reads++;
+          if (reads >= 2)
+            refetched++;
+        end
+      if (refetched == 8)
+        break;
+      pulse_now();
+    end
+    tb_becrux_rvb.wait_core_cycles(200);
+
+    check(tb_becrux_rvb.axi.beat_errors.size() == 0,
+          $sformatf("read_error_beats: %0d armed errors never answered",
+                    tb_becrux_rvb.axi.beat_errors.size()));
+    check(refetched == 8, $sformatf("read_error_beats: %0d of 8 failed blocks read again", refetched));
+    check(tb_becrux_rvb.axi.error_beats == 8,
+          $sformatf("read_error_beats: %0d error beats sent, not 8", tb_becrux_rvb.axi.error_beats));
+    tb_becrux_rvb.regs.expect_read(16'hF1C5, 32'hFFFF, 8, "read_error_beats: error responses");
+    for (int s = 0; s < 8; s++)
+      tb_becrux_rvb.regs.expect_read(stream_reg(0, s, STREAM_STATUS), 32'h4, 32'h4,
+                                     $sformatf("read_error_beats: stream %0d status bit 2, %s on beat %0d",
+                                               s, (error_resp[s] == 2'b10) ? "SLVERR"
+                                               : (error_resp[s] == 2'b11) ? "DECERR" : "EXOKAY",
+                                               error_beat[s]));
+  endtask
+
 endmodule
