@@ -145,6 +145,7 @@ module rvb_line_engine #(
   logic [1:0]    entry_gen [4];
   logic [1:0]    entry_beat [4];
   logic          entry_bad [4];
+  logic          entry_error [4];
   logic [1:0]    entry_rbank [4];
   logic [4:0]    entry_rring [4];
 
@@ -305,7 +306,7 @@ module rvb_line_engine #(
       end_ready <= fill_write;
       end_tag <= entry_tag[fill_id];
       end_gen <= entry_gen[fill_id];
-      end_error <= fill_error;
+      end_error <= fill_error || entry_error[fill_id];
     end
   end
 
@@ -781,6 +782,7 @@ module rvb_line_engine #(
         entry_gen[i] <= '0;
         entry_beat[i] <= '0;
         entry_bad[i] <= 1'b0;
+        entry_error[i] <= 1'b0;
         entry_rbank[i] <= '0;
         entry_rring[i] <= '0;
       end
@@ -798,11 +800,13 @@ module rvb_line_engine #(
           entry_gen[i] <= s_gen;
           entry_beat[i] <= '0;
           entry_bad[i] <= 1'b0;
+          entry_error[i] <= 1'b0;
           entry_rbank[i] <= s_rbank;
           entry_rring[i] <= s_rring;
         end else if (fill_take && fill_known && fill_id == 2'(i)) begin
           entry_beat[i] <= entry_beat[i] + 2'd1;
           entry_bad[i] <= entry_bad[i] || fill_error || changed_seen[entry_stream[i]];
+          entry_error[i] <= entry_error[i] || fill_error;
           if (fill_last) begin
             entry_valid[i] <= 1'b0;
           end
