@@ -459,7 +459,8 @@ may count on either side. A core reset holds no AXI4 output, because the
 master finishes what it has started (section AXI4 master). In mode ``shift``
 each reset follows its pin, and the outputs are low while the pin is low.
 
-After a core reset every register holds its reset value, the frame counter
+After a core reset every register holds its reset value. Registers without a
+listed value reset to zero. The microcode keeps its contents. The frame counter
 starts at frame cycle 0 of frame 0, and every lane's clear engine writes zero
 into its delay memory for 2,048 cycles. Global status bit 1 and lane control
 bit 2 read 1 until the clear ends, and a lane cannot run before then. The AXI
@@ -553,10 +554,13 @@ The register port is a four-phase handshake. The host raises ``reg_req`` with
 host drops ``reg_req``, and the block drops ``reg_ack``. ``reg_rdata`` holds until
 the next access returns data.
 
-``reg_ack`` rises 9 to 10 ``clk_reg`` cycles after ``reg_req`` rises and falls 5
-to 6 cycles after ``reg_req`` falls, when no reset intervenes. A request raised
-before ``reg_ack`` of the previous access has fallen waits. One access is carried
-out at a time, in the order of the requests.
+``reg_ack`` rises 8 to 10 ``clk_reg`` cycles after ``reg_req`` rises, depending
+on the clock ratio (9 at 200 MHz and 1.152 GHz), and falls 5 to 6 cycles after
+``reg_req`` falls, when no reset intervenes. The cycles are counted from the
+edge at which the host changes ``reg_req`` to the first edge at which it samples
+the change of ``reg_ack``. A request raised before ``reg_ack`` of the previous
+access has fallen waits. One access is carried out at a time, in the order of
+the requests.
 
 ``reg_addr[15:12]`` selects lane 0 to ``LANES`` - 1, or the global block with 15.
 Other values read zero, ignore writes and complete the handshake. Within a
@@ -582,7 +586,7 @@ master.
    * - order
      - responses of different IDs may come in any order, and R beats of different IDs may interleave
    * - write data
-     - an AW is issued only when all four beats of its burst are in the master, and the W beats follow in AW order
+     - an AW is issued only when all four beats of its burst are in the master, the W beats follow in AW order, and the first W beat may be presented together with its AW, before the AW handshake
    * - ``m_axi_rready``, ``m_axi_bready``
      - may fall while the master's read data or write response queue is filling, and a slave then holds its beat
    * - error responses
@@ -627,9 +631,7 @@ stream lies at ring position p = (F0 + ``l`` + k) mod 16 of block
 j = floor(((F0 + ``l``) mod 16 + k) / 16) mod (``L`` / 4), at byte address
 ``base + 64 j + 4 p``. Sample 0 is outside the written extent, and so are the
 positions of block 0 before it, whose DRAM words are written with contents that
-no tap plays. The reference model describes a case in which the stream's first
-ring half is lost and its extent restarts (section Reference model,
-Interpretations).
+no tap plays.
 
 In the k-th frame, the node writes sample k, and the tap reads sample
 k - ``delay``, or k - ``delay`` - 1 in the second slot of an interpolated pair.
@@ -713,11 +715,11 @@ The flags are set by these events:
    * - flag
      - set when
    * - ``overrun``
-     - at a frame boundary, when a run was cut at slot 23,999, or a runnable context above the last run had no start slot left
+     - at a frame boundary, when a run was cut at slot 23,999, or a runnable context above the last run had no start slot left. It is set at the end of frame cycle 1 of the new frame
    * - ``ucode_drop``, ``ptr_drop``
      - a microcode or pointer write is dropped
    * - ``in_underrun``
-     - an input instruction finds no word
+     - an input instruction finds no word. It is set at the end of the slot's A1 cycle, frame cycle n + 4 for slot n
    * - ``out_overflow``
      - an output word is dropped at a full FIFO
    * - ``ext_phase``
@@ -857,7 +859,7 @@ Stream table
    * - 8 s + 3
      - length
      - RW
-     - bits 15:4, line length ``L`` in words. A write reconfigures the stream
+     - bits 15:0, line length ``L`` in words, a multiple of 16 (bits 3:0 read zero). A write reconfigures the stream
    * - 8 s + 4
      - delay
      - RW
@@ -966,8 +968,9 @@ seen and the host must not depend on it.
    * - AXI4 responses outstanding at a core reset
      - the master accepts and drops their R beats and B responses, sends the W
        beats of every burst whose AW has gone, and drops a burst whose AW has
-       not. No AR or AW is issued until every one of them has ended. The stream
-       table is cleared and every stream disabled
+       not. No AR or AW is issued until every one of them has ended. Their error
+       responses are not counted in 0x1C5. The stream table is cleared and every
+       stream disabled
    * - AXI4 responses outstanding at an AXI reset
      - lost. Lost reads count in 0x1C2 and their ring halves are fetched again.
        Lost writes count in 0x1C3, and each stream with a lost write sets its lost
@@ -976,8 +979,11 @@ seen and the host must not depend on it.
    * - a register access outstanding at a core reset, or requested during one
      - ``reg_ack`` stays low during the reset and the access is carried out after
        it, so a read returns the value after the reset. A write whose ``reg_ack``
-       had already risen, with ``reg_req`` still high when the core leaves reset,
-       is applied a second time
+       had already risen is applied a second time when the block samples the
+       fall of ``reg_req`` (one ``clk_reg`` cycle after the host drops it) after
+       the first ``clk_core`` edge after the core leaves reset, and is not applied
+       again when it samples the fall before the core leaves reset. Between those
+       two ``clk_core`` edges the outcome is free
    * - a register access outstanding at a register reset
      - ``reg_ack`` falls at once. An access that the core had started is
        completed and its read data discarded, and one that it had not started may
@@ -1004,15 +1010,19 @@ seen and the host must not depend on it.
    * - a ``sin_frame`` pulse while a lane runs
      - ignored, and the frame slip flag is set unless the pulse is on time
    * - a ``sin_frame`` pulse and a pending run request
-     - the lane starts at the boundary that the pulse makes
+     - the lane starts at the boundary that the pulse makes or, during the
+       clear, at the first boundary after the clear ends
    * - a stream reconfigured while its transfers are in flight
      - the generation advances. Reads in flight end normally but their data is
        thrown away, and their ring halves become empty when the last beat
        arrives. A drain already started finishes its burst to the old address.
        The extent restarts, so the taps read zero until the new line is written
    * - a stream's delay written while it runs
-     - used at once. The ring halves are retargeted by the line engine, and taps
-       may underrun until they are filled
+     - used at once. What the stream's taps play in the frame of the write and
+       the 31 frames after it is free: a tap may read zero with an underrun, or
+       a sample a multiple of 64 samples away from its own. From the 32nd frame
+       after the write on, the taps play exactly, when the DRAM answers within
+       the latency that the minimum delay allows
    * - a completed node word for a lane whose completed-word register is still
        full, or for a write-ring word that has not been drained (the ring
        overran)

@@ -103,10 +103,10 @@ Slot n of a frame is in stage F0 in frame cycle n. Every stage takes one cycle.
      - accumulate and saturate to 56 bits
    * - W0
      - 14
-     - node value select, saturation to 32 bits, SEC-DED encode, output FIFO push
+     - node value select, saturation to 32 bits, SEC-DED encode
    * - W1
      - 15
-     - bank write or write-buffer entry; external node write to the gather path
+     - bank write or write-buffer entry; external node write to the gather path; output FIFO push (the FIFO takes the word at the end of W1, and ``out_valid`` rises in the cycle after)
 
 The bank read (M0) and the bank write (W1) are D = 10 cycles apart.
 
@@ -203,11 +203,11 @@ value are 32 bits, coefficients are 24 bits (1.0 is 2^23), and accumulators are
    * - ``sat32(acc)``
      - clamp(acc >>> 23, -2^31, 2^31 - 1)
    * - multiplier operand x
-     - tap sample, ``sat32(acc[mul_acc])`` or the input sample
+     - the tap value (the interpolated tap in the second slot of a pair), ``sat32(acc[mul_acc])`` or the input sample
    * - product
      - p = x * c, 56 bits exact, c = ``coef[coef_sel]``
    * - addend
-     - ``acc[acc_dst]``, the tap sample shifted left by 23, or 0
+     - ``acc[acc_dst]``, the tap value (the interpolated tap in the second slot of a pair) shifted left by 23, or 0
    * - accumulate
      - ``acc[acc_dst]`` = clamp(addend + p, -2^55, 2^55 - 1) when ``acc_we``
    * - node value

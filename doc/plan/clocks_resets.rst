@@ -154,9 +154,11 @@ A register access is never lost to a core reset. The host side keeps the
 request, ``reg_ack`` is masked while the core reset is seen on ``clk_reg``,
 and the core performs the access once more after the reset. A read then
 returns the value after the reset, and a write is applied after the reset.
-A write whose ``reg_ack`` rose shortly before the reset, with ``reg_req``
-still high when the core leaves reset, is applied a second time after the
-reset. Its effect survives the reset in that case and is cleared in the other.
+A write whose ``reg_ack`` rose shortly before the reset is applied a second
+time after the reset when the request level is still high at the first
+``clk_core`` edge after the core leaves reset, which the interface
+specification gives at the pin. Its effect survives the reset in that case and
+is cleared in the other.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
@@ -278,9 +280,10 @@ A core reset during those cycles clears ``ack_level`` and is seen on
      - ``clk_reg``
      - the fall is synchronized and ``reg_ack`` falls
 
-``reg_ack`` rises 9 to 10 ``clk_reg`` cycles after ``reg_req`` and falls 5 to
-6 cycles after ``reg_req`` falls. ``reg_rdata`` holds its value until the next
-read data is taken. A write answers with the data that the unit returns for it.
+The number of ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` follows from
+these steps and moves with the clock ratio. The interface specification gives
+it. ``reg_rdata`` holds its value until the next read data is taken. A write
+answers with the data that the unit returns for it.
 
 ``reg_addr[15:12]`` selects lane ``l`` when ``l`` < ``LANES``, and the global
 block when it is 15. Other units read zero and ignore writes, and still

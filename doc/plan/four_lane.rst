@@ -163,11 +163,11 @@ earlier (section Frame timing at four lanes).
        register. The hub takes it in the cycle of ``frame_start``, and the lane
        runs in the frame that starts one cycle later when it was 1
 
-The FIFO frees an entry one cycle later than in release 1.0, so a push into a
-full FIFO in the cycle after a pop is dropped and sets ``out_overflow``. The
-external ports keep their timing against the lane's own slot stages. The
-request leaves a register in the slot's A1 cycle, and the response arrives in
-its E0 cycle, three cycles later.
+At four lanes the FIFO's head leaves in the cycle after ``out_pop``, so a push
+into a full FIFO in the cycle of ``out_pop`` is dropped with ``out_overflow``
+(release 1.0 keeps it). The external ports keep their timing against the
+lane's own slot stages. The request leaves a register in the slot's A1 cycle,
+and the response arrives in its E0 cycle, three cycles later.
 
 Every signal between a lane and the hub leaves a flip-flop on one side and
 enters a flip-flop on the other, with no more logic on either side than release
@@ -533,6 +533,10 @@ lanes.
        cycles
      - 0 to 15
      - 0 to 16
+   * - interface specification, Lane registers: ``overrun`` and ``in_underrun``
+       are set at the end of frame cycle
+     - 1, and n + 4 for slot n
+     - 2, and n + 5 for slot n
    * - a lane's run request acts at a frame boundary from the value held in
      - the counter's frame cycle 0
      - the counter's frame cycle 23,999 of the frame before

@@ -70,8 +70,9 @@ without an idle slot. The loop state is a counter, an index and the address of
 the loop's first instruction.
 
 * A context start clears the counter and the index.
-* ``loop_begin`` on an instruction reached in sequence loads the counter from
-  ``loop_count``, sets the index to 0 and records the instruction's address.
+* ``loop_begin`` on an instruction reached in sequence or at a context start
+  loads the counter from ``loop_count``, sets the index to 0 and records the
+  instruction's address.
   Reached by the branch back, it loads nothing, so a body of one instruction
   is allowed.
 * ``loop_end`` with the counter not 0 branches back, decrements the counter
@@ -232,7 +233,8 @@ every other cycle. Two requests must be at least two cycles apart.
 * A pointer write while the lane runs is dropped and sets ``ptr_drop``.
 * A status event in the cycle of a write that clears its flag or counter is
   kept. The flag stays set, and the counter restarts at 1. The counters stop at
-  0xFFFF.
+  0xFFFF. A dropped input word is counted at the end of the second cycle after
+  it reaches the lane.
 * A write to 0x606 in the cycle of ``inject_taken`` arms the injection again.
   Bit numbers 39 to 63 select no bit, and a bit selected twice is not flipped.
 

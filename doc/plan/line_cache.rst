@@ -147,7 +147,9 @@ goes into the stream's 96-bit gather register. The write at position 3 completes
 the word, which is moved with the three gathered samples into the lane's
 completed-word register and written into the write ring in the line engine's
 next phase on that bank. Each write sets the word's bit in the stream's write
-mask of that ring half. Node writes of disabled streams are ignored.
+mask of that ring half. Enabling or reconfiguring a stream marks the words of
+its node's half before the word of sample 0 as written, so its first half
+drains whole. Node writes of disabled streams are ignored.
 
 A lane's completed-word register is free again at most ``2 P`` cycles after it
 was loaded, so the external node writes of one lane must be at least ``2 P``
@@ -342,9 +344,10 @@ fields. Register accesses take effect one cycle after the bus request, and read
 data is valid two cycles after it. A write to the control, base, length or ring
 register reconfigures the stream: its generation advances, its ring halves are
 emptied, its extent restarts and its block count restarts at 0. A write to the
-delay register takes effect at once, and the ring halves are retargeted by the
-sweep, so taps may underrun until they are filled. Addresses up to 0x1FF that
-hold no register read zero and ignore writes. The counters take their events
+delay register takes effect at once, and the sweep retargets the ring halves
+whose tag differs from the new target. The interface specification gives what
+the taps play meanwhile (section Requests that meet). Addresses up to 0x1FF
+that hold no register read zero and ignore writes. The counters take their events
 one cycle late, and a write that clears a counter or a status bit keeps the
 events of its own cycle.
 

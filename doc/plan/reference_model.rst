@@ -92,11 +92,6 @@ and AXI4 master. It fixes the following further points.
 * External samples are returned as if every ring half were filled in time, so
   the model never gives an underrun. This holds for the specified tap delays
   when the DRAM answers within the latency that the minimum delay allows.
-* A stream's first ring half is lost, and its extent restarts, when the stream
-  starts more than three samples into a half. The model does not follow this
-  restart. Its cases start every stream that plays samples within the first word
-  of a half, taking the line engine's frame count of a slot to be the frame
-  number of the frame in which the slot is issued.
 * The output FIFOs never overflow in the model, which keeps every word. The
   cases are built so that they cannot overflow while ``sout_ready`` is high.
 * A second slot of a pair that does not directly follow a slot of the same
