@@ -62,6 +62,9 @@ STAGE_SCRIPT_floorplan := flow/top4/floorplan.tcl
 STAGE_SCRIPT_pdn := flow/top4/pdn.tcl
 STAGE_SCRIPT_pins := flow/top4/pins.tcl
 STAGE_SCRIPT_cts := flow/top4/cts.tcl
+# tree buffers whose nets reach farther get the stronger buffer (clock slew at the typical corner)
+export CLOCK_LONG_WIRE := 60
+export CLOCK_STRONG_BUFFER := BUFx16f
 $(FLOW_OUT)/floorplan/$(DESIGN_NAME).odb: flow/top4/macros.tcl $(LANE_LEF) $(LANE_NETLIST) $(BLOCK_LIB_LISTS)
 $(FLOW_OUT)/pins/$(DESIGN_NAME).odb: flow/top4/port_region.tcl
 $(FLOW_OUT)/final/$(DESIGN_NAME).gds: $(LANE_GDS)

@@ -81,8 +81,8 @@ proc leaf_buffers {net} {
 # lanes' insertion, so a macro on the nearest leaf of another branch lost about 60 ps to on-chip
 # variation against its address registers. The copy stands at the clock pin, or halfway to the
 # leaf where the pin is far from it. From two fifths of the way, which eases the macro pin's slew,
-# repair and routing came out worse (4 slew misses at SS and -2.9 ps flat), so halfway is kept and
-# its bank 3 clock pin (61.5 ps at typical against 60) is a listed miss.
+# repair and routing came out worse (4 slew misses at SS and -2.9 ps flat), so halfway is kept, and
+# a copy that still reaches far takes the stronger buffer below.
 set leaves [dict create]
 foreach {iterm net} $macro_clocks {
     if {![dict exists $leaves $net]} {
@@ -137,6 +137,43 @@ foreach {iterm net} $macro_clocks {
     $buffer setPlacementStatus PLACED
     puts [format "cts: %-50s from %-40s %6.1f um" [$inst getName] [$leaf getName] [microns $distance]]
 }
+# long tree nets
+# The spine above the lanes carries tree nets of 60 to 100 um, and with the leaf's buffer the
+# far pin of one of them came out over the typical corner's clock slew limit after routing
+# (63.5 ps against 60). Each buffer whose net reaches farther than CLOCK_LONG_WIRE um gets the
+# stronger buffer, the macro copies above included.
+set long_wire [dbu $::env(CLOCK_LONG_WIRE)]
+set strong_buffer [string cat $::env(CLOCK_STRONG_BUFFER) _ASAP7_75t_L]
+set strengthened 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+        || [[$driver getMaster] getName] eq $strong_buffer} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set reach 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] -> pin_x pin_y
+            set reach [expr {max($reach, abs($pin_x - $driver_x) + abs($pin_y - $driver_y))}]
+        }
+    }
+    if {$reach > $long_wire} {
+        replace_cell [get_cells [$driver getName]] $strong_buffer
+        incr strengthened
+    }
+}
+puts "cts: $strengthened tree buffers over [microns $long_wire] um of reach take $strong_buffer"
+
 # buffers made here through the database have no supply connections yet
 global_connect
 
