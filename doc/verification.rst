@@ -187,7 +187,10 @@ about 920,000 ``clk_core`` cycles together.
        flight: handshake outputs fall at once, the read returns the right
        value, the input word is taken once after the reset, and the frame
        counter restarts. A core reset followed by a register write and an
-       input word in the first cycle after it.
+       input word in the first cycle after it. The echo uses three contexts,
+       so every lane's output FIFO has passed twelve words when the core
+       reset comes, and in the first running frame after the resets each
+       lane must give its two words of context 0 in order.
      - R8
    * - ``+test=reset_cycles``
      - A core reset at minimum length in each ``clk_core`` cycle of a register
@@ -206,7 +209,12 @@ about 920,000 ``clk_core`` cycles together.
        register read and an input word in flight and in the first cycle after.
        No AXI transfer starts without an external stream. After the last
        round every word of every delay bank is read and summed: the sum is
-       zero and no SEC-DED error is counted.
+       zero and no SEC-DED error is counted. While the sum is formed, the LFO
+       0 rate of every context of every lane must read zero in all 32 bits,
+       and every stream's length must read back as written. LFO 1 phases
+       written into the even contexts in that frame must read back in the
+       next, and those of the odd contexts must still read zero after the
+       frame's advance.
      - R8, S2
    * - ``+test=frame_align``
      - ``sin_frame`` pulses in several port frame cycles while the lanes are
@@ -821,6 +829,93 @@ five and six running frames. Every case has an ``_l4`` sibling, written by
 offsets 0 and 1 from the line cache in every lane (review D2); with the
 crossbar's reload put back at frame cycle 3 under the define it fails with 20
 check failures (bad input ``external_pairs``), where ``stream_taps`` passes.
+
+The mutation check on the four-lane top caught 25 of 30 mutants over all
+modules, one short of the 26 required, and 14 of 20 in control logic. Most
+survivors sit in lanes 2 and 3, stream 27 or contexts 7 to 9, which the
+two-lane runs never reach. Checks were added to ``reset_alone`` and
+``reset_random`` for them. Each mutant below marked as caught was applied by
+hand to a copy of the RTL, and its run then failed at four lanes. Without the
+mutant the two runs pass at two and at four lanes. The sign-off command's
+mutation check has not been run again with these checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - mutant
+     - change
+     - outcome
+   * - 4
+     - every write to stream 27 inverts bit 11 of its stored length field
+     - Caught by ``reset_random``. The length written to stream 27 reads
+       back with bit 15 inverted.
+   * - 11
+     - lane 3 inverts bit 18 of the context field data that it holds for a
+       register read
+     - Caught by ``reset_random``. Every LFO 0 rate of lane 3 reads
+       0x00040000 instead of zero.
+   * - 15
+     - in lane 3, bit 8 of the waiting phase of context 9, LFO 1, is loaded
+       as 1 at every update
+     - Caught by ``reset_random``. After frame 1's advance that phase reads
+       0x0100 instead of zero.
+   * - 26
+     - the LFO 0 rate of context 1 in lane 3 resets to 0x0010
+     - Caught by ``reset_random``, where the rate reads 0x0010 after the
+       resets.
+   * - 28
+     - the head register of the B-response FIFO (``u_bresp_fifo``) empties
+       after one ``clk_core`` cycle unless the next entry is loaded
+     - Not reachable. The line engine takes the head in the cycle it appears
+       unless the FIFO is stopped, which also empties it, or the AXI reset
+       recovery is walking the table. The walk lasts four cycles from the
+       rise of the AXI reset on ``clk_core``, and the reset lasts at least 16
+       ns. The walk can outlast it only when a core reset ends in the last
+       four cycles of an AXI reset, and then no write is outstanding that
+       could answer.
+   * - 91
+     - in lane 3, bank 4 never takes a waiting write from the write buffer
+     - Not caught, and no check added. A waiting write to bank 4 stays in the
+       buffer, where the bypass still answers reads of it. The loss shows only
+       when held bank 4 entries leave too few free entries for a burst of
+       waiting writes to another bank. A run would need lane 3 to queue at
+       least three writes for bank 4 and then ten for another bank, and read
+       the lost words back.
+   * - 93
+     - the write flag of lane 2's register request resets to 1
+     - Not reachable. A write needs the request flag as well, which resets to
+       0, and every access that sets the request flag loads the write flag.
+   * - 97
+     - stages 1 and up of lane 3's interpolation flag pipeline keep shifting
+       during a core reset instead of clearing
+     - Not reachable. Stage 0 clears, and the pipeline's clock runs during
+       the reset, so every stage is clear after as many reset edges as it has
+       stages. A core reset of the minimum length gives 16.
+   * - 98
+     - lane 3's output FIFO keeps its read pointer through a core reset
+     - Caught by ``reset_alone``. Twelve words have left the FIFO before the
+       reset, and after it the second word of lane 3 comes from the wrong
+       entry.
+   * - 105
+     - lane 0's delay memory clock gate is always enabled
+     - Not reachable. The gate closes only when no slot is in the pipeline,
+       no write waits, no bank is active and the clear has ended. Every
+       register on that clock then holds the idle value that it would load.
+       This is reasoned from the RTL and was not probed.
+   * - 109
+     - the waiting-phase flag of context 7, LFO 0, in lane 1 resets to 1
+     - Not reachable. The phase and the waiting phase both reset to zero, so
+       the first frame boundary after the reset copies zero over zero and
+       clears the flag. The LFO cannot advance before that boundary, because
+       a run request acts only at a frame boundary, and a phase write sets
+       the flag anyway.
+
+With mutants 4, 11, 15 and 26 caught, the count over all modules rises to 29 of
+30, and with 98 the count in control logic rises to 15 of 20, if the command
+gives those verdicts. ``reset_alone`` and ``reset_random`` now take 57 and 74
+µs of simulated time at four lanes, against 56 and 61 µs before, and 53 and 53
+µs at two lanes, against 52 and 42 µs.
 
 The lane has a bench of its own, ``tb_rvb_lane`` (``tb/lane``), written from
 the specification by someone other than the RTL's author (review D3). It drives

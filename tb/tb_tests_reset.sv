@@ -76,10 +76,13 @@ module tb_tests_reset;
     tb_becrux_rvb.lane_tests.start();
     lanes = tb_becrux_rvb.lanes;
     frames = 2;
-    load_echo(4);
+
+    // three contexts give six words a frame, which leaves the FIFO pointers off zero at
+    // the core reset
+    load_echo(3);
     tb_becrux_rvb.align_frames();
     tb_becrux_rvb.shorten_frame_zero(300);
-    plan_echo_inputs(1, frames, 4, 500);
+    plan_echo_inputs(1, frames, 3, 500);
     tb_becrux_rvb.lane_tests.schedule_inputs();
     for (int l = 0; l < lanes; l++)
       tb_becrux_rvb.lane_tests.set_running(l, 1, 1);
@@ -163,6 +166,26 @@ module tb_tests_reset;
 
     check(tb_becrux_rvb.axi.ar_count == 0 && tb_becrux_rvb.axi.aw_count == 0,
           "reset_alone: AXI transfers with no external stream enabled");
+    first_frame_after_reset();
+  endtask
+
+  // the microcode is kept, and the output FIFOs start empty whatever they held or had
+  // passed before the reset
+  task automatic first_frame_after_reset();
+    logic [23:0] coef [4];
+    coef = '{COEF_MINUS_ONE, 24'h0, 24'h0, 24'h0};
+    tb_becrux_rvb.model.reset_all(lanes);
+    tb_becrux_rvb.sample_out.clear();
+    tb_becrux_rvb.lane_tests.clear_plan();
+    for (int l = 0; l < lanes; l++)
+      tb_becrux_rvb.lane_tests.set_context(l, 0, 40, 2, 0, coef);
+    tb_becrux_rvb.align_frames();
+    tb_becrux_rvb.shorten_frame_zero(300);
+    for (int l = 0; l < lanes; l++)
+      tb_becrux_rvb.lane_tests.set_running(l, 1, 1);
+    tb_becrux_rvb.wait_frame(1, 400);
+    tb_becrux_rvb.lane_tests.model_frame(1);
+    tb_becrux_rvb.compare_outputs("reset_alone: first frame after the core resets", 1, 1);
   endtask
 
   // the core leaves reset on the second clk_core edge after the pin rises, and sees
@@ -362,6 +385,8 @@ module tb_tests_reset;
     tb_becrux_rvb.shorten_frame_zero(300);
     for (int l = 0; l < lanes; l++)
       tb_becrux_rvb.lane_tests.set_running(l, 1, 1);
+    tb_becrux_rvb.wait_frame(1, 200);
+    register_sweep();
     tb_becrux_rvb.wait_frame(1, 12600);
     tb_becrux_rvb.lane_tests.model_frame(1);
     tb_becrux_rvb.compare_outputs("reset_random: sum of every delay word", 1, 1);
@@ -371,6 +396,52 @@ module tb_tests_reset;
       tb_becrux_rvb.regs.expect_read(lane_reg(l, LANE_UNCORRECTABLE), 32'hFFFF, 0,
                                      $sformatf("reset_random: lane %0d uncorrectable errors", l));
     end
+
+    // LFO 1 phases in frame 2: the written phase replaces frame 1's advance, and an
+    // unwritten one advances by its rate, which is zero
+    tb_becrux_rvb.wait_frame(2, 100);
+    for (int l = 0; l < lanes; l++)
+      for (int k = 0; k < CONTEXTS; k++)
+        tb_becrux_rvb.regs.expect_read(context_reg(l, k, FIELD_LFO1), 32'hFFFF_FFFF,
+                                       (k % 2 == 0) ? {16'b0, sweep_phase(l, k)} : 32'h0,
+                                       $sformatf("reset_random: lane %0d context %0d LFO 1 phase in frame 2",
+                                                 l, k));
+    check(tb_becrux_rvb.frame_index_now() == 2 && tb_becrux_rvb.frame_cycle_now() < 23800,
+          "reset_random: phase reads ran into the end of frame 2");
+  endtask
+
+  function automatic logic [15:0] sweep_phase(int lane, int k);
+    return 16'(32'h9E37 * 32'(16 * lane + k + 1));
+  endfunction
+
+  // registers of every lane and stream while the scan runs in frame 1; the model is
+  // left out, because the scan uses no LFO
+  task automatic register_sweep();
+    logic [15:0] address;
+    logic [31:0] length;
+
+    // LFO 1 phase of the even contexts, in use from frame 2
+    for (int l = 0; l < lanes; l++)
+      for (int k = 0; k < CONTEXTS; k += 2)
+        tb_becrux_rvb.regs.write(context_reg(l, k, FIELD_LFO1), {16'b0, sweep_phase(l, k)});
+
+    // rates as reset, with the bits beyond each field reading zero
+    for (int l = 0; l < lanes; l++)
+      for (int k = 0; k < CONTEXTS; k++)
+        tb_becrux_rvb.regs.expect_read(context_reg(l, k, FIELD_LFO0 + 1), 32'hFFFF_FFFF, 0,
+                                       $sformatf("reset_random: lane %0d context %0d LFO 0 rate after the resets",
+                                                 l, k));
+
+    // stream lengths read back, with bits 3:0 zero
+    for (int g = 0; g < 8 * lanes; g++) begin
+      address = 16'hF000 + 16'(8 * g + 3);
+      length = {16'b0, 12'(32'h9E3 * 32'(g + 1)), 4'b0};
+      tb_becrux_rvb.regs.write(address, length | 32'hF);
+      tb_becrux_rvb.regs.expect_read(address, 32'hFFFF_FFFF, length,
+                                     $sformatf("reset_random: stream %0d length", g));
+    end
+    check(tb_becrux_rvb.frame_index_now() == 1 && tb_becrux_rvb.frame_cycle_now() < 23800,
+          "reset_random: register sweep ran into the end of frame 1");
   endtask
 
   // resets at their minimum length, alone and together, at random offsets, with
