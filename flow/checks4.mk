@@ -25,9 +25,9 @@ LANE_SYNTH_NETLIST ?= build/rvb_lane/synth/rvb_lane.v
 # release 2.0 is built on the kit update
 KIT_UPDATE_DIR := $(TECH_DIR)/eco
 
-.PHONY: checks4 flat-timing ir-sum vt-share4 withdrawn4 floorplan-check4 clock-slew4 equiv4
+.PHONY: checks4 flat-timing ir-sum vt-share4 withdrawn4 floorplan-check4 clock-slew4 equiv4 memory-pin-width4
 checks4: flat-timing ir-sum vt-share4 withdrawn4 floorplan-check4 clock-slew4 scan-shift4 reset-x4-rtl \
-	reset-x4-netlist equiv4
+	reset-x4-netlist equiv4 memory-pin-width4
 
 # flat timing of the engine: setup at SS, hold at FF, in both modes
 FLAT_MODES ?= func=constraints/becrux_rvb4_func.sdc shift=constraints/becrux_rvb4_shift.sdc
@@ -78,6 +78,15 @@ withdrawn4: $(TECH_DIR)/stamp
 	status=0; for netlist in $(LANE_LAYOUT_NETLIST) $(TOP4_LAYOUT_NETLIST); do \
 		$(PYTHON) scripts/check_withdrawn_cells.py --netlist $$netlist --withdrawn $(KIT_UPDATE_DIR)/banned.txt || status=1; \
 	done; exit $$status
+
+# The sign-off DRC counts rule M4.W.3 on the 96 nm M4 supply pins of the memories inside the
+# lanes, which have no drawn layout, and leaves the same shapes out where a memory is the
+# design's own macro. This check stands in for that rule on the top's GDS: every M4 shape of a
+# width that the rule forbids must lie on a memory's M4 pin.
+TOP4_GDS ?= build/becrux_rvb4/flow/final/becrux_rvb.gds
+MEMORY_LEFS := $(foreach macro,fakeram7_2048x39 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+memory-pin-width4:
+	$(KLAYOUT_PYTHON) scripts/check_memory_pin_width.py --gds $(TOP4_GDS) --lef $(MEMORY_LEFS)
 
 # floorplan and scan targets, clock slew and equivalence of each level, in that level's settings
 floorplan-check4:
