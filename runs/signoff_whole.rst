@@ -122,4 +122,6 @@ GDS), LVS beyond the traced metal and vias (the kit has no LVS deck), and
 glitch power. The macro timing views are typical only, so paths through the
 SRAMs are estimates.
 
-.. image:: layout.png
+The picture ``layout.png`` now shows the frozen block as rebuilt from the
+mended RTL (run record Read errors on any beat, rebuild-1), not this run's
+layout.

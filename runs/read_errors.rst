@@ -1,0 +1,87 @@
+Read errors on any beat: the line engine's mend, new layouts and sign-off
+=========================================================================
+
+The interface specification (section Stream table) sets a stream's status bit
+2 on an error response to a read of the stream, and 0x1C5 counts every R beat
+other than OKAY. The line engine took the stream's error from the beat that
+ends a fill, so an error on R beat 0, 1 or 2 was counted in 0x1C5 and the
+block was read again, but status bit 2 stayed 0. The line engine now keeps an
+error flag for each transaction ID, cleared when the ID is allocated and set
+by every beat of that ID that carries an error (commit 715532a). The line
+engine stands in the shared logic of every configuration: the released block
+of releases 1.0 and 1.1, and the hub of the four-lane top. The hardened lane
+holds none of it.
+
+Directed run (read-errors-1)
+----------------------------
+
+The bench run ``read_error_beats`` (test plan, section Bench runs) answers one
+beat of the first block read of each of lane 0's eight streams with an error:
+SLVERR on beats 0 to 3, DECERR on beats 0 and 2, EXOKAY on beats 1 and 3. It
+was built in the simulator from a copy of ``rtl``, ``tb`` and ``sim`` of
+commit 8ea9568, once with the bad input
+``tests/cases/bad_inputs/read_error_beats/last_beat_only.patch`` applied (the
+error of the last beat alone, as before the mend) and once without it, at two
+lanes and with ``BECRUX_RVB_LANES=4``, and run with ``+period_ns=0.868``::
+
+    before, 2 lanes  91990 checks, 6 failed, 72 register accesses, 15006 core cycles  BENCH FAIL
+    before, 4 lanes  94822 checks, 6 failed, 74 register accesses, 15472 core cycles  BENCH FAIL
+    after,  2 lanes  91990 checks, 0 failed, 72 register accesses, 15006 core cycles  BENCH PASS
+    after,  4 lanes  94822 checks, 0 failed, 74 register accesses, 15472 core cycles  BENCH PASS
+
+The six failures are status bit 2 of streams 0, 1, 2, 4, 5 and 6 (SLVERR on
+beats 0, 1 and 2, DECERR on beats 0 and 2, EXOKAY on beat 1), for example::
+
+    CHECK FAIL read_error_beats: stream 0 status bit 2, SLVERR on beat 0:
+    read f001 gave 00000000, expected 00000004 under mask 00000004
+
+The refetch of each block and the count of eight in 0x1C5 passed before the
+mend too. No other outcome of a transaction in the line engine is taken from
+the RLAST beat alone: the refetch reads ``entry_bad``, which every error beat
+sets, and the write side's outcome comes from its single B response.
+
+Layouts from the mended RTL (rebuild-1)
+---------------------------------------
+
+A clean clone of commit 8ea9568, with ``build`` linked to an empty folder,
+built every layout at the flow's four threads: ``make tech`` (49 s), ``make
+gds`` (release 1.0's frozen block, 8 min 4 s), ``make LEVEL=rvb_lane gds
+handoff`` (4 min 10 s), ``make LEVEL=becrux_rvb4 gds`` (7 min 26 s), ``make
+GRADE=1200 gds`` (11 min 20 s) and ``make eco kit-update-record`` (2 min 39 s).
+The flow's own timing of the final layouts, at SS for setup and FF for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup (ps)
+     - hold (ps)
+   * - frozen block (release 1.0)
+     - +66.2
+     - +9.7
+   * - kit-update ECO (release 1.0), repair constraints under the raised rules
+     - +55.3
+     - +10.2
+   * - 1.2 GHz grade (release 1.1)
+     - +49.6
+     - +10.2
+   * - four-lane top (release 2.0)
+     - +12.1
+     - +8.7
+
+The frozen block routed with no router violation. The kit-update ECO on it
+replaced no cell and added four buffers, two for slew and two for hold
+(``build/flow/eco/eco_record.txt``), against 568 on the earlier layout, and
+moved, resized or removed no frozen cell. The lane holds no part of the line
+engine. ``scripts/release_checksums.py
+--write`` recorded the new release files of 1.0 and 1.1 from this build
+(commit 8bc7a8f).
+
+``make final-picture`` drew the final layouts of this build:
+``runs/layout.png`` (frozen block), ``runs/layout_1200.png`` (1.2 GHz grade)
+and ``runs/layout_top4.png`` (four-lane top; the lanes are drawn as their
+abstracts).
+
+.. image:: layout.png
+
+.. image:: layout_top4.png
