@@ -20,7 +20,11 @@ have the same abstract and fit the same place in the chip. A chip built on the
 updated kit takes the ECO release.
 Both releases are part of release 1.0 (commit dbe9d68), and each passed the
 sign-off release run on its own layout (run record Frozen release and kit-update
-ECO, section Release 1.0).
+ECO, section Release 1.0). In that RTL a stream's status bit 2 is set only by an
+error response on the last R beat of a read; an error on an earlier beat is
+counted in 0x1C5 and the block is read again, but the bit stays 0. The mended
+RTL (commit 715532a) is laid out for releases 1.0 and 1.1 and not yet signed
+off as a whole (run record Read errors on any beat).
 
 Release 1.1 adds a 1.2 GHz speed grade of the same RTL, built on the updated
 kit (specification, section Speed grade). It keeps the outline, the pins and

@@ -85,3 +85,61 @@ abstracts).
 .. image:: layout.png
 
 .. image:: layout_top4.png
+
+Record runs
+-----------
+
+A release run compares its figures with ``runs/signoff.csv`` within 2% (a
+slack within 2% of the period), and the command refuses ``--record`` with
+``--release``. Each configuration's figures were therefore written first by a
+run of the figure checks with ``--record``, each with its own ``--out``.
+
+record-3, the frozen block, ``--only
+size,placement,routing,power,slack,constrained,exceptions,sdc,bench,goals
+--record -j 4`` (99 min, beside two other runs)::
+
+    PASS  bench        16 of 16 items passed, 2217 s
+            note: the runs took 81 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        39 of 39 items passed, 2943 s
+    PASS  power        5 of 5 items passed, 3485 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (release-2, RTL 9bd1a0c)
+     - record-3 (RTL 715532a)
+   * - setup WNS at SS
+     - +31.5 ps
+     - +72.4 ps
+   * - hold WNS at FF
+     - +9.6 ps
+     - +8.8 ps
+   * - power at TT
+     - 92.42 mW
+     - 92.19 mW
+   * - cell area
+     - 20,398.7 um2
+     - 20,241.4 um2
+   * - synthesized cells
+     - 99,948
+     - 99,796
+   * - wire length
+     - 1,059,040 um
+     - 1,016,970 um
+   * - timed endpoints
+     - 119,639
+     - 119,655
+
+Setup moved by 41 ps and wire length by 4%, beyond the record's 2%, so the
+earlier record would have failed the release run. The mend itself is a flag
+of one bit for each of four IDs; the rest follows from a new synthesis and
+placement of the whole block.
+
+The grade's and the ECO's record runs were started beside three other whole
+runs, and each was killed for memory (the kernel's log names the run's
+processes): the grade's twice, at all ten checks and at five with two jobs,
+and the ECO's once. A run of the grade's five checks whose figures move
+(size, placement, routing, slack, goals) at one job, record-grade-2, was then
+run beside two others.

@@ -335,3 +335,41 @@ otherwise. A dash means the figure does not exist at that stage.
      - 0
      - 9,747.4 (sign-off cell area)
      - Four-lane derivative
+   * - 715532a
+     - bench run ``read_error_beats`` before and after the line engine's mend,
+       two and four lanes (read-errors-1): fails before, passes after
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Read errors on any beat
+   * - 8ea9568
+     - every layout to GDS from the mended RTL in a clean clone (rebuild-1),
+       frozen block at the flow's final report
+     - +66.2
+     - -
+     - +9.7
+     - -
+     - 0
+     - -
+     - Read errors on any beat
+   * - 8ea9568
+     - frozen block, record run of the figure checks (record-3)
+     - +72.4
+     - 0
+     - +8.8
+     - none
+     - -
+     - 20,241.4 (sign-off cell area)
+     - Read errors on any beat
+   * - 8ea9568
+     - lane, whole sign-off run (lane-whole-4): SIGNOFF PASS
+     - +29.5
+     - 0
+     - +9.6
+     - none
+     - 0
+     - 7,236.9 (sign-off cell area)
+     - Read errors on any beat

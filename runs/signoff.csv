@@ -1,18 +1,18 @@
 name,figure,value
 becrux_rvb,bench_lane_slots_per_frame,24000
-becrux_rvb,cell_area_um2,20398.7
+becrux_rvb,cell_area_um2,20241.4
 becrux_rvb,core_area_um2,80447.2
 becrux_rvb,die_area_um2,122408
 becrux_rvb,excepted_endpoints,1493
 becrux_rvb,exceptions,33
-becrux_rvb,hold_slack_ns,0.009594
+becrux_rvb,hold_slack_ns,0.00876
 becrux_rvb,max_delays_ns,0.868
 becrux_rvb,period_ns,0.868
-becrux_rvb,power_mw,92.4169
-becrux_rvb,setup_slack_ns,0.031501
-becrux_rvb,synth_cells,99948
-becrux_rvb,timed_endpoints,119639
-becrux_rvb,wire_length_um,1.05904e+06
+becrux_rvb,power_mw,92.1851
+becrux_rvb,setup_slack_ns,0.072401
+becrux_rvb,synth_cells,99796
+becrux_rvb,timed_endpoints,119655
+becrux_rvb,wire_length_um,1.01697e+06
 becrux_rvb4,bench_lane_slots_per_frame,24000
 becrux_rvb4,cell_area_um2,9747.37
 becrux_rvb4,core_area_um2,258142
