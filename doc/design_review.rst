@@ -399,7 +399,9 @@ Run names are those of ``runs/runs.rst``.
      - major
      - ``runs/release_1.0.sha256`` holds the sha256 of the synthesized
        netlist, both final DEFs and both GDS (dates zeroed), written from a
-       clean build at CI's thread count before the first change.
+       clean build at CI's thread count. It was first written before the
+       grade's first change, and now holds the build of the mended RTL (run
+       record Read errors on any beat, rebuild-1).
        ``make release-checksums`` compares them.
      - CI on every landing; ``make release-checksums`` after the
        constraint, flow and pin changes (5 of 5 match)

@@ -837,7 +837,9 @@ two-lane runs never reach. Checks were added to ``reset_alone`` and
 ``reset_random`` for them. Each mutant below marked as caught was applied by
 hand to a copy of the RTL, and its run then failed at four lanes. Without the
 mutant the two runs pass at two and at four lanes. The sign-off command's
-mutation check has not been run again with these checks.
+mutation check has not ended with these checks: the top's run top-whole-2 had
+started 29 of its 50 mutants when its session ended (run record Read errors
+on any beat).
 
 .. list-table::
    :header-rows: 1

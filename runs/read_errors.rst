@@ -143,3 +143,81 @@ processes): the grade's twice, at all ten checks and at five with two jobs,
 and the ECO's once. A run of the grade's five checks whose figures move
 (size, placement, routing, slack, goals) at one job, record-grade-2, was then
 run beside two others.
+
+Lane (lane-whole-4)
+-------------------
+
+``signoff run signoff/rvb_lane.toml -j 4 --out build/rvb_lane/signoff/rvb_lane``
+(108 min 15 s, beside two and then three other runs)::
+
+    PASS  slack        36 of 36 items passed, 793 s
+    PASS  power        3 of 3 items passed, 3331 s
+    PASS  ir           2 of 2 items passed, 4167 s
+    PASS  gatesim      20 of 20 items passed, 5482 s
+    PASS  drc          3 of 3 items passed, 6088 s
+    PASS  mutants      2 of 2 items passed, 6482 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rvb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its report gives setup +29.461 ps, hold +9.602 ps, 41.389 mW, an IR drop of
+0.229%, 100% of lines, 98.95% of branches and mutants 90% and 85%, the
+figures of lane-whole-2.
+
+Frozen block's release run (release-3)
+--------------------------------------
+
+``signoff run signoff/becrux_rvb.toml --release -j 4`` on rebuild-1's layout,
+after record-3, beside the top's run and the record runs. When the session
+ended it had passed 24 checks and failed none::
+
+    PASS  equiv        6 of 6 items passed, 2173 s
+    PASS  slack        39 of 39 items passed, 2542 s
+    PASS  bench        16 of 16 items passed, 4386 s
+    PASS  power        5 of 5 items passed, 7879 s
+    PASS  ir           2 of 2 items passed, 8857 s
+    PASS  routing      6 of 6 items passed, 11963 s
+    PASS  gatesim      22 of 22 items passed, 12839 s
+
+DRC had judged 65 of 255 windows, the mutation check had started 9 of its 50
+mutants, and the record check had not run. The run did not end, so it gave no
+verdict.
+
+Four-lane top (top-whole-2)
+---------------------------
+
+``signoff run signoff/becrux_rvb4.toml -j 4 --record --out
+build/becrux_rvb4/signoff/becrux_rvb4``, started after lane-whole-4's PASS,
+with the pending list of commit 8ea9568. When the session ended it had passed
+22 checks::
+
+    FAIL  electrical   9 of 13 items passed, 2646 s
+          fail slew/func/SS: 10 pins over; worst _068224_/A 0.4821 ns (at most 0.32),
+          _051372_/A 0.4751 ns (at most 0.32)
+          fail slew/func/TT: 2 pins over; worst _068224_/A 0.3376 ns (at most 0.32)
+    PASS  slack        39 of 39 items passed, 2650 s
+    PASS  bench        17 of 17 items passed, 2792 s
+    OPEN  power        0 of 1 items passed, 4533 s
+          error run: power.macro_mw: fakeram7_2048x39 must be a macro of the layout,
+          with a power above zero
+    OPEN  ir           0 of 1 items passed, 4533 s
+          error run: power.macro_mw: fakeram7_2048x39 must be a macro of the layout,
+          with a power above zero
+    PASS  gatesim      24 of 24 items passed, 10016 s
+    PASS  rtl          6 of 6 items passed, 11685 s
+
+The run's timing reports read setup +67.8 ps at SS and hold +11.4 ps at FF in
+the functional mode (+484.5 ps and +11.4 ps in shift). The slew failures are
+reset nets: ``_013410_``, the output of an INVx1 at (199.2, 365.0) um, reaches
+three NOR2 gates at x = 76.2, 135.6 and 219.9 um along the same row, and the
+flow's own reports after global and detailed routing list six of the failing
+pins. The flow repairs slew at global route before its setup repair (580
+endpoints there), and its warning RSZ-9430 named ``_051372_``. No mend was
+tried. The power and drop checks still refuse the locked power figures that
+name the lanes' memories, with the command's version 1.6d as with the earlier
+one. DRC had judged 168 of its 527 windows and the mutation check had started
+29 of its 50 mutants; the levels and record checks had not run, and the run
+gave no verdict.
+
+Not run on the mended RTL: the record and release runs of the kit-update ECO
+and of the 1.2 GHz grade (see Record runs), the own release checks, the model
+check of the timing views, ``make checks4`` and CI.

@@ -373,3 +373,24 @@ otherwise. A dash means the figure does not exist at that stage.
      - 0
      - 7,236.9 (sign-off cell area)
      - Read errors on any beat
+   * - 8ea9568
+     - frozen block, release run (release-3): 24 checks passed, none failed;
+       DRC, mutants and record had not ended when the session ended
+     - -
+     - -
+     - -
+     - none
+     - -
+     - -
+     - Read errors on any beat
+   * - 8ea9568
+     - top, whole sign-off run (top-whole-2): electrical failed (slew at
+       reset nets), power and drop open; DRC, mutants, levels and record had
+       not ended when the session ended
+     - +67.8
+     - 0
+     - +11.4
+     - none
+     - -
+     - -
+     - Read errors on any beat

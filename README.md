@@ -49,10 +49,11 @@ layout was built again from the mended RTL in a clean clone of commit 8ea9568
 hold that build's netlists, final DEFs and GDS. The frozen block's record run
 record-3 passed every figure check that it ran (setup +72.4 ps at SS, hold +8.8
 ps at FF, 92.2 mW at TT, 0 router violations) and wrote its figures to
-`runs/signoff.csv`; its release run is release-3 (`--release -j 4`), which, when this status was written, had passed 22
-checks, none had failed, and the gate-level runs, routing, DRC, mutants and
-the record check were still running; the release is therefore not signed off
-on the mended RTL. The record and release
+`runs/signoff.csv`; its release run is release-3 (`--release -j 4`), which had passed 24 checks, the gate-level runs
+(22 of 22) and routing among them, with none failed, when the session that ran
+it ended: DRC had judged 65 of its 255 windows and the mutation check had started 9
+of its 50 mutants, and the record check had not run. Release 1.0 is therefore
+not signed off on the mended RTL. The record and release
 runs of the kit-update ECO and of the grade have not run to the end: each
 record run started beside three other whole runs was killed for memory, and
 the grade's run of its five moving figure checks, record-grade-2, had passed size, placement and slack and was still routing.
@@ -67,13 +68,15 @@ the mended RTL (rebuild-1). The lane (`make LEVEL=rvb_lane`, 32,784
 synthesized cells, 107.73 x 343.44 um) holds no part of the line engine; its
 whole run lane-whole-4 ended in **SIGNOFF PASS** (28 passed: setup +29.5 ps at
 SS, hold +9.6 ps at FF, 41.4 mW at TT, IR drop 0.23%, lines 100%, branches
-98.95%, mutants 27 of 30 and 17 of 20). The top (`make LEVEL=becrux_rvb4`) is in its
+98.95%, mutants 27 of 30 and 17 of 20). The top (`make LEVEL=becrux_rvb4`) had its
 second whole run, top-whole-2, with `--record`: lock, size, structure, design, placement,
 grid, equivalence, crossings, LVS, timing (setup +67.8 ps at SS and hold +11.4
 ps at FF in the functional mode, from the run's own timing reports), corners,
 bench (17 runs), macros, coverage, clocks, constraints, exceptions, SDC,
-routing and the gate-level runs (24 of 24) passed; electrical failed on the slew
-of reset nets (listed below); power and drop stay open. Its mutants, DRC and levels checks were still running when this status was written.
+routing, the gate-level runs (24 of 24) and the RTL check passed; electrical failed on the slew
+of reset nets (listed below); power and drop stay open. When the session that ran it ended, DRC had judged 168 of its 527 windows and
+the mutation check had started 29 of its 50 mutants; the levels and record checks
+had not run, and no figure was recorded.
 
 Open in release 2.0, each in `signoff/pending`: the top's starting utilization
 (55.1% against 62%, which four lanes in the base cannot reach); the top's slew
@@ -85,7 +88,7 @@ counts rule M4.W.3 on the memories' M4 supply pins inside the lanes (a 'tool:'
 row; `make memory-pin-width4` stands in and finds every such edge on a memory
 pin); and the top's mutation check, which caught 25 of 30
 in top-whole-1 (26 needed); four of the five survivors now fail the bench when
-applied by hand (test plan, section Four-lane derivative), and the top's mutation check has not yet ended with those checks.
+applied by hand (test plan, section Four-lane derivative), and the top's mutation check did not end with those checks (top-whole-2).
 
 Known weaknesses: SRAM timing, power and IR rest on typical-only views and the
 specification's estimates; DRC runs on sampled windows only; with the macros'
