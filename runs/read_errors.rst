@@ -141,8 +141,20 @@ The grade's and the ECO's record runs were started beside three other whole
 runs, and each was killed for memory (the kernel's log names the run's
 processes): the grade's twice, at all ten checks and at five with two jobs,
 and the ECO's once. A run of the grade's five checks whose figures move
-(size, placement, routing, slack, goals) at one job, record-grade-2, was then
-run beside two others.
+(size, placement, routing, slack, goals) at one job, record-grade-2, then ran
+beside two others (139 min)::
+
+    PASS  slack        39 of 39 items passed, 5298 s
+    PASS  routing      6 of 6 items passed, 8361 s
+    ERROR goals        1 of 2 items passed, 0 s
+    N/A   record       8 figures were written to runs/signoff.csv, not compared
+
+It gave setup +52.3 ps at SS (+61.9 ps before), hold +7.7 ps at FF (+8.9 ps),
+cell area 20,436.1 um2 (20,531), 99,981 synthesized cells (100,441) and a wire
+length of 1,015,670 um (1,055,570, 3.8% more). The goals item failed because
+the bench, which gives one of the goal's figures, was not in the run; the
+grade's power, endpoint and bench rows in ``runs/signoff.csv`` are still those
+of its earlier record. The ECO's record run was not run again.
 
 Lane (lane-whole-4)
 -------------------

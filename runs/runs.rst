@@ -394,3 +394,13 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - -
      - Read errors on any beat
+   * - 8ea9568
+     - 1.2 GHz grade, record run of size, placement, routing, slack and goals
+       (record-grade-2); goals failed without the bench
+     - +52.3
+     - 0
+     - +7.7
+     - none
+     - -
+     - 20,436.1 (sign-off cell area)
+     - Read errors on any beat

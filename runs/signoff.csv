@@ -27,19 +27,19 @@ becrux_rvb4,synth_cells,49406
 becrux_rvb4,timed_endpoints,52637
 becrux_rvb4,wire_length_um,773174
 becrux_rvb_1200,bench_lane_slots_per_frame,24000
-becrux_rvb_1200,cell_area_um2,20531
+becrux_rvb_1200,cell_area_um2,20436.1
 becrux_rvb_1200,core_area_um2,80447.2
 becrux_rvb_1200,die_area_um2,122408
 becrux_rvb_1200,excepted_endpoints,1493
 becrux_rvb_1200,exceptions,33
-becrux_rvb_1200,hold_slack_ns,0.008879
+becrux_rvb_1200,hold_slack_ns,0.007662
 becrux_rvb_1200,max_delays_ns,0.833
 becrux_rvb_1200,period_ns,0.833
 becrux_rvb_1200,power_mw,96.6893
-becrux_rvb_1200,setup_slack_ns,0.061888
-becrux_rvb_1200,synth_cells,100441
+becrux_rvb_1200,setup_slack_ns,0.052315
+becrux_rvb_1200,synth_cells,99981
 becrux_rvb_1200,timed_endpoints,119639
-becrux_rvb_1200,wire_length_um,1.05557e+06
+becrux_rvb_1200,wire_length_um,1.01567e+06
 becrux_rvb_eco,bench_lane_slots_per_frame,24000
 becrux_rvb_eco,cell_area_um2,20456.7
 becrux_rvb_eco,core_area_um2,80447.2

@@ -56,7 +56,11 @@ of its 50 mutants, and the record check had not run. Release 1.0 is therefore
 not signed off on the mended RTL. The record and release
 runs of the kit-update ECO and of the grade have not run to the end: each
 record run started beside three other whole runs was killed for memory, and
-the grade's run of its five moving figure checks, record-grade-2, had passed size, placement and slack and was still routing.
+the grade's run of its five moving figure checks, record-grade-2, wrote
+eight figures (setup +52.3 ps at SS, hold +7.7 ps at FF, wire length 1,015,670
+um against 1,055,570 before); its goals item failed because the bench, which
+gives one of the goal's figures, was left out of that run. No release run of
+the ECO or the grade has run.
 
 The kit-update ECO is the script `flow/eco.tcl`, which runs on whatever frozen
 layout the flow builds; on the new frozen layout it added four buffers and
