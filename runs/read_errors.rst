@@ -151,7 +151,7 @@ beside two others (139 min)::
 
 It gave setup +52.3 ps at SS (+61.9 ps before), hold +7.7 ps at FF (+8.9 ps),
 cell area 20,436.1 um2 (20,531), 99,981 synthesized cells (100,441) and a wire
-length of 1,015,670 um (1,055,570, 3.8% more). The goals item failed because
+length of 1,015,670 um (1,055,570, so 3.8% shorter). The goals item failed because
 the bench, which gives one of the goal's figures, was not in the run; the
 grade's power, endpoint and bench rows in ``runs/signoff.csv`` are still those
 of its earlier record. The ECO's record run was not run again.
