@@ -62,6 +62,7 @@ STAGE_SCRIPT_floorplan := flow/top4/floorplan.tcl
 STAGE_SCRIPT_pdn := flow/top4/pdn.tcl
 STAGE_SCRIPT_pins := flow/top4/pins.tcl
 STAGE_SCRIPT_cts := flow/top4/cts.tcl
+STAGE_SCRIPT_global_route := flow/top4/global_route.tcl
 # tree buffers whose nets reach farther get the stronger buffer (clock slew at the typical corner)
 export CLOCK_LONG_WIRE := 60
 export CLOCK_STRONG_BUFFER := BUFx16f
