@@ -97,7 +97,9 @@ def main():
     marked = db.Edges()
     for width in range(2 * MIN_WIDTH_NM, MAX_WIDTH_NM + 1, 2 * MIN_WIDTH_NM):
         marked += edges.with_length(int(round(width / 1000 / layout.dbu)), False)
-    stray = marked.outside_part(pins)
+    # An edge that lies on a pin's outline is on the pin: the parts outside the pins keep such
+    # edges, so they are taken off by an edge boolean with the outline.
+    stray = marked.outside_part(pins) - pins.edges()
     print(f"M4 edges of an even multiple of {MIN_WIDTH_NM} nm: {marked.count()}, "
           f"on memory pins: {marked.count() - stray.count()}, elsewhere: {stray.count()}")
     for edge in list(stray.each())[:args.show]:
