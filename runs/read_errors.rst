@@ -154,7 +154,23 @@ cell area 20,436.1 um2 (20,531), 99,981 synthesized cells (100,441) and a wire
 length of 1,015,670 um (1,055,570, so 3.8% shorter). The goals item failed because
 the bench, which gives one of the goal's figures, was not in the run; the
 grade's power, endpoint and bench rows in ``runs/signoff.csv`` are still those
-of its earlier record. The ECO's record run was not run again.
+of its earlier record.
+
+The ECO's record run, record-eco-2, ran its figure checks without the bench
+(``--only size,placement,routing,power,slack,constrained,exceptions,sdc,goals
+--record -j 4 --out build/signoff/record_eco``, 95 min, beside the frozen
+block's and the grade's release runs)::
+
+    PASS  slack        39 of 39 items passed, 2162 s
+    PASS  routing      6 of 6 items passed, 3648 s
+    PASS  power        5 of 5 items passed, 4331 s
+    ERROR goals        1 of 2 items passed, 0 s
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+
+It gave setup +63.6 ps at SS (+18.8 ps in the earlier record), hold +9.0 ps at
+FF (+9.9 ps), 92.54 mW at TT (92.80), cell area 20,241.7 um2 and a wire length
+of 1,016,970 um (1,061,580). As in record-grade-2, goals failed only for want
+of the bench's figure, and the ECO's bench row is that of its earlier record.
 
 Lane (lane-whole-4)
 -------------------
@@ -230,6 +246,79 @@ one. DRC had judged 168 of its 527 windows and the mutation check had started
 29 of its 50 mutants; the levels and record checks had not run, and the run
 gave no verdict.
 
-Not run on the mended RTL: the record and release runs of the kit-update ECO
-and of the 1.2 GHz grade (see Record runs), the own release checks, the model
-check of the timing views, ``make checks4`` and CI.
+Four-lane top's reset nets (rebuild-2, top-elec-1)
+--------------------------------------------------
+
+The nets that top-whole-2 failed carry the reset synchronizers' bypass, which
+``test_mode`` drives. The functional constraints hold ``test_mode`` at 0, and
+the released global route frees only ``scan_en`` for its repairs, so its slew
+repair never saw these nets. In a scratch session on the top's shift_repair
+database, the released stage with ``test_mode`` also free gave the same ten
+pins over the limit before repair (worst 513 ps). Freed for the whole stage,
+the setup repair chased the bypass as a functional path (setup -1.7 ns at
+global route); freed around ``repair_design`` alone, as the placement repair
+does, the stage ended with no slew, capacitance or fanout violator, setup
++28.0 ps and hold +10.2 ps. That is the top's own global route,
+``flow/top4/global_route.tcl`` (commit a075aee); the released stage is
+unchanged, so the frozen layouts do not move.
+
+The clone's build made the top again with ``make LEVEL=becrux_rvb4 gds``
+(rebuild-2: floorplan to GDS, about 16 min beside three sign-off runs). The
+flow's final report gives setup +13.4 ps at SS and hold +6.5 ps at FF (+12.1 and
++8.7 in rebuild-1), and its electrical report lists no violator.
+``signoff run signoff/becrux_rvb4.toml --only electrical -j 2 --out
+build/becrux_rvb4/signoff_elec`` (top-elec-1, 23 min)::
+
+    FAIL  electrical   13 of 14 items passed, 1399 s
+          fail pending/*: nothing fails under the pending row becrux_rvb4:electrical: remove the row
+
+Slew and capacitance pass at SS, TT and FF in both modes (worst slew 224.7 ps
+at SS, ``rebuffer1854/A``, against 320 ps), so the row was removed (commit
+1cde814). ``runs/layout_top4.png`` is redrawn from rebuild-2.
+
+Own checks of release 2.0 (checks4-1)
+-------------------------------------
+
+``make -k -f Makefile -f flow/checks4.mk checks4
+TOP4_SIGNOFF=build/becrux_rvb4/signoff_elec FLAT_JOBS=1``, which reads the
+top's netlist, DEF and extracted parasitics from top-elec-1 and the lane's
+from lane-whole-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, both levels (four copies of the lane)
+     - pass: func setup +23.3 ps at SS, hold +6.3 ps at FF; shift setup
+       +484.3 ps, hold +6.3 ps
+   * - SLVT share
+     - pass: 7.06% of standard cells
+   * - withdrawn cells
+     - pass at both levels
+   * - clock slew
+     - pass: lane 45.9 ps at TT (55.3 ps at SS), top 54.4 ps at TT (69.5 ps
+       at SS, no limit there)
+   * - scan shift, 76 chains
+     - pass, 865 shifts
+   * - reset to X, RTL and netlist
+     - pass, 5,556 checks each
+   * - equivalence of each level's routed netlist with its RTL
+     - equivalent at both levels
+   * - floorplan
+     - fails starting utilization only (0.5511 against 0.62, listed)
+   * - drop of both levels per rail
+     - fails: the top's run holds no drop (listed)
+   * - memory pin width
+     - failed: 1,846 edges "elsewhere"; see below
+
+The memory pin width check marked the east edges of VIA45 covers that lie
+inside a memory's supply pin and end flush with it (lane x = 54.612 um, bank 4
+of the delay memory, 434 in each lane, and 110 on the line cache's bank 3),
+because KLayout's ``outside_part`` keeps edges on the region's outline. The
+check now takes the pins' outline off (commit ee4e7e9), and its bad input
+gained a flush shape, which failed before and passes now, and an overhanging
+one, which fails. Run again on rebuild-2's top GDS: 225,552 marked edges, all
+on memory pins; on the lane's GDS, 52,884, all on memory pins.
+
+Not run on the mended RTL: CI.
