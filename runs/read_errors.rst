@@ -321,4 +321,62 @@ gained a flush shape, which failed before and passes now, and an overhanging
 one, which fails. Run again on rebuild-2's top GDS: 225,552 marked edges, all
 on memory pins; on the lane's GDS, 52,884, all on memory pins.
 
+Own release checks and model check (own-checks-1)
+-------------------------------------------------
+
+In the clone's build of rebuild-1, one call after another: ``make -k
+release-checks``, ``make -k eco-check``, ``make -k scan-shift
+SCAN_DEF=build/flow/eco/becrux_rvb.def SIM_OUT=build/sim_eco``, ``make -k
+GRADE=1200 release-checks withdrawn`` (10 min in all), then ``make model-check
+MODEL_CHECK_RELEASES="frozen eco 1200" MODEL_CHECK_JOBS=1``. Every target
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - frozen block
+     - kit-update ECO
+     - 1.2 GHz grade
+   * - floorplan
+     - pass, starting utilization 0.6199
+     - (frozen check: macros and grid as frozen)
+     - pass, placed utilization 0.649
+   * - SLVT share
+     - 5.39%
+     - 5.39%
+     - 13.56%
+   * - route check
+     - 0 router violations, setup +66.3 ps, hold +9.7 ps
+     - -
+     - 0 router violations, setup +49.8 ps, hold +10.2 ps
+   * - power grid
+     - as frozen, 372,462 segments
+     - as frozen
+     - as frozen
+   * - clock slew at TT (limit 60 ps)
+     - 44.2 ps
+     - 48.1 ps, raised capacitance
+     - 50.9 ps
+   * - reset to X, RTL and netlist
+     - pass, 5,556 checks
+     - -
+     - pass, 5,556 checks
+   * - equivalence, routed netlist against RTL
+     - equivalent
+     - -
+     - equivalent
+   * - withdrawn cells
+     - -
+     - none of 12 in 118,773 instances
+     - none
+   * - scan shift, 36 chains
+     - pass, 907 shifts
+     - pass, 907 shifts
+     - pass, 907 shifts
+   * - timing views against flat timing, SS, TT and FF (bound 4 ps)
+     - pass
+     - pass
+     - pass
+
 Not run on the mended RTL: CI.
