@@ -404,3 +404,52 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - 20,436.1 (sign-off cell area)
      - Read errors on any beat
+   * - 3e9e00d
+     - kit-update ECO, record run of its figure checks without the bench
+       (record-eco-2); goals failed without the bench
+     - +63.6
+     - 0
+     - +9.0
+     - none
+     - -
+     - 20,241.7 (sign-off cell area)
+     - Read errors on any beat
+   * - a075aee
+     - top laid out again with its own global route (rebuild-2), flow's final
+       report
+     - +13.4
+     - 0
+     - +6.5
+     - none
+     - 0 router violations
+     - -
+     - Read errors on any beat
+   * - a075aee
+     - top, sign-off electrical check alone (top-elec-1): every corner and
+       mode passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Read errors on any beat
+   * - 1cde814
+     - both levels, own checks (checks4-1), flat timing with four lanes
+     - +23.3
+     - 0
+     - +6.3
+     - -
+     - -
+     - -
+     - Read errors on any beat
+   * - 3e9e00d
+     - frozen block, ECO and grade, own release checks and model check
+       (own-checks-1), all pass
+     - +66.3 (frozen route check)
+     - -
+     - +9.7
+     - -
+     - 0 router violations
+     - -
+     - Read errors on any beat

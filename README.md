@@ -46,21 +46,19 @@ on it yet.** Until they are, the last signed-off commits are dbe9d68 (release
 1.0) and f7dcd54 (release 1.1), whose RTL carries the defect above. Every
 layout was built again from the mended RTL in a clean clone of commit 8ea9568
 (rebuild-1), and `runs/release_1.0.sha256` and `runs/release_1.1.sha256` now
-hold that build's netlists, final DEFs and GDS. The frozen block's record run
-record-3 passed every figure check that it ran (setup +72.4 ps at SS, hold +8.8
-ps at FF, 92.2 mW at TT, 0 router violations) and wrote its figures to
-`runs/signoff.csv`; its release run is release-3 (`--release -j 4`), which had passed 24 checks, the gate-level runs
-(22 of 22) and routing among them, with none failed, when the session that ran
-it ended: DRC had judged 65 of its 255 windows and the mutation check had started 9
-of its 50 mutants, and the record check had not run. Release 1.0 is therefore
-not signed off on the mended RTL. The record and release
-runs of the kit-update ECO and of the grade have not run to the end: each
-record run started beside three other whole runs was killed for memory, and
-the grade's run of its five moving figure checks, record-grade-2, wrote
-eight figures (setup +52.3 ps at SS, hold +7.7 ps at FF, wire length 1,015,670
-um against 1,055,570 before); its goals item failed because the bench, which
-gives one of the goal's figures, was left out of that run. No release run of
-the ECO or the grade has run.
+hold that build's netlists, final DEFs and GDS. The record runs record-3
+(frozen block: setup +72.4 ps at SS, hold +8.8 ps at FF, 92.2 mW at TT),
+record-eco-2 (kit-update ECO: +63.6 ps, +9.0 ps, 92.5 mW) and record-grade-2
+(1.2 GHz grade: +52.3 ps, +7.7 ps) wrote their figures to `runs/signoff.csv`.
+The own release checks and the model check of the timing views passed on all
+three layouts (own-checks-1). The frozen block's release run release-4
+(`--release -j 4`) is the one whole release run of this record that was not
+stopped or killed; its result is in the run record Read errors on any beat. The
+grade's release run was killed by the kernel for memory after its grid check,
+and the ECO's was stopped by its process ID two checks in, since at the DRC
+check's pace (about two minutes a window when alone, 255 windows, beside the
+bench runs in the same job slots) neither could end within the session. No
+release run of the ECO or the grade has run to the end on the mended RTL.
 
 The kit-update ECO is the script `flow/eco.tcl`, which runs on whatever frozen
 layout the flow builds; on the new frozen layout it added four buffers and
@@ -68,31 +66,34 @@ changed no frozen cell. No ECO or metal change of an earlier layout is left
 over, so no script of that kind stands in the tree.
 
 **Release 2.0 (four-lane derivative) is open.** Both levels were laid out from
-the mended RTL (rebuild-1). The lane (`make LEVEL=rvb_lane`, 32,784
-synthesized cells, 107.73 x 343.44 um) holds no part of the line engine; its
-whole run lane-whole-4 ended in **SIGNOFF PASS** (28 passed: setup +29.5 ps at
-SS, hold +9.6 ps at FF, 41.4 mW at TT, IR drop 0.23%, lines 100%, branches
-98.95%, mutants 27 of 30 and 17 of 20). The top (`make LEVEL=becrux_rvb4`) had its
-second whole run, top-whole-2, with `--record`: lock, size, structure, design, placement,
-grid, equivalence, crossings, LVS, timing (setup +67.8 ps at SS and hold +11.4
-ps at FF in the functional mode, from the run's own timing reports), corners,
-bench (17 runs), macros, coverage, clocks, constraints, exceptions, SDC,
-routing, the gate-level runs (24 of 24) and the RTL check passed; electrical failed on the slew
-of reset nets (listed below); power and drop stay open. When the session that ran it ended, DRC had judged 168 of its 527 windows and
-the mutation check had started 29 of its 50 mutants; the levels and record checks
-had not run, and no figure was recorded.
+the mended RTL. The lane (`make LEVEL=rvb_lane`, 32,784 synthesized cells,
+107.73 x 343.44 um, rebuild-1) holds no part of the line engine; its whole run
+lane-whole-4 ended in **SIGNOFF PASS** (28 passed: setup +29.5 ps at SS, hold
++9.6 ps at FF, 41.4 mW at TT, IR drop 0.23%, lines 100%, branches 98.95%,
+mutants 27 of 30 and 17 of 20). The top's whole run top-whole-2, on rebuild-1,
+failed electrical on the slew of reset nets that `test_mode` drives, which the
+released global route left unrepaired because the functional constraints hold
+`test_mode` at 0. The top now has a global route of its own that frees it
+around the slew repair (`flow/top4/global_route.tcl`), and was laid out again
+(rebuild-2: flow setup +13.4 ps at SS, hold +6.5 ps at FF). Its electrical
+check then passed at every corner and mode (top-elec-1, worst slew 224.7 ps
+against 320), and the own checks across both levels passed except the two
+listed below (checks4-1: flat setup +23.3 ps at SS and hold +6.3 ps at FF with
+four copies of the lane, clock slew 54.4 ps at TT, scan shift through 76
+chains, both levels' routed netlists equivalent to the RTL, every M4 edge of
+the width that M4.W.3 forbids on a memory pin). No whole run of the top has run
+on rebuild-2.
 
 Open in release 2.0, each in `signoff/pending`: the top's starting utilization
-(55.1% against 62%, which four lanes in the base cannot reach); the top's slew
-at 10 pins of reset nets (found in top-whole-2, not yet mended); the top's power
+(55.1% against 62%, which four lanes in the base cannot reach); the top's power
 and drop, and so the sum of both levels' drops, which the command does not
 measure because the locked power figures name memories inside the hardened
 lanes (a 'tool:' row; no own check stands in); the top's DRC, where the command
 counts rule M4.W.3 on the memories' M4 supply pins inside the lanes (a 'tool:'
-row; `make memory-pin-width4` stands in and finds every such edge on a memory
-pin); and the top's mutation check, which caught 25 of 30
-in top-whole-1 (26 needed); four of the five survivors now fail the bench when
-applied by hand (test plan, section Four-lane derivative), and the top's mutation check did not end with those checks (top-whole-2).
+row; `make memory-pin-width4` stands in); and the top's mutation check, which
+caught 25 of 30 in top-whole-1 (26 needed); four of the five survivors now fail
+the bench when applied by hand (test plan, section Four-lane derivative), and
+the top's mutation check has not ended with those checks.
 
 Known weaknesses: SRAM timing, power and IR rest on typical-only views and the
 specification's estimates; DRC runs on sampled windows only; with the macros'
@@ -104,24 +105,26 @@ four lanes in top-whole-2), and the cause was not looked into; a delay written
 while a stream runs may give a tap a sample a multiple of 64 samples away for 31
 frames, which the interface specification states as free, and no bench run
 aims at it; at four lanes a full output FIFO drops a push in the cycle of the
-hub's pop, where release 1.0 keeps it, and no bench run aims at it; the flat
-hold margin across both levels was 5.0 ps on the earlier layouts and was not
-measured on the new ones; mutant 91 at the top is catchable and has no check;
-whole sign-off runs use 9 to 16 GB each, and a fourth run beside three others
-was killed for memory three times in the runs of this record; the combined
-`make signoff` has not run in one call on the mended RTL; CI (`.ci/run`) has
-not run on the commits that move the checksums. The limits in the integration
+hub's pop, where release 1.0 keeps it, and no bench run aims at it; flat
+timing across both levels keeps +6.3 ps of hold slack (checks4-1), against
++9.6 ps in the lane's own run, a thin margin; mutant 91 at the top is catchable and has no check;
+whole sign-off runs use 10 to 23 GB each, and runs were killed for memory
+four times in the runs of this record, once with only two whole runs beside
+the top's layout; a whole release run takes more than five hours at four jobs,
+most of it in the DRC check's 255 windows; the combined `make signoff` has not
+run in one call on the mended RTL; CI (`.ci/run`) has not been run by hand on
+the commits that move the checksums. The limits in the integration
 notes (section Known limits) stand. Figures below name the run that made them.
 
 The columns of releases 1.0 and 1.1 give the runs of the signed-off commits
 dbe9d68 and f7dcd54 (RTL 9bd1a0c). The layouts of the mended RTL and their
 runs so far are in the run record Read errors on any beat; the four-lane
-column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) except where a cell names top-whole-2 or a later commit.
+column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) except where a cell names a later run.
 
 | target | specification | frozen release (1.0) | kit-update ECO (1.0) | 1.2 GHz grade (1.1) | four-lane derivative (2.0, open) |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +31.5 ps at 0.868 ns, worst path into an SRAM (typical-only view) (release-2) | +18.8 ps at 0.868 ns with the raised capacitance, between two SRAMs (eco-release-1) | +61.9 ps at 0.833 ns with the raised capacitance, between two microcode SRAMs (typical-only view) (grade-release-1) | lane +29.5 ps (lane-whole-4), top +67.8 ps (top-whole-2) at 0.868 ns; flat +8.2 ps on the earlier layouts (`make flat-timing`) |
-| hold at FF, 8 ps uncertainty | met | +9.6 ps, func and shift (release-2) | +9.9 ps, func and shift (eco-release-1) | +8.9 ps, func and shift (grade-release-1) | lane +9.6 ps (lane-whole-4), top +11.4 ps (top-whole-2), flat +5.0 ps on the earlier layouts, func and shift |
+| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +31.5 ps at 0.868 ns, worst path into an SRAM (typical-only view) (release-2) | +18.8 ps at 0.868 ns with the raised capacitance, between two SRAMs (eco-release-1) | +61.9 ps at 0.833 ns with the raised capacitance, between two microcode SRAMs (typical-only view) (grade-release-1) | lane +29.5 ps (lane-whole-4), top +67.8 ps on rebuild-1 (top-whole-2) at 0.868 ns; flat +23.3 ps with rebuild-2's top (`make flat-timing`, checks4-1) |
+| hold at FF, 8 ps uncertainty | met | +9.6 ps, func and shift (release-2) | +9.9 ps, func and shift (eco-release-1) | +8.9 ps, func and shift (grade-release-1) | lane +9.6 ps (lane-whole-4), top +11.4 ps on rebuild-1 (top-whole-2), flat +6.3 ps with rebuild-2's top (checks4-1), func and shift |
 | fabric and register clocks | 1.0 and 5.0 ns | met, in the WNS above (release-2) | met, in the WNS above (eco-release-1) | met, in the WNS above (grade-release-1) | met, in the top's WNS (top-whole-1) |
 | crossing bound | one core period | 0.868 ns, met (release-2) | met (eco-release-1) | 0.833 ns, met (grade-release-1) | 0.868 ns, met (top-whole-1) |
 | throughput | 24,000 slots a lane a frame | 24,000 at 48 kHz (`bench_lane_slots_per_frame`, release-2) | 24,000 (eco-release-1) | 24,000 at 50 kHz, bench at 0.833 ns (grade-release-1) | 24,000 in every lane (`bench_lane_slots_per_frame`, engine bench at four lanes and lane bench, lane-whole-4, top-whole-1) |
@@ -131,10 +134,10 @@ column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) e
 | outline | L, notch 40% x 35% at the northeast, 62% starting utilization | box 304.884 x 401.490 um, notch corner (182.952, 261.090) um, die-area goal 122,409 um2 met, starting utilization 62.0% (floorplan check) | as frozen (frozen check) | as frozen (frozen check, grade-release-1); starting utilization 62.01% recorded (floorplan check) | L, box 461.97 x 559.98 um, notch corner (277.18, 363.96) um; starting utilization 55.1% against 62%, missed (floorplan check, listed) |
 | pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | as frozen, with pin order (frozen check) | as frozen, with pin order and ports (frozen check, grade-release-1) | met at the top (floorplan check); the lane's on its north edge |
 | layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-2) | 0 router violations (eco-release-1) | 0 router violations (grade-release-1) | 0 router violations at both levels |
-| SLVT share | at most 28% of cells | 4.54% of the final layout (own check at 7acb40f; 5.04% was the placed design's) | 4.84% (own check) | 8.49% of the final layout (own check, `make signoff`, grade-release-1) | 7.10% of every instance, each lane counted four times (own check) |
+| SLVT share | at most 28% of cells | 4.54% of the final layout (own check at 7acb40f; 5.04% was the placed design's) | 4.84% (own check) | 8.49% of the final layout (own check, `make signoff`, grade-release-1) | 7.06% of standard cells, each lane counted four times (own check, checks4-1) |
 | static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points (release-2) | 0.37% VDD, 0.49% VSS (eco-release-1) | 0.42% VDD, 0.52% VSS (grade-release-1) | lane 0.16% VDD, 0.23% VSS (lane-whole-4); the top's drop and the sum per rail not measured (top-rerun-1, listed) |
 | power | reported | 92.4 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-2) | 92.8 mW, 64.3 mW of it the SRAM estimates (eco-release-1) | 96.7 mW, 67.0 mW of it the SRAM estimates at 1.2 GHz (grade-release-1) | lane 41.4 mW at TT on its workload, 27.2 mW of it the SRAM estimates (lane-whole-4); the top's not measured (top-rerun-1, listed) |
-| clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) | 52.6 ps (own check, raised capacitance, `make signoff`, grade-release-1) | lane 55.3 ps; top 54.7 ps at TT (own check on the top built at commit f55eada from the mended RTL; not run on rebuild-1) |
+| clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) | 52.6 ps (own check, raised capacitance, `make signoff`, grade-release-1) | lane 45.9 ps, top 54.4 ps at TT (own check, checks4-1, on rebuild-1's lane and rebuild-2's top) |
 | full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist | 28,719 flops in 36 chains; passes on the final netlist (`make signoff`, grade-release-1) | 76 chains (24 hub, 13 per lane of 800 flops); shift simulation through all with four copies of the lane netlist passes |
 | macros, power grid and supply pins | as frozen after the ECO | recorded | as frozen (own checks) | macros in their 1.0 places; grid and supply pins as frozen (own check, `make signoff`, grade-release-1) | no ECO; the top's M8 straps meet each lane's M7 pins at 4 + 10 i um |
 | equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) | equivalent (sign-off equiv and rtl checks, grade-release-1; own check, `make signoff`, grade-release-1) | both levels' routed netlists equivalent (own check; sign-off equiv at both levels) |
