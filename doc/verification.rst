@@ -836,10 +836,11 @@ survivors sit in lanes 2 and 3, stream 27 or contexts 7 to 9, which the
 two-lane runs never reach. Checks were added to ``reset_alone`` and
 ``reset_random`` for them. Each mutant below marked as caught was applied by
 hand to a copy of the RTL, and its run then failed at four lanes. Without the
-mutant the two runs pass at two and at four lanes. The sign-off command's
-mutation check has not ended with these checks: the top's run top-whole-2 had
-started 29 of its 50 mutants when its session ended (run record Read errors
-on any beat).
+mutant the two runs pass at two and at four lanes. With these checks, the
+sign-off command's mutation check on the top of rebuild-2 (top-mut-1, run
+alone) caught 29 of 30 over all modules and 15 of 20 in control logic, one
+more proved equivalent; the survivors are 28 over all modules and 91, 93, 97,
+105 and 109 in control logic (run record Read errors on any beat).
 
 .. list-table::
    :header-rows: 1

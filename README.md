@@ -88,12 +88,11 @@ Open in release 2.0, each in `signoff/pending`: the top's starting utilization
 (55.1% against 62%, which four lanes in the base cannot reach); the top's power
 and drop, and so the sum of both levels' drops, which the command does not
 measure because the locked power figures name memories inside the hardened
-lanes (a 'tool:' row; no own check stands in); the top's DRC, where the command
+lanes (a 'tool:' row; no own check stands in); and the top's DRC, where the command
 counts rule M4.W.3 on the memories' M4 supply pins inside the lanes (a 'tool:'
-row; `make memory-pin-width4` stands in); and the top's mutation check, which
-caught 25 of 30 in top-whole-1 (26 needed); four of the five survivors now fail
-the bench when applied by hand (test plan, section Four-lane derivative), and
-the top's mutation check has not ended with those checks.
+row; `make memory-pin-width4` stands in). The top's mutation check, run alone
+on rebuild-2 (top-mut-1), caught 29 of 30 and 15 of 20 in control logic, so its
+row is gone.
 
 Known weaknesses: SRAM timing, power and IR rest on typical-only views and the
 specification's estimates; DRC runs on sampled windows only; with the macros'
@@ -107,7 +106,7 @@ frames, which the interface specification states as free, and no bench run
 aims at it; at four lanes a full output FIFO drops a push in the cycle of the
 hub's pop, where release 1.0 keeps it, and no bench run aims at it; flat
 timing across both levels keeps +6.3 ps of hold slack (checks4-1), against
-+9.6 ps in the lane's own run, a thin margin; mutant 91 at the top is catchable and has no check;
++9.6 ps in the lane's own run, a thin margin; mutants 28 (the B-channel FIFO's valid) and 91 at the top survive top-mut-1, and 91 is catchable with no check aimed at it;
 whole sign-off runs use 10 to 23 GB each, and runs were killed for memory
 four times in the runs of this record, once with only two whole runs beside
 the top's layout; a whole release run takes more than five hours at four jobs,
@@ -142,7 +141,7 @@ column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) e
 | macros, power grid and supply pins | as frozen after the ECO | recorded | as frozen (own checks) | macros in their 1.0 places; grid and supply pins as frozen (own check, `make signoff`, grade-release-1) | no ECO; the top's M8 straps meet each lane's M7 pins at 4 + 10 i um |
 | equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) | equivalent (sign-off equiv and rtl checks, grade-release-1; own check, `make signoff`, grade-release-1) | both levels' routed netlists equivalent (own check; sign-off equiv at both levels) |
 | coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) | lane 100% of lines, 98.95% of branches (lane-whole-4); top 99.25% and 97.71% (top-whole-1) |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) | the same draw and survivors (grade-release-1) | lane 27 of 30, 17 of 20 (lane-whole-4); top 25 of 30 (fails, listed) and 14 of 20 in control (top-whole-1) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) | the same draw and survivors (grade-release-1) | lane 27 of 30, 17 of 20 (lane-whole-4); top 29 of 30 and 15 of 20 in control (top-mut-1, on rebuild-2) |
 | DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-4); top fails rule M4.W.3 with 25,542 markers on 527 of 2,632 windows (top-whole-1), listed |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-2, `make signoff` at dbe9d68; also release-1) | SIGNOFF PASS with `--release` (eco-release-1, the same `make signoff`) | SIGNOFF PASS with `--release` (grade-release-1, `make signoff SIGNOFF_RELEASES=1.1` at f7dcd54) | lane SIGNOFF PASS (lane-whole-4), top SIGNOFF FAIL (top-whole-1); not signed off |
 
