@@ -379,4 +379,54 @@ passed:
      - pass
      - pass
 
+Four-lane top's mutation check (top-mut-1)
+------------------------------------------
+
+``signoff run signoff/becrux_rvb4.toml --only mutants -j 4 --out
+build/becrux_rvb4/signoff_mut`` on rebuild-2, alone among the top's checks
+(84 min; a first start at two jobs was stopped by its process ID for memory)::
+
+    FAIL  mutants      2 of 3 items passed, 5042 s
+          fail pending/all: nothing fails under the pending row becrux_rvb4:mutants:all: remove the row
+
+All: 29 of 30 caught (96.7%, at least 85). Control logic: 15 of 20 (75%, at
+least 70), one other proved equivalent. Survivors: 28 over all modules (the
+B-response FIFO's valid) and 91, 93, 97, 105 and 109 in control logic. The row
+was removed (commit 5cd991d).
+
+Release runs of this session
+----------------------------
+
+Started together from the clone's build of rebuild-1, each ``--release``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - how it ended
+   * - release-4
+     - frozen block, ``-j 4``
+     - stopped by its process ID after 3 h 39 min, with 21 checks passed and
+       none failed (last: ``sdc`` at 8,624 s); routing, the gate-level runs,
+       DRC (55 of 255 windows judged 11 minutes before the stop), the mutation check (about 5 of 50
+       mutants), macros, rtl and record had not ended
+   * - release-grade-3
+     - 1.2 GHz grade, ``-j 4``
+     - killed by the kernel for memory 17 minutes in, after its grid check,
+       while the top was laid out again beside three whole runs
+   * - release-eco-3
+     - kit-update ECO, ``-j 4`` and then ``-j 2``
+     - stopped by its process ID twice, first as free memory fell to 1 GB
+       beside release-4's routing tiles, then because it could not end within
+       the session
+
+The pace of the DRC check decided it: one window alone took 117 s (window 0
+of release-4, run again by hand with the run's command line; that command
+wrote its report over the run's own ``window0.lyrdb``, to the same size), and
+in the release run the check shared its four job slots with the gate-level
+runs and the mutants, so that 55 windows took 3 h 20 min. At that pace a whole
+release run at four jobs takes longer than a session. Release 1.0 and release
+1.1 are therefore still not signed off on the mended RTL.
+
 Not run on the mended RTL: CI.
