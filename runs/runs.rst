@@ -453,3 +453,23 @@ otherwise. A dash means the figure does not exist at that stage.
      - 0 router violations
      - -
      - Read errors on any beat
+   * - b960102
+     - top, sign-off mutation check alone (top-mut-1): 29 of 30, 15 of 20 in
+       control
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Read errors on any beat
+   * - 3e9e00d
+     - frozen block, release run (release-4): 21 checks passed, none failed,
+       stopped with DRC at 55 of 255 windows
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Read errors on any beat

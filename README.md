@@ -51,14 +51,13 @@ hold that build's netlists, final DEFs and GDS. The record runs record-3
 record-eco-2 (kit-update ECO: +63.6 ps, +9.0 ps, 92.5 mW) and record-grade-2
 (1.2 GHz grade: +52.3 ps, +7.7 ps) wrote their figures to `runs/signoff.csv`.
 The own release checks and the model check of the timing views passed on all
-three layouts (own-checks-1). The frozen block's release run release-4
-(`--release -j 4`) is the one whole release run of this record that was not
-stopped or killed; its result is in the run record Read errors on any beat. The
-grade's release run was killed by the kernel for memory after its grid check,
-and the ECO's was stopped by its process ID two checks in, since at the DRC
-check's pace (about two minutes a window when alone, 255 windows, beside the
-bench runs in the same job slots) neither could end within the session. No
-release run of the ECO or the grade has run to the end on the mended RTL.
+three layouts (own-checks-1). No release run has run to the end on the mended RTL:
+the frozen block's release-4 had passed 21 checks and failed none when it was
+stopped after 3 h 39 min, the grade's was killed by the kernel for memory after
+its grid check, and the ECO's was stopped, because at the DRC check's pace (117
+s a window alone, 255 windows, sharing four job slots with the gate-level runs
+and the mutants) a whole release run at four jobs takes longer than a session
+(run record Read errors on any beat, section Release runs of this session).
 
 The kit-update ECO is the script `flow/eco.tcl`, which runs on whatever frozen
 layout the flow builds; on the new frozen layout it added four buffers and
