@@ -453,7 +453,7 @@ otherwise. A dash means the figure does not exist at that stage.
      - 0 router violations
      - -
      - Read errors on any beat
-   * - b960102
+   * - 1cde814
      - top, sign-off mutation check alone (top-mut-1): 29 of 30, 15 of 20 in
        control
      - -
