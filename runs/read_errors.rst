@@ -427,6 +427,10 @@ wrote its report over the run's own ``window0.lyrdb``, to the same size), and
 in the release run the check shared its four job slots with the gate-level
 runs and the mutants, so that 55 windows took 3 h 20 min. At that pace a whole
 release run at four jobs takes longer than a session. Release 1.0 and release
-1.1 are therefore still not signed off on the mended RTL.
+1.1 are therefore still not signed off on the mended RTL. A run of the frozen block's DRC
+check alone (``--only drc -j 6 --out build/signoff/drc_frozen``), started
+beside CI, judged 12 windows in its first 10 minutes and was stopped by its
+process ID, since it could not end before the session's runs had to stop; it
+gave no verdict.
 
 Not run on the mended RTL: CI.
