@@ -433,4 +433,18 @@ beside CI, judged 12 windows in its first 10 minutes and was stopped by its
 process ID, since it could not end before the session's runs had to stop; it
 gave no verdict.
 
-Not run on the mended RTL: CI.
+CI and the top's power (ci-1, top-power-1)
+------------------------------------------
+
+``.ci/run`` from a clean clone of commit 5cd991d, with ``env -i`` and an empty
+HOME (63 min, beside the top's power run): no make target failed, and the
+release checksums matched (5 of 5 files of release 1.0, 3 of 3 of release
+1.1). Its exit status was not kept, since it ran in the background.
+
+The top's 'tool:' rows were tried again: ``signoff run
+signoff/becrux_rvb4.toml --only power,ir -j 2 --out
+build/becrux_rvb4/signoff_power`` on rebuild-2 (22 min) gave, for both checks::
+
+    error run: power.macro_mw: fakeram7_2048x39 must be a macro of the layout, with a power above zero
+
+so the rows stay open, and no own check measures the top's power or drop.

@@ -473,3 +473,12 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - -
      - Read errors on any beat
+   * - 5cd991d
+     - CI from a clean clone (ci-1): no target failed, release checksums match
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Read errors on any beat

@@ -110,8 +110,9 @@ whole sign-off runs use 10 to 23 GB each, and runs were killed for memory
 four times in the runs of this record, once with only two whole runs beside
 the top's layout; a whole release run takes more than five hours at four jobs,
 most of it in the DRC check's 255 windows; the combined `make signoff` has not
-run in one call on the mended RTL; CI (`.ci/run`) has not been run by hand on
-the commits that move the checksums. The limits in the integration
+run in one call on the mended RTL; CI (`.ci/run`), run by hand from a clean clone of commit 5cd991d with an
+empty HOME, ended with no failed target in 63 min beside other runs, its
+release checksums matching (ci-1); its exit status was not kept. The limits in the integration
 notes (section Known limits) stand. Figures below name the run that made them.
 
 The columns of releases 1.0 and 1.1 give the runs of the signed-off commits
