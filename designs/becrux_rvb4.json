@@ -89,6 +89,7 @@
     "plusargs": [
       "+test=workload",
       "+test=wb_depth",
+      "+test=wb_burst",
       "+test=datapath",
       "+test=inputs",
       "+test=streams",

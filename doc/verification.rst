@@ -879,12 +879,13 @@ more proved equivalent; the survivors are 28 over all modules and 91, 93, 97,
        could answer.
    * - 91
      - in lane 3, bank 4 never takes a waiting write from the write buffer
-     - Not caught, and no check added. A waiting write to bank 4 stays in the
-       buffer, where the bypass still answers reads of it. The loss shows only
-       when held bank 4 entries leave too few free entries for a burst of
-       waiting writes to another bank. A run would need lane 3 to queue at
-       least three writes for bank 4 and then ten for another bank, and read
-       the lost words back.
+     - Caught by ``wb_burst`` when applied by hand to a copy of the RTL. A
+       waiting write to bank 4 stays in the buffer, where the bypass still
+       answers reads of it. In that run the three bank 4 writes of lane 3 are
+       still held when its ten bank 2 writes arrive. The last of these finds
+       all twelve entries taken and is lost, and its word reads back as zero
+       (lane 3, word 9). The sign-off command's mutation check has not been
+       rerun since the run was added.
    * - 93
      - the write flag of lane 2's register request resets to 1
      - Not reachable. A write needs the request flag as well, which resets to
@@ -919,6 +920,37 @@ With mutants 4, 11, 15 and 26 caught, the count over all modules rises to 29 of
 gives those verdicts. ``reset_alone`` and ``reset_random`` now take 57 and 74
 µs of simulated time at four lanes, against 56 and 61 µs before, and 53 and 53
 µs at two lanes, against 52 and 42 µs.
+
+Mutant 91 has a run of its own, ``wb_burst``, which only the four-lane bench
+runs. It also passes at two lanes when run by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15
+
+   * - plusargs
+     - checks
+     - review
+   * - ``+test=wb_burst``
+     - One running frame in every lane, fed by input words of frame 0. Slots
+       0 to 2 write bank 4 and slots 10 to 12 read it, so the three writes
+       wait in the write buffer. Slots 20 to 29 write bank 2 and slots 30 to
+       39 read it. These ten waiting writes fit in the twelve entries only
+       because the bank 4 writes retire in slots 13 to 19. All thirteen words
+       are then read back and output, one every four slots, and compared with
+       the lane model. No expected word may be zero, because a lost write
+       reads as the cleared word. Flags and counters against the model.
+     - none
+
+Without the mutant the run passes at two lanes in Verilator (9,798 core
+cycles, 8.5 µs of simulated time) and in the four-state simulator, and at four
+lanes in the four-state simulator (17,385 core cycles, 15.1 µs), with bench
+seeds 1, 2 and 3. It has not been run in Verilator at four lanes. A probe bound
+into the write buffer, in a build outside the repository, counted 10 waiting
+writes at the peak in every lane, none of them for bank 4. With mutant 91 applied
+by hand, lane 3 reached 12, three of them for bank 4, and the run failed at
+four lanes with each of the three seeds. With 91 caught, the count in control
+logic would rise to 16 of 20, if the command gives that verdict.
 
 The lane has a bench of its own, ``tb_rvb_lane`` (``tb/lane``), written from
 the specification by someone other than the RTL's author (review D3). It drives

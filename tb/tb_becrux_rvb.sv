@@ -529,6 +529,7 @@ module tb_becrux_rvb;
       "wb_depth": case_runner.run_case("wb_depth", 0);
       "cases": case_runner.run_cases();
       "bank_collide": lane_tests.bank_collide();
+      "wb_burst": lane_tests.wb_burst();
       "datapath": lane_tests.datapath();
       "inputs": lane_tests.inputs();
       "registers": lane_tests.registers();

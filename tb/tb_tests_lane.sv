@@ -387,6 +387,122 @@ module tb_tests_lane;
     end
   endtask
 
+  // slots 0 to 2 write bank 4 and slots 10 to 12 read it, so those writes wait in the
+  // write buffer. Slots 20 to 29 then write bank 2 and slots 30 to 39 read it. The ten
+  // bank 2 writes fit only if the bank 4 writes have retired in slots 13 to 19, because
+  // the buffer has twelve entries.
+  localparam int HELD_BANK = 4;
+  localparam int BURST_BANK = 2;
+  localparam int HELD_WRITES = 3;
+  localparam int BURST_WRITES = 10;
+
+  function automatic instr_t looped(instr_t op, int count);
+    op.loop_begin = 1;
+    op.loop_end = 1;
+    op.loop_count = 8'(count - 1);
+    op.stride = 1;
+    return op;
+  endfunction
+
+  function automatic void burst_program(ref instr_t ops [$]);
+    instr_t op;
+
+    // held writes and their reads
+    op = nop();
+    op.node_bank = 3'(HELD_BANK);
+    op.mul_src = MUL_INPUT;
+    op.in_chan = 0;
+    op.coef_sel = 0;
+    op.add_src = ADD_ACC;
+    op.acc_dst = 0;
+    op.acc_we = 1;
+    op.node_acc = 0;
+    ops.push_back(looped(op, HELD_WRITES));
+    ops.push_back(looped(nop(), 10 - HELD_WRITES));
+    op = nop();
+    op.tap_bank = 3'(HELD_BANK);
+    ops.push_back(looped(op, HELD_WRITES));
+    ops.push_back(looped(nop(), 10 - HELD_WRITES));
+
+    // burst and its reads
+    op = nop();
+    op.node_bank = 3'(BURST_BANK);
+    op.mul_src = MUL_INPUT;
+    op.in_chan = 1;
+    op.coef_sel = 1;
+    op.add_src = ADD_ACC;
+    op.acc_dst = 0;
+    op.acc_we = 1;
+    op.node_acc = 0;
+    ops.push_back(looped(op, BURST_WRITES));
+    op = nop();
+    op.tap_bank = 3'(BURST_BANK);
+    ops.push_back(looped(op, BURST_WRITES));
+
+    // every word read back and output, one every four slots
+    for (int r = 0; r < 2; r++) begin
+      op = nop();
+      op.tap_bank = 3'((r == 0) ? BURST_BANK : HELD_BANK);
+      op.stride = 1;
+      op.add_src = ADD_TAP;
+      op.acc_dst = 1;
+      op.acc_we = 1;
+      op.node_acc = 1;
+      op.out_en = 1;
+      op.out_chan = 1'(r);
+      op.loop_begin = 1;
+      op.loop_count = 8'(((r == 0) ? BURST_WRITES : HELD_WRITES) - 1);
+      ops.push_back(op);
+      ops.push_back(nop());
+      ops.push_back(nop());
+      op = nop();
+      op.loop_end = 1;
+      ops.push_back(op);
+    end
+  endfunction
+
+  // one running frame, fed by words of frame 0
+  task automatic wb_burst();
+    instr_t ops [$];
+    logic [23:0] coef [4];
+    int slots;
+    int first;
+
+    start();
+    burst_program(ops);
+    slots = 40 + 4 * (BURST_WRITES + HELD_WRITES);
+    coef = '{COEF_HALF, 24'hC00000, 24'h0, 24'h0};
+    for (int l = 0; l < lanes; l++) begin
+      tb_becrux_rvb.load_program(l, 0, ops);
+      set_context(l, 0, 0, slots, 100, coef);
+    end
+
+    tb_becrux_rvb.align_frames();
+    tb_becrux_rvb.shorten_frame_zero(400);
+    for (int l = 0; l < lanes; l++)
+      set_running(l, 1, 1, 1);
+    first = int'(core_cycle - frame_start_cycle(0)) + 20;
+    for (int l = 0; l < lanes; l++)
+      for (int c = 0; c < 2; c++)
+        plan_input(0, first + 8 * l + 4 * c, l, 0, c, random_sample(24));
+    schedule_inputs();
+    model_frame(0);
+
+    tb_becrux_rvb.wait_frame(1, 1000);
+    model_frame(1);
+    tb_becrux_rvb.compare_outputs("wb_burst", 1, 1);
+
+    // a lost write reads as the cleared word, so no word may be zero
+    foreach (tb_becrux_rvb.model.expected[i])
+      check(tb_becrux_rvb.model.expected[i][31:0] != 0,
+            $sformatf("wb_burst: the model expects a zero word from lane %0d",
+                      tb_becrux_rvb.model.expected[i][39:37]));
+    for (int l = 0; l < lanes; l++) begin
+      expect_model_flags(l, 8'hFF, "wb_burst");
+      expect_model_status(l, "wb_burst");
+    end
+  endtask
+
   // allpass n of the chain in accumulators x and y: slot a forms v = x + g T into x and
   // writes it to bank z, slot b forms T - g v into y and writes v to bank w, so each
   // line is kept in two banks and no slot taps the bank it writes

@@ -105,7 +105,7 @@ frames, which the interface specification states as free, and no bench run
 aims at it; at four lanes a full output FIFO drops a push in the cycle of the
 hub's pop, where release 1.0 keeps it, and no bench run aims at it; flat
 timing across both levels keeps +6.3 ps of hold slack (checks4-1), against
-+9.6 ps in the lane's own run, a thin margin; mutants 28 (the B-channel FIFO's valid) and 91 at the top survive top-mut-1, and 91 is catchable with no check aimed at it;
++9.6 ps in the lane's own run, a thin margin; mutants 28 (the B-channel FIFO's valid) and 91 at the top survive top-mut-1, and 91, applied by hand, now fails the four-lane bench run `wb_burst`, but the mutation check has not been rerun;
 whole sign-off runs use 10 to 23 GB each, and runs were killed for memory
 four times in the runs of this record, once with only two whole runs beside
 the top's layout; a whole release run takes more than five hours at four jobs,
