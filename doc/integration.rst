@@ -18,15 +18,12 @@ capacitance (specification, section Kit update). The ECO keeps the outline,
 the macros, the pins and the supply grid of the frozen layout, so both releases
 have the same abstract and fit the same place in the chip. A chip built on the
 updated kit takes the ECO release.
-Both releases are part of release 1.0 (commit dbe9d68), and each passed the
-sign-off release run on its own layout (run record Frozen release and kit-update
-ECO, section Release 1.0). In that RTL a stream's status bit 2 is set only by an
-error response on the last R beat of a read; an error on an earlier beat is
-counted in 0x1C5 and the block is read again, but the bit stays 0. The mended
-RTL (commit 715532a) is laid out for releases 1.0 and 1.1 and not yet signed
-off as a whole (run record Read errors on any beat).
+Both releases are part of release 1.0 (commit 72680ee), and each passed the
+sign-off release run on its own layout (run record Read errors on any beat,
+section Release runs on a new build). A stream's status bit 2 is set by an
+error response on any R beat of a read of that stream.
 
-Release 1.1 adds a 1.2 GHz speed grade of the same RTL, built on the updated
+Release 1.1 (commit 72680ee) adds a 1.2 GHz speed grade of the same RTL, built on the updated
 kit (specification, section Speed grade). It keeps the outline, the pins and
 their order, the ports, the macros' places, the supply grid and the supply pins
 of release 1.0, and its abstract is the same file, byte for byte. The chip can
@@ -49,8 +46,8 @@ therefore take either grade in the same place. What differs for the chip:
      - the grade's own views, written from its layout with the restricted
        libraries and raised extraction rules
    * - power at TT, workload run
-     - 92.8 mW (ECO), 64.3 mW of it the SRAM estimates
-     - 96.7 mW, 67.0 mW of it the SRAM estimates, which follow the clock
+     - 92.5 mW (ECO, release-eco-4), 64.3 mW of it the SRAM estimates
+     - 96.6 mW (release-grade-5), 67.0 mW of it the SRAM estimates, which follow the clock
        (4.17, 1.57 and 2.61 mW a macro)
    * - kit
      - frozen: the kit as installed; ECO: the updated kit

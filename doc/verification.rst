@@ -884,8 +884,8 @@ more proved equivalent; the survivors are 28 over all modules and 91, 93, 97,
        answers reads of it. In that run the three bank 4 writes of lane 3 are
        still held when its ten bank 2 writes arrive. The last of these finds
        all twelve entries taken and is lost, and its word reads back as zero
-       (lane 3, word 9). The sign-off command's mutation check has not been
-       rerun since the run was added.
+       (lane 3, word 9). The sign-off command's mutation check caught it with
+       this run (top-mut-2).
    * - 93
      - the write flag of lane 2's register request resets to 1
      - Not reachable. A write needs the request flag as well, which resets to
@@ -949,8 +949,11 @@ seeds 1, 2 and 3. It has not been run in Verilator at four lanes. A probe bound
 into the write buffer, in a build outside the repository, counted 10 waiting
 writes at the peak in every lane, none of them for bank 4. With mutant 91 applied
 by hand, lane 3 reached 12, three of them for bank 4, and the run failed at
-four lanes with each of the three seeds. With 91 caught, the count in control
-logic would rise to 16 of 20, if the command gives that verdict.
+four lanes with each of the three seeds. The sign-off command's mutation check with this run (top-mut-2) caught 91
+in ``wb_burst`` and 16 of 20 in control logic. In that draw 97 was proved
+equivalent and replaced by 111 (``a0_valid`` of lane 2's address unit stuck at
+1 as the condition of the slot's node address), which survived. No check aims
+at 111, and its reach has not been reasoned about.
 
 The lane has a bench of its own, ``tb_rvb_lane`` (``tb/lane``), written from
 the specification by someone other than the RTL's author (review D3). It drives

@@ -448,3 +448,144 @@ build/becrux_rvb4/signoff_power`` on rebuild-2 (22 min) gave, for both checks::
     error run: power.macro_mw: fakeram7_2048x39 must be a macro of the layout, with a power above zero
 
 so the rows stay open, and no own check measures the top's power or drop.
+
+Release runs on a new build (release-5, release-eco-4, release-grade-5)
+-----------------------------------------------------------------------
+
+On a new machine, ``build`` was linked to an empty folder in the tree of
+commit 72680ee, and every layout was built again at the flow's four threads:
+``make tech && make gds`` (5 min), then ``make eco kit-update-record``, ``make
+GRADE=1200 gds``, ``make LEVEL=rvb_lane gds handoff`` and ``make
+LEVEL=becrux_rvb4 gds`` side by side. ``scripts/release_checksums.py --check``
+then matched 5 of 5 files of ``runs/release_1.0.sha256`` and 3 of 3 of
+``runs/release_1.1.sha256``, so the layouts are those of rebuild-1.
+
+Each release run, ``signoff run CONFIG --release -j N``, read the tree of
+commit 72680ee:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - jobs
+     - time
+     - verdict
+   * - release-5
+     - frozen block (release 1.0)
+     - 10
+     - 97 min
+     - SIGNOFF PASS, 29 passed
+   * - release-eco-4
+     - kit-update ECO (release 1.0)
+     - 5
+     - 161 min, beside release-5 and then release-grade-5
+     - SIGNOFF PASS, 30 passed
+   * - release-grade-4
+     - 1.2 GHz grade (release 1.1)
+     - 9
+     - killed by the kernel for memory after 7 min (equiv passed), while the
+       frozen block's own release checks ran beside release-eco-4's routing
+     - none
+   * - release-grade-5
+     - 1.2 GHz grade (release 1.1)
+     - 8
+     - 101 min, beside release-eco-4
+     - SIGNOFF PASS, 30 passed
+
+Last lines of release-5::
+
+    PASS  drc          3 of 3 items passed, 5097 s
+    PASS  mutants      2 of 2 items passed, 5665 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS becrux_rvb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+of release-eco-4::
+
+    PASS  drc          3 of 3 items passed, 8902 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS becrux_rvb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and of release-grade-5::
+
+    PASS  drc          3 of 3 items passed, 5390 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS becrux_rvb_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-5
+     - release-eco-4
+     - release-grade-5
+   * - setup WNS at SS
+     - +72.4 ps (0.868 ns)
+     - +63.6 ps (0.868 ns)
+     - +52.3 ps (0.833 ns)
+   * - hold WNS at FF
+     - +8.8 ps
+     - +9.0 ps
+     - +7.7 ps
+   * - power at TT, workload run
+     - 92.19 mW, 64.25 mW of it the SRAM estimates
+     - 92.54 mW, 64.28 mW
+     - 96.62 mW, 67.04 mW
+   * - static drop, VDD and VSS
+     - 0.42% and 0.51%
+     - 0.42% and 0.51%
+     - 0.42% and 0.51%
+   * - coverage, lines and branches
+     - 99.23% and 97.34%
+     - the same
+     - the same
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - the same
+     - the same
+   * - gate-level runs
+     - 22 of 22
+     - 22 of 22
+     - 22 of 22
+   * - DRC
+     - 0 on 255 of 1,271 windows
+     - the same
+     - the same
+   * - bench time
+     - 45 s
+     - 47 s
+     - 67 s
+
+The surviving mutants are 25 and 29 over all modules and 96 and 99 in control
+logic, the survivors of the earlier draw (test plan, section Mutation check);
+mutant 110 was set aside by the command's rule and redrawn. The bench took
+longer than the 40 s asked for in every run, as listed in the README.
+
+The own release checks ran again on this build (own-checks-2): ``make
+release-checks``, ``make eco-check``, ``make scan-shift
+SCAN_DEF=build/flow/eco/becrux_rvb.def SIM_OUT=build/sim_eco``, ``make
+GRADE=1200 release-checks withdrawn`` and ``make model-check`` for the frozen,
+ECO and grade views. Every target passed with the figures of own-checks-1
+(SLVT 5.39%, 5.39% and 13.56%; clock slew at TT 44.2, 48.1 and 50.9 ps; scan
+shift 36 chains, 907 shifts; routed netlists equivalent; timing views within
+4 ps of flat timing at SS, TT and FF).
+
+Four-lane top's mutation check with ``wb_burst`` (top-mut-2)
+------------------------------------------------------------
+
+The bench run ``wb_burst`` (test plan, section Mutation check) was added for
+mutant 91 (commit 4fa7b9c). ``signoff run signoff/becrux_rvb4.toml --only
+bench,mutants -j 4 --out build/becrux_rvb4/signoff_mut2`` on that commit (75
+min)::
+
+    PASS  bench        18 of 18 items passed, 333 s
+          note: the runs took 162 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 4534 s
+    SIGNOFF PARTIAL becrux_rvb4 (not signed off): 2 passed
+
+All: 29 of 30 caught. Control logic: 16 of 20, two others proved
+equivalent. Mutant 91 is caught by ``wb_burst``, and 97 was proved equivalent
+in this draw and redrawn as 111 (``a0_valid`` of lane 2's address unit stuck
+at 1 as the condition of the slot's node address), which survived. The
+survivors are 28 over all modules and 93, 105, 109 and 111 in control logic.
+No check has been aimed at 111, and it has not been reasoned about.

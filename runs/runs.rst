@@ -482,3 +482,48 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - -
      - Read errors on any beat
+   * - 72680ee
+     - frozen block, release run (release-5): SIGNOFF PASS
+     - +72.4
+     - 0
+     - +8.8
+     - none
+     - 0
+     - 20,241.4 (sign-off cell area)
+     - Read errors on any beat
+   * - 72680ee
+     - kit-update ECO, release run (release-eco-4): SIGNOFF PASS
+     - +63.6
+     - 0
+     - +9.0
+     - none
+     - 0
+     - 20,241.7 (sign-off cell area)
+     - Read errors on any beat
+   * - 72680ee
+     - 1.2 GHz grade, release run (release-grade-5): SIGNOFF PASS; release-grade-4 killed for memory
+     - +52.3
+     - 0
+     - +7.7
+     - none
+     - 0
+     - 20,436 (sign-off cell area)
+     - Read errors on any beat
+   * - 72680ee
+     - own release checks and model check on the same build (own-checks-2), all pass
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations
+     - -
+     - Read errors on any beat
+   * - 4fa7b9c
+     - top, sign-off bench and mutation checks (top-mut-2): 29 of 30, 16 of 20 in control, 91 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Read errors on any beat

@@ -41,23 +41,18 @@ is the released RTL with the branch of the define `BECRUX_RVB_LANES`. Later RTL
 changes need a reason from a report, a review finding or a failing test, named
 in the commit message.
 
-**Releases 1.0 and 1.1 are being moved to the mended RTL, and are not signed off
-on it yet.** Until they are, the last signed-off commits are dbe9d68 (release
-1.0) and f7dcd54 (release 1.1), whose RTL carries the defect above. Every
-layout was built again from the mended RTL in a clean clone of commit 8ea9568
-(rebuild-1), and `runs/release_1.0.sha256` and `runs/release_1.1.sha256` now
-hold that build's netlists, final DEFs and GDS. The record runs record-3
-(frozen block: setup +72.4 ps at SS, hold +8.8 ps at FF, 92.2 mW at TT),
-record-eco-2 (kit-update ECO: +63.6 ps, +9.0 ps, 92.5 mW) and record-grade-2
-(1.2 GHz grade: +52.3 ps, +7.7 ps) wrote their figures to `runs/signoff.csv`.
-The own release checks and the model check of the timing views passed on all
-three layouts (own-checks-1). No release run has run to the end on the mended RTL:
-the frozen block's release-4 had passed 21 checks and failed none when it was
-stopped after 3 h 39 min, the grade's was killed by the kernel for memory after
-its grid check, and the ECO's was stopped, because at the DRC check's pace (117
-s a window alone, 255 windows, sharing four job slots with the gate-level runs
-and the mutants) a whole release run at four jobs takes longer than a session
-(run record Read errors on any beat, section Release runs of this session).
+**Releases 1.0 and 1.1 are commit 72680ee, signed off on the mended RTL.**
+They moved from commits dbe9d68 (release 1.0) and f7dcd54 (release 1.1)
+because of the RTL change above. Every layout was built again from the mended
+RTL (rebuild-1), and `runs/release_1.0.sha256` and `runs/release_1.1.sha256`
+hold that build's netlists, final DEFs and GDS. A new build in the tree of
+commit 72680ee matched them file for file, and the release runs on it ended
+in **SIGNOFF PASS** with `--release`: release-5 (frozen block: setup +72.4 ps
+at SS, hold +8.8 ps at FF, 92.2 mW at TT), release-eco-4 (kit-update ECO:
++63.6 ps, +9.0 ps, 92.5 mW) and release-grade-5 (1.2 GHz grade at 0.833 ns:
++52.3 ps, +7.7 ps, 96.6 mW). The own release checks and the model check of
+the timing views passed on all three layouts (own-checks-2). The runs are in
+the run record Read errors on any beat, section Release runs on a new build.
 
 The kit-update ECO is the script `flow/eco.tcl`, which runs on whatever frozen
 layout the flow builds; on the new frozen layout it added four buffers and
@@ -89,9 +84,8 @@ and drop, and so the sum of both levels' drops, which the command does not
 measure because the locked power figures name memories inside the hardened
 lanes (a 'tool:' row; no own check stands in); and the top's DRC, where the command
 counts rule M4.W.3 on the memories' M4 supply pins inside the lanes (a 'tool:'
-row; `make memory-pin-width4` stands in). The top's mutation check, run alone
-on rebuild-2 (top-mut-1), caught 29 of 30 and 15 of 20 in control logic, so its
-row is gone.
+row; `make memory-pin-width4` stands in). The top's mutation check with the bench run `wb_burst`
+(top-mut-2) caught 29 of 30 and 16 of 20 in control logic, mutant 91 among them.
 
 Known weaknesses: SRAM timing, power and IR rest on typical-only views and the
 specification's estimates; DRC runs on sampled windows only; with the macros'
@@ -105,25 +99,24 @@ frames, which the interface specification states as free, and no bench run
 aims at it; at four lanes a full output FIFO drops a push in the cycle of the
 hub's pop, where release 1.0 keeps it, and no bench run aims at it; flat
 timing across both levels keeps +6.3 ps of hold slack (checks4-1), against
-+9.6 ps in the lane's own run, a thin margin; mutants 28 (the B-channel FIFO's valid) and 91 at the top survive top-mut-1, and 91, applied by hand, now fails the four-lane bench run `wb_burst`, but the mutation check has not been rerun;
++9.6 ps in the lane's own run, a thin margin; at the top, mutants 28 (the B-channel FIFO's valid), 93, 105, 109 and 111 survive top-mut-2, and no check has been aimed at 111 or its reach reasoned about;
 whole sign-off runs use 10 to 23 GB each, and runs were killed for memory
 four times in the runs of this record, once with only two whole runs beside
-the top's layout; a whole release run takes more than five hours at four jobs,
-most of it in the DRC check's 255 windows; the combined `make signoff` has not
+the top's layout; a whole release run took 97 to 161 min at five to ten jobs on the last machine, most of it in the DRC check's 255 windows, and a run beside two others was killed for memory once more (release-grade-4); the combined `make signoff` has not
 run in one call on the mended RTL; CI (`.ci/run`), run by hand from a clean clone of commit 5cd991d with an
 empty HOME, ended with no failed target in 63 min beside other runs, its
 release checksums matching (ci-1); its exit status was not kept. The limits in the integration
 notes (section Known limits) stand. Figures below name the run that made them.
 
-The columns of releases 1.0 and 1.1 give the runs of the signed-off commits
-dbe9d68 and f7dcd54 (RTL 9bd1a0c). The layouts of the mended RTL and their
-runs so far are in the run record Read errors on any beat; the four-lane
+The columns of releases 1.0 and 1.1 give the runs of the earlier signed-off
+commits dbe9d68 and f7dcd54 (RTL 9bd1a0c), except the rows of timing, power, drop,
+mutants and sign-off, which give the release runs of commit 72680ee; the four-lane
 column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) except where a cell names a later run.
 
 | target | specification | frozen release (1.0) | kit-update ECO (1.0) | 1.2 GHz grade (1.1) | four-lane derivative (2.0, open) |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +31.5 ps at 0.868 ns, worst path into an SRAM (typical-only view) (release-2) | +18.8 ps at 0.868 ns with the raised capacitance, between two SRAMs (eco-release-1) | +61.9 ps at 0.833 ns with the raised capacitance, between two microcode SRAMs (typical-only view) (grade-release-1) | lane +29.5 ps (lane-whole-4), top +67.8 ps on rebuild-1 (top-whole-2) at 0.868 ns; flat +23.3 ps with rebuild-2's top (`make flat-timing`, checks4-1) |
-| hold at FF, 8 ps uncertainty | met | +9.6 ps, func and shift (release-2) | +9.9 ps, func and shift (eco-release-1) | +8.9 ps, func and shift (grade-release-1) | lane +9.6 ps (lane-whole-4), top +11.4 ps on rebuild-1 (top-whole-2), flat +6.3 ps with rebuild-2's top (checks4-1), func and shift |
+| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +72.4 ps at 0.868 ns, between two microcode SRAMs (typical-only view) (release-5) | +63.6 ps at 0.868 ns with the raised capacitance, into a microcode SRAM (release-eco-4) | +52.3 ps at 0.833 ns with the raised capacitance, from `sin_valid` (release-grade-5) | lane +29.5 ps (lane-whole-4), top +67.8 ps on rebuild-1 (top-whole-2) at 0.868 ns; flat +23.3 ps with rebuild-2's top (`make flat-timing`, checks4-1) |
+| hold at FF, 8 ps uncertainty | met | +8.8 ps, func and shift (release-5) | +9.0 ps, func and shift (release-eco-4) | +7.7 ps, func and shift (release-grade-5) | lane +9.6 ps (lane-whole-4), top +11.4 ps on rebuild-1 (top-whole-2), flat +6.3 ps with rebuild-2's top (checks4-1), func and shift |
 | fabric and register clocks | 1.0 and 5.0 ns | met, in the WNS above (release-2) | met, in the WNS above (eco-release-1) | met, in the WNS above (grade-release-1) | met, in the top's WNS (top-whole-1) |
 | crossing bound | one core period | 0.868 ns, met (release-2) | met (eco-release-1) | 0.833 ns, met (grade-release-1) | 0.868 ns, met (top-whole-1) |
 | throughput | 24,000 slots a lane a frame | 24,000 at 48 kHz (`bench_lane_slots_per_frame`, release-2) | 24,000 (eco-release-1) | 24,000 at 50 kHz, bench at 0.833 ns (grade-release-1) | 24,000 in every lane (`bench_lane_slots_per_frame`, engine bench at four lanes and lane bench, lane-whole-4, top-whole-1) |
@@ -134,16 +127,16 @@ column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) e
 | pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | as frozen, with pin order (frozen check) | as frozen, with pin order and ports (frozen check, grade-release-1) | met at the top (floorplan check); the lane's on its north edge |
 | layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-2) | 0 router violations (eco-release-1) | 0 router violations (grade-release-1) | 0 router violations at both levels |
 | SLVT share | at most 28% of cells | 4.54% of the final layout (own check at 7acb40f; 5.04% was the placed design's) | 4.84% (own check) | 8.49% of the final layout (own check, `make signoff`, grade-release-1) | 7.06% of standard cells, each lane counted four times (own check, checks4-1) |
-| static IR drop | 3% per rail | 0.37% VDD, 0.49% VSS at TT, static, from the bump points (release-2) | 0.37% VDD, 0.49% VSS (eco-release-1) | 0.42% VDD, 0.52% VSS (grade-release-1) | lane 0.16% VDD, 0.23% VSS (lane-whole-4); the top's drop and the sum per rail not measured (top-rerun-1, listed) |
-| power | reported | 92.4 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-2) | 92.8 mW, 64.3 mW of it the SRAM estimates (eco-release-1) | 96.7 mW, 67.0 mW of it the SRAM estimates at 1.2 GHz (grade-release-1) | lane 41.4 mW at TT on its workload, 27.2 mW of it the SRAM estimates (lane-whole-4); the top's not measured (top-rerun-1, listed) |
+| static IR drop | 3% per rail | 0.42% VDD, 0.51% VSS at TT, static, from the bump points (release-5) | 0.42% VDD, 0.51% VSS (release-eco-4) | 0.42% VDD, 0.51% VSS (release-grade-5) | lane 0.16% VDD, 0.23% VSS (lane-whole-4); the top's drop and the sum per rail not measured (top-rerun-1, listed) |
+| power | reported | 92.2 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-5) | 92.5 mW, 64.3 mW of it the SRAM estimates (release-eco-4) | 96.6 mW, 67.0 mW of it the SRAM estimates at 1.2 GHz (release-grade-5) | lane 41.4 mW at TT on its workload, 27.2 mW of it the SRAM estimates (lane-whole-4); the top's not measured (top-rerun-1, listed) |
 | clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) | 52.6 ps (own check, raised capacitance, `make signoff`, grade-release-1) | lane 45.9 ps, top 54.4 ps at TT (own check, checks4-1, on rebuild-1's lane and rebuild-2's top) |
 | full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist | 28,719 flops in 36 chains; passes on the final netlist (`make signoff`, grade-release-1) | 76 chains (24 hub, 13 per lane of 800 flops); shift simulation through all with four copies of the lane netlist passes |
 | macros, power grid and supply pins | as frozen after the ECO | recorded | as frozen (own checks) | macros in their 1.0 places; grid and supply pins as frozen (own check, `make signoff`, grade-release-1) | no ECO; the top's M8 straps meet each lane's M7 pins at 4 + 10 i um |
 | equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) | equivalent (sign-off equiv and rtl checks, grade-release-1; own check, `make signoff`, grade-release-1) | both levels' routed netlists equivalent (own check; sign-off equiv at both levels) |
 | coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) | lane 100% of lines, 98.95% of branches (lane-whole-4); top 99.25% and 97.71% (top-whole-1) |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 in control; each of the five survivors argued unreachable at the ports, with probe counts, not proofs (release-2) | the same draw and survivors (eco-release-1) | the same draw and survivors (grade-release-1) | lane 27 of 30, 17 of 20 (lane-whole-4); top 29 of 30 and 15 of 20 in control (top-mut-1, on rebuild-2) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control; survivors 25, 29, 96 and 99, argued unreachable at the ports, with probe counts, not proofs (release-5) | the same draw and survivors (release-eco-4) | the same draw and survivors (release-grade-5) | lane 27 of 30, 17 of 20 (lane-whole-4); top 29 of 30 and 16 of 20 in control, 91 caught by `wb_burst` (top-mut-2) |
 | DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-4); top fails rule M4.W.3 with 25,542 markers on 527 of 2,632 windows (top-whole-1), listed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-2, `make signoff` at dbe9d68; also release-1) | SIGNOFF PASS with `--release` (eco-release-1, the same `make signoff`) | SIGNOFF PASS with `--release` (grade-release-1, `make signoff SIGNOFF_RELEASES=1.1` at f7dcd54) | lane SIGNOFF PASS (lane-whole-4), top SIGNOFF FAIL (top-whole-1); not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-5, at 72680ee) | SIGNOFF PASS with `--release` (release-eco-4, at 72680ee) | SIGNOFF PASS with `--release` (release-grade-5, at 72680ee) | lane SIGNOFF PASS (lane-whole-4), top SIGNOFF FAIL (top-whole-1); not signed off |
 
 ## Building and testing
 
