@@ -552,7 +552,8 @@ The register port is a four-phase handshake. The host raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid, and holds them until
 ``reg_ack`` rises. The block raises ``reg_ack`` with ``reg_rdata`` valid, the
 host drops ``reg_req``, and the block drops ``reg_ack``. ``reg_rdata`` holds until
-the next access returns data.
+the next access returns data, or a read is carried out again after a core
+reset (section Requests that meet).
 
 ``reg_ack`` rises 8 to 10 ``clk_reg`` cycles after ``reg_req`` rises, depending
 on the clock ratio (9 at 200 MHz and 1.152 GHz), and falls 5 to 6 cycles after
@@ -586,7 +587,7 @@ master.
    * - order
      - responses of different IDs may come in any order, and R beats of different IDs may interleave
    * - write data
-     - an AW is issued only when all four beats of its burst are in the master, the W beats follow in AW order, and the first W beat may be presented together with its AW, before the AW handshake
+     - an AW is issued only when all four beats of its burst are in the master, the W beats follow in AW order, and the W beats of a burst may be presented from the cycle in which its AW is presented, before the AW handshake
    * - ``m_axi_rready``, ``m_axi_bready``
      - may fall while the master's read data or write response queue is filling, and a slave then holds its beat
    * - error responses
@@ -983,7 +984,8 @@ seen and the host must not depend on it.
        fall of ``reg_req`` (one ``clk_reg`` cycle after the host drops it) after
        the first ``clk_core`` edge after the core leaves reset, and is not applied
        again when it samples the fall before the core leaves reset. Between those
-       two ``clk_core`` edges the outcome is free
+       two ``clk_core`` edges the outcome is free. A read in the same case is
+       carried out again, and ``reg_rdata`` then takes the value after the reset
    * - a register access outstanding at a register reset
      - ``reg_ack`` falls at once. An access that the core had started is
        completed and its read data discarded, and one that it had not started may
