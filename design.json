@@ -91,6 +91,7 @@
       "+test=streams",
       "+test=stream_taps",
       "+test=read_error_beats",
+      "+test=delay_writes",
       "+test=reset_alone",
       "+test=reset_cycles",
       "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",

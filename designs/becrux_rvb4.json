@@ -88,13 +88,12 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=wb_depth",
-      "+test=wb_burst",
+      "+test=wb_depth+wb_burst",
       "+test=datapath",
       "+test=inputs",
       "+test=streams",
       "+test=stream_taps",
-      "+test=read_error_beats",
+      "+test=read_error_beats+delay_writes",
       "+test=external_pairs",
       "+test=reset_alone",
       "+test=reset_cycles",

@@ -89,11 +89,16 @@ and plusargs. ``+cases=DIR`` takes the case folders from
 ``DIR`` in place of ``tests/cases``, and ``+watchdog_us=N`` moves the watchdog
 (1,500 us of simulated time by default).
 
+A run may name several tests joined by ``+`` (``+test=wb_depth+wb_burst``); they
+follow one another in one simulation, each from its own core reset. The
+four-lane bench joins ``wb_depth`` with ``wb_burst`` and ``read_error_beats``
+with ``delay_writes`` this way, because the sign-off bench takes twelve runs at
+most.
+
 Runs
 ====
 
-The sign-off bench runs the ten entries of ``design.json`` below. They take
-about 920,000 ``clk_core`` cycles together.
+The sign-off bench runs the twelve entries of ``design.json`` below.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +183,24 @@ about 920,000 ``clk_core`` cycles together.
        2 must be set, whichever beat carried the error. With the error taken
        from the last beat alone (bad input ``read_error_beats``) it fails on
        the six streams whose error is not on beat 3, at two and four lanes.
+     - none
+   * - ``+test=delay_writes``
+     - Every stream of every lane has its own tap context, a line of 64 words
+       and no node writer, so the taps play what DRAM holds. In mid-frame
+       (engine frame cycle about 8,500) of a running frame, 134 frames after
+       the last enable, every stream's delay is written while it runs: 180
+       to 116 and 160 to 32 (the old taps still before the written extent, so
+       their halves became ready without a read), 34 to 98 (+64), 101 to 37
+       (-64), 35 to 85 (+50), 125 to 38 (-87), 33 to 75 (+42) and 35 to 117
+       (+82). The lanes run in the write frame and in frames 1, 4, 16 and 32
+       after it, the frames between are cut short with ``sin_frame`` pulses
+       and run no tap. Every tap of those frames must play its own sample
+       ``k - delay`` (the old delay in the write frame), or, in frames 1 to
+       31 after the write, zero with the stream's underrun bit set, and 0x1C1
+       must count exactly the underrun bits. In frame 32 every tap is exact
+       with no underrun. Generations, delays, lane miss flags and counters
+       0x1C2 to 0x1C5 are checked at the end. Before the line cache emptied
+       the halves at a delay change it failed at two and four lanes.
      - none
    * - ``+test=reset_alone``
      - Lanes running with stream and register traffic. A register reset with

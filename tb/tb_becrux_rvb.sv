@@ -508,6 +508,31 @@ module tb_becrux_rvb;
     end
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": case_runner.run_case("workload", 1);
+      "wb_depth": case_runner.run_case("wb_depth", 0);
+      "cases": case_runner.run_cases();
+      "bank_collide": lane_tests.bank_collide();
+      "wb_burst": lane_tests.wb_burst();
+      "datapath": lane_tests.datapath();
+      "inputs": lane_tests.inputs();
+      "registers": lane_tests.registers();
+      "external": external_tests.external_lines();
+      "axi_reset": external_tests.axi_resets();
+      "streams": external_tests.streams();
+      "frame_align": frame_tests.frame_align();
+      "stream_taps": tap_tests.stream_taps();
+      "external_pairs": tap_tests.external_pairs();
+      "read_error_beats": tap_tests.read_error_beats();
+      "delay_writes": tap_tests.delay_writes();
+      "reset_alone": reset_tests.resets_alone();
+      "reset_cycles": reset_tests.reset_each_cycle();
+      "reset_random": reset_tests.resets_random();
+      default: fail($sformatf("no test named %s", name));
+    endcase
+  endtask
+
   // watchdog
   initial begin
     if ($value$plusargs("watchdog_us=%f", watchdog_us))
@@ -524,27 +549,18 @@ module tb_becrux_rvb;
     rst_axi_n = 0;
     rst_reg_n = 0;
     #(0.5);
-    case (test_name)
-      "workload": case_runner.run_case("workload", 1);
-      "wb_depth": case_runner.run_case("wb_depth", 0);
-      "cases": case_runner.run_cases();
-      "bank_collide": lane_tests.bank_collide();
-      "wb_burst": lane_tests.wb_burst();
-      "datapath": lane_tests.datapath();
-      "inputs": lane_tests.inputs();
-      "registers": lane_tests.registers();
-      "external": external_tests.external_lines();
-      "axi_reset": external_tests.axi_resets();
-      "streams": external_tests.streams();
-      "frame_align": frame_tests.frame_align();
-      "stream_taps": tap_tests.stream_taps();
-      "external_pairs": tap_tests.external_pairs();
-      "read_error_beats": tap_tests.read_error_beats();
-      "reset_alone": reset_tests.resets_alone();
-      "reset_cycles": reset_tests.reset_each_cycle();
-      "reset_random": reset_tests.resets_random();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    // a run may name several tests joined by '+', which follow one another, each from
+    // its own core reset
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == "+") begin
+          run_test(name);
+          name = "";
+        end else
+          name = {name, string'(test_name[i])};
+    end
     wait_core_cycles(50);
     $display("%0d checks, %0d failed, %0d register accesses, %0d core cycles", checks, errors,
              regs.accesses, core_cycle);

@@ -65,7 +65,7 @@ module tb_lane_model;
 
   // external streams: sample k belongs to frame ext_start + k, where ext_start is the
   // frame of the enable write, and the extent begins with sample 1
-  localparam int EXT_SAMPLES = 64;
+  localparam int EXT_SAMPLES = 256;
   logic [2:0]  ctx_ext_base [MAX_LANES][CONTEXTS];
   bit          ext_enabled [MAX_LANES][8];
   int          ext_start [MAX_LANES][8];

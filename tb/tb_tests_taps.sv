@@ -483,4 +483,210 @@ module tb_tests_taps;
                                                error_beat[s]));
   endtask
 
+  // Every stream of every lane is tapped by its own context and its delay is written while
+  // it runs, in mid-frame (engine frame cycle about 8,500) of a running frame. The changes
+  // are -64 and -128 from delays whose taps still lie before the written extent, and +64,
+  // -64, +50, -87, +42 and +82 within it. From the write on, a tap plays its own sample
+  // k - delay with the new delay, or zero with an underrun counted in the stream's status
+  // bit 0 and in 0x1C1, and exactly its own sample from the 32nd frame after the write on
+  // (specification, Line cache, Registers; interface specification, Frame count and DRAM
+  // layout and Requests that meet). No context writes a node, so the taps play what DRAM
+  // holds. The lanes run in the write frame and in frames 1, 4, 16 and 32 after it; the
+  // frames between are cut short with sin_frame pulses and run no tap.
+  localparam int DELAY_RUN = 134;
+  localparam int DELAY_WRITE_CYCLE = 8500;
+  localparam int DELAY_CHECKS = 5;
+
+  int delay_from [8];
+  int delay_to [8];
+  int delay_checked [DELAY_CHECKS];
+  logic [15:0] underruns_seen;
+
+  // a running frame, with the delays written in its middle
+  task automatic delay_frame(input bit write_delays);
+    request(1);
+    pulse_now();
+    tb_becrux_rvb.wait_until_cycle(frame_begin + 300);
+    request(0);
+    model_frame(1);
+    if (write_delays) begin
+      for (int l = 0; l < lanes; l++)
+        for (int s = 0; s < 8; s++)
+          tb_becrux_rvb.model.ext_delay[l][s] = delay_to[s];
+      tb_becrux_rvb.wait_until_cycle(frame_begin + DELAY_WRITE_CYCLE);
+      for (int l = 0; l < lanes; l++)
+        for (int s = 0; s < 8; s++)
+          tb_becrux_rvb.regs.write(stream_reg(l, s, STREAM_DELAY), 32'(delay_to[s]));
+    end
+    tb_becrux_rvb.wait_until_cycle(frame_begin + FRAME_CYCLES + 4);
+    frame_begin += FRAME_CYCLES;
+    frame_now++;
+  endtask
+
+  // the taps of the running frame just ended, after frames since the write (-1 before it)
+  task automatic delay_check(input int after);
+    logic [63:0] got [8];
+    logic [63:0] want [8];
+    bit got_seen [8];
+    bit want_seen [8];
+    logic [31:0] data;
+    logic [23:0] number;
+    int k;
+    int flagged;
+    bit exact;
+
+    number = 24'(frame_now - 1);
+    exact = after < 1 || after >= 32;
+    flagged = 0;
+    for (int l = 0; l < lanes; l++) begin
+      for (int s = 0; s < 8; s++) begin
+        got_seen[s] = 0;
+        want_seen[s] = 0;
+      end
+      foreach (tb_becrux_rvb.sample_out.received[i])
+        if (int'(tb_becrux_rvb.sample_out.received[i][39:37]) == l
+            && tb_becrux_rvb.sample_out.received[i][63:40] == number) begin
+          k = int'(tb_becrux_rvb.sample_out.received[i][35:32]);
+          check(k < 8 && !got_seen[k],
+                $sformatf("delay_writes: lane %0d gave a second or stray word %016h in frame %0d",
+                          l, tb_becrux_rvb.sample_out.received[i], after));
+          if (k < 8) begin
+            got[k] = tb_becrux_rvb.sample_out.received[i];
+            got_seen[k] = 1;
+          end
+        end
+      foreach (tb_becrux_rvb.model.expected[i])
+        if (int'(tb_becrux_rvb.model.expected[i][39:37]) == l
+            && tb_becrux_rvb.model.expected[i][63:40] == number) begin
+          k = int'(tb_becrux_rvb.model.expected[i][35:32]);
+          if (k < 8) begin
+            want[k] = tb_becrux_rvb.model.expected[i];
+            want_seen[k] = 1;
+          end
+        end
+      for (int s = 0; s < 8; s++) begin
+        tb_becrux_rvb.regs.read(stream_reg(l, s, STREAM_STATUS), data);
+        check(data[2:1] == 2'b00,
+              $sformatf("delay_writes: lane %0d stream %0d status %08h, frame %0d after the write",
+                        l, s, data, after));
+        if (data[0]) begin
+          flagged++;
+          tb_becrux_rvb.regs.write(stream_reg(l, s, STREAM_STATUS), 32'h1);
+        end
+        check(want_seen[s], $sformatf("delay_writes: the model gives lane %0d stream %0d no tap",
+                                      l, s));
+        check(got_seen[s], $sformatf("delay_writes: lane %0d stream %0d gave no word, frame %0d after the write",
+                                     l, s, after));
+        if (got_seen[s] && want_seen[s]) begin
+          check(!data[0] || got[s][31:0] == 32'h0,
+                $sformatf("delay_writes: lane %0d stream %0d counted an underrun but played %08h, frame %0d after the write",
+                          l, s, got[s][31:0], after));
+          check(got[s] == want[s] || (!exact && data[0] && got[s][31:0] == 32'h0),
+                $sformatf("delay_writes: lane %0d stream %0d (delay %0d to %0d) played %08h, its sample is %08h, underrun %0d, frame %0d after the write",
+                          l, s, delay_from[s], delay_to[s], got[s][31:0], want[s][31:0], data[0], after));
+        end
+        check(!exact || !data[0],
+              $sformatf("delay_writes: lane %0d stream %0d counted an underrun in frame %0d after the write",
+                        l, s, after));
+      end
+    end
+    tb_becrux_rvb.regs.read(16'hF1C1, data);
+    check(data[15:0] == underruns_seen + 16'(flagged),
+          $sformatf("delay_writes: 0x1C1 reads %0d, the stream status bits give %0d, frame %0d after the write",
+                    data[15:0], underruns_seen + 16'(flagged), after));
+    underruns_seen = data[15:0];
+  endtask
+
+  task automatic delay_writes();
+    logic [31:0] data;
+    longint pulse;
+    bit enabled [MAX_LANES];
+    int enabled_lanes;
+    int last_enable;
+    int write_frame;
+
+    tb_becrux_rvb.axi.latency_min = 4;
+    tb_becrux_rvb.axi.latency_max = 30;
+    tb_becrux_rvb.axi.reorder = 1;
+    tb_becrux_rvb.axi.ar_ready_percent = 70;
+    tb_becrux_rvb.axi.random_fill = 1;
+    tb_becrux_rvb.axi.fill_seed = longint'(random32());
+    tb_becrux_rvb.lane_tests.start();
+    lanes = tb_becrux_rvb.lanes;
+    period = 2 * (lanes + 1);
+    run_name = "delay_writes";
+    plan_stream_taps();
+    delay_from = '{180, 34, 160, 35, 101, 125, 33, 35};
+    delay_to = '{116, 98, 32, 85, 37, 38, 75, 117};
+    delay_checked = '{0, 1, 4, 16, 32};
+    underruns_seen = 0;
+
+    for (int b = 0; b < 4; b++)
+      next_ring[b] = 0;
+    for (int l = 0; l < lanes; l++) begin
+      for (int s = 0; s < 8; s++)
+        tap_delay[l][s] = delay_from[s];
+      load_lane(l);
+      for (int s = 0; s < 8; s++)
+        configure_stream(l, s);
+      enabled[l] = 0;
+      lane_request[l] = 0;
+    end
+
+    tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
+    while (data[14:0] < 15'd300 || data[14:0] > 15'd23000) begin
+      tb_becrux_rvb.wait_core_cycles(800);
+      tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
+    end
+    pulse = core_cycle + 40;
+    tb_becrux_rvb.sample_in.pulse_frame(pulse);
+    tb_becrux_rvb.wait_until_cycle(pulse + 4);
+    frame_begin = pulse;
+    tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
+    frame_now = int'(data[31:16]);
+
+    last_enable = 0;
+    enabled_lanes = 0;
+    while (enabled_lanes < lanes) begin
+      for (int l = 0; l < lanes; l++)
+        if (!enabled[l] && (frame_now + 1 + l) % 16 == 0) begin
+          enable_lane(l);
+          enabled[l] = 1;
+          enabled_lanes++;
+          last_enable = frame_now;
+        end
+      pulse_now();
+    end
+
+    // the write frame and the checked frames run, the others are cut short
+    write_frame = last_enable + DELAY_RUN;
+    for (int c = 0; c < DELAY_CHECKS; c++) begin
+      while (frame_now < write_frame + delay_checked[c] - 1)
+        pulse_now();
+      delay_frame(c == 0);
+      delay_check(delay_checked[c]);
+    end
+    tb_becrux_rvb.wait_core_cycles(200);
+
+    for (int l = 0; l < lanes; l++) begin
+      check(!tb_becrux_rvb.model.unsupported[l],
+            $sformatf("delay_writes: lane %0d tapped a sample beyond the model", l));
+      check(tb_becrux_rvb.model.flags[l][FLAG_EXT_PHASE] == 1'b0,
+            $sformatf("delay_writes: the model gives lane %0d a miss", l));
+      tb_becrux_rvb.lane_tests.expect_flags(l, 8'h20, 8'h00, "delay_writes");
+      for (int s = 0; s < 8; s++) begin
+        tb_becrux_rvb.regs.read(stream_reg(l, s, STREAM_CONTROL), data);
+        check(int'(data[9:8]) == generation[l][s] && data[0] === 1'b1,
+              $sformatf("delay_writes: lane %0d stream %0d control %08h, generation %0d at enable",
+                        l, s, data, generation[l][s]));
+        tb_becrux_rvb.regs.expect_read(stream_reg(l, s, STREAM_DELAY), 32'h3FFFF, 32'(delay_to[s]),
+                                       $sformatf("delay_writes: lane %0d stream %0d delay", l, s));
+      end
+    end
+    for (int a = 2; a <= 5; a++)
+      tb_becrux_rvb.regs.expect_read(16'hF1C0 + 16'(a), 32'hFFFF, 0,
+                                     $sformatf("delay_writes: line cache counter %03h",
+                                               12'h1C0 + a));
+  endtask
+
 endmodule
