@@ -864,7 +864,7 @@ Stream table
    * - 8 s + 4
      - delay
      - RW
-     - bits 17:0, tap delay in samples, effective at once
+     - bits 17:0, tap delay in samples, effective at once. A write that changes it empties the stream's read ring halves (section Requests that meet)
    * - 8 s + 5
      - rings
      - RW
@@ -1020,11 +1020,11 @@ seen and the host must not depend on it.
        arrives. A drain already started finishes its burst to the old address.
        The extent restarts, so the taps read zero until the new line is written
    * - a stream's delay written while it runs
-     - used at once. What the stream's taps play in the frame of the write and
-       the 31 frames after it is free: a tap may read zero with an underrun, or
-       a sample a multiple of 64 samples away from its own. From the 32nd frame
-       after the write on, the taps play exactly, when the DRAM answers within
-       the latency that the minimum delay allows
+     - used at once. A write that changes the delay empties the stream's read
+       ring halves, so until they are filled again for the new delay a tap
+       reads zero with an underrun; it never plays another sample. From the
+       32nd frame after the write on, the taps play exactly, when the DRAM
+       answers within the latency that the minimum delay allows
    * - a completed node word for a lane whose completed-word register is still
        full, or for a write-ring word that has not been drained (the ring
        overran)

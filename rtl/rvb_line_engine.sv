@@ -509,7 +509,7 @@ module rvb_line_engine #(
         2'd2: begin
           cur_status <= look_status;
           cur_tag <= look_tag;
-          cur_stale <= look_gen != s_gen;
+          cur_stale <= look_gen != s_gen || look_delay != s_delay;
           tap_block <= tap_block_diff[14] ? tap_block_wrap : tap_block_diff[13:0];
           below[0] <= !s_full && (last_frame - s_start) >= 20'h80000;
           below[1] <= !s_full && (last_frame + 20'd16 - s_start) >= 20'h80000;
@@ -520,7 +520,8 @@ module rvb_line_engine #(
   end
 
   // the configuration is read in the cycle before step 0 and the status in
-  // step 1, so a change of the stream up to step 0 shows in its generation.
+  // step 1, so a change of the stream up to step 0 shows in its generation, or
+  // in its delay.
   // events from step 1 on are collected here, and those of the apply cycle
   // are seen directly
   logic touched;

@@ -116,8 +116,12 @@ module rvb_stream_table #(
   logic [STREAMS-1:0] restart;
   logic [STREAMS-1:0] reconfigure;
   logic [19:0]        restart_frame;
+  logic               delay_moved;
 
   assign restart_frame = frame_node + 20'd1;
+
+  // a write that changes a stream's delay, which empties its read ring halves
+  assign delay_moved = reg_write && reg_field == 3'd4 && reg_wdata[17:0] != delay[reg_stream];
 
   // per-stream state
   for (genvar i = 0; i < STREAMS; i++) begin : g_stream
@@ -131,6 +135,7 @@ module rvb_stream_table #(
     logic       drop_hit;
     logic       underrun_hit;
     logic       overrun;
+    logic       retune;
     logic       outside;
     logic [2:0] node_word;
     logic [3:0] set_bit;
@@ -149,7 +154,8 @@ module rvb_stream_table #(
 
     assign reconfigure[i] = reg_hit && (reg_field == 3'd0 || reg_field == 3'd2
                                         || reg_field == 3'd3 || reg_field == 3'd5);
-    assign outside = reconfigure[i] || overrun || drop_hit || lost_hit;
+    assign retune = delay_moved && reg_stream == SW'(i);
+    assign outside = reconfigure[i] || retune || overrun || drop_hit || lost_hit;
     assign changed[i] = restart[i] || lost_hit;
     assign restart[i] = reconfigure[i] || (sweep_hit && sweep_restart) || overrun || drop_hit
                         || (lost_hit && lost_write);
@@ -251,6 +257,14 @@ module rvb_stream_table #(
           end
         end else if (lost_here) begin
           status[i][h] <= EMPTY;
+        end else if (retune) begin
+          // a half may hold a block of the old delay whose tag matches the new target,
+          // so both halves are emptied, and a fill in flight is thrown away
+          if (!end_here && (status[i][h] == PENDING || status[i][h] == DISCARD)) begin
+            status[i][h] <= DISCARD;
+          end else begin
+            status[i][h] <= EMPTY;
+          end
         end else if (retarget) begin
           tag[i][h] <= sweep_new_tag[h];
           if (!end_here && (status[i][h] == PENDING || status[i][h] == DISCARD)) begin
@@ -416,6 +430,7 @@ module rvb_stream_table #(
 
   assign check_event = (reg_write && reg_stream == check_stream
                         && (reg_field == 3'd0 || reg_field == 3'd2 || reg_field == 3'd3 || reg_field == 3'd5))
+                       || (delay_moved && reg_stream == check_stream)
                        || check_overrun
                        || (lost_valid && lost_stream == check_stream)
                        || check_drop;

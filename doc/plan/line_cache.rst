@@ -173,8 +173,8 @@ read-ahead. The stream table answers a lookup in the next cycle. The sweep
 reads the stream's configuration and write masks in the cycle before its first
 step and the ring halves' status and tags in its second step, decides in its
 fourth step and applies the decision in the following cycle. A change of the
-stream in between (a reconfiguring write, an overrun, a dropped word or a lost
-transaction) cancels the decision, and the stream is taken again at its next
+stream in between (a reconfiguring write, a write that changes its delay, an
+overrun, a dropped word or a lost transaction) cancels the decision, and the stream is taken again at its next
 visit. The status read ahead is safe because only the sweep moves an empty half
 or a tag. A read-ahead request goes into the request FIFO in the apply cycle,
 before a write request that is waiting.
@@ -343,9 +343,13 @@ and the counters at 0x1C0 to 0x1C6. The interface specification lists their
 fields. Register accesses take effect one cycle after the bus request, and read
 data is valid two cycles after it. A write to the control, base, length or ring
 register reconfigures the stream: its generation advances, its ring halves are
-emptied, its extent restarts and its block count restarts at 0. A write to the
-delay register takes effect at once, and the sweep retargets the ring halves
-whose tag differs from the new target. The interface specification gives what
+emptied, its extent restarts and its block count restarts at 0. A write that
+changes the delay register takes effect at once and empties both read ring
+halves of the stream; a half with a fill in flight is marked, as at a
+retarget, so that the late fill is thrown away and the half becomes empty when
+the fill's last beat arrives. Its generation, extent and block count stay, and
+the sweep fills the halves again for the new delay. A write of the delay that
+the stream already has changes nothing. The interface specification gives what
 the taps play meanwhile (section Requests that meet). Addresses up to 0x1FF
 that hold no register read zero and ignore writes. The counters take their events
 one cycle late, and a write that clears a counter or a status bit keeps the

@@ -93,11 +93,14 @@ own delays scaled to the kit's corner spread, the grade's microcode SRAM inputs
 would miss setup (`make grade-timing-sram`, an estimate outside the
 specification's constraints, last run on the earlier layout); the bench takes
 longer than the 40 s asked for (81 s in the frozen block's record run, 195 s at
-four lanes in top-whole-2), and the cause was not looked into; a delay written
-while a stream runs may give a tap a sample a multiple of 64 samples away for 31
-frames, which the interface specification states as free, and no bench run
-aims at it; at four lanes a full output FIFO drops a push in the cycle of the
-hub's pop, where release 1.0 keeps it, and no bench run aims at it; flat
+four lanes in top-whole-2), and the cause was not looked into; at four lanes a full output FIFO drops a push in the cycle of the
+hub's pop, where release 1.0 keeps it, and no bench run aims at it; a write that
+reconfigures a stream (control, base, length or rings) in the very cycle in
+which the last beat of a fill of one of its read ring halves is taken leaves
+that half marked for discard with no fill left to end it, so the half is never
+filled again and its taps underrun until a core reset; this was found by
+reading the stream table's RTL, no bench run aims at it, and it was left
+unchanged; flat
 timing across both levels keeps +6.3 ps of hold slack (checks4-1), against
 +9.6 ps in the lane's own run, a thin margin; at the top, mutants 28 (the B-channel FIFO's valid), 93, 105, 109 and 111 survive top-mut-2, and no check has been aimed at 111 or its reach reasoned about;
 whole sign-off runs use 10 to 23 GB each, and runs were killed for memory
