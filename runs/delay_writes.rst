@@ -1,0 +1,101 @@
+Delays written while streams run: the line cache's mend, new layouts and sign-off
+==================================================================================
+
+The interface specification (section Frame count and DRAM layout) has a tap
+read sample ``k - delay`` in the k-th frame, and the specification (section
+Line cache, Crossbar) has a tap whose ring half is not ready return zero and
+count an underrun. A ring half's tag is bit 5 of the ring position, which
+together with the half separates only four consecutive blocks. After a delay
+write the sweep retargeted only the halves whose tag differed from the new
+target, so a half whose block lay 64 samples, or a multiple of 64, from its new
+target stayed ready with the wrong block, and a half that had become ready
+without a read (its old block before the extent start) held no data of the
+stream at all. The taps then played another sample, or old ring contents, with
+no underrun.
+
+The stream table now treats a write that changes a stream's delay like a
+retarget of both halves (commit 7682318): a ready or empty half becomes empty,
+and a half with a fill in flight is marked so that the late fill is thrown
+away. The write counts as a change of the stream for the sweep, whose decision
+in flight is dropped, and the sweep compares the delay that it read with the
+status against the one read with the configuration. The generation, the extent
+and the block count stay. A write of the delay that the stream already has
+changes nothing. Like the status bit 2 mend before it, the change lies in the
+shared logic of every configuration (the released block of releases 1.0 and
+1.1 and the hub of the four-lane top); the hardened lane holds none of it.
+
+Directed run (delay-writes-1)
+-----------------------------
+
+The bench run ``delay_writes`` (test plan, section Bench runs, commit 7d0b97b)
+writes every stream's delay in mid-frame of a running frame: 180 to 116, 34 to
+98, 160 to 32, 35 to 85, 101 to 37, 125 to 38, 33 to 75 and 35 to 117, in every
+lane. The lanes run in the write frame and in frames 1, 4, 16 and 32 after it.
+It was built in Verilator without optimization (``OPT_FAST=-O0``) from copies
+of ``rtl``, ``tb``, ``sim`` and ``tests``, once with the RTL of commit 7d0b97b
+(before the mend) and once with that of commit 7682318 (after it), at two
+lanes and with ``BECRUX_RVB_LANES=4``, and run from the copy's root with
+``+verilator+seed+1 +test=delay_writes +period_ns=0.868``::
+
+    before, 2 lanes  1059839 checks, 33 failed, 353 register accesses, 173399 core cycles  BENCH FAIL
+    before, 4 lanes  1217560 checks, 64 failed, 717 register accesses, 198462 core cycles  BENCH FAIL
+    after,  2 lanes  1060045 checks, 0 failed, 353 register accesses, 173399 core cycles  BENCH PASS
+    after,  4 lanes  1217941 checks, 0 failed, 717 register accesses, 198462 core cycles  BENCH PASS
+
+At two lanes the 33 failures lie in frames 1 (12), 4 (11) and 16 (10) after
+the write; frame 32 and the write frame passed. At four lanes the bench printed the
+first 40 of its 64 failures, all in frames 1 (23) and 4 (17). The first failure
+was the same at both lane counts::
+
+    CHECK FAIL delay_writes: lane 0 stream 0 (delay 180 to 116) played 00000000,
+    its sample is 6fa4674d, underrun 0, frame 1 after the write
+
+and at four lanes, for example::
+
+    CHECK FAIL delay_writes: lane 0 stream 1 (delay 34 to 98) played 044b13e1,
+    its sample is e9f1b72f, underrun 0, frame 4 after the write
+
+Without optimization the runs took 50 s (two lanes) and 120 s (four lanes) of
+wall time. With the same builds after the mend, ``stream_taps``,
+``read_error_beats`` and ``workload`` passed at two lanes, and
+``wb_depth+wb_burst``, ``read_error_beats+delay_writes``, ``stream_taps`` and
+``external_pairs`` at four lanes, the joined runs being the four-lane bench's
+new entries (213,883 and 95,040 core cycles).
+
+Layouts from the mended RTL (rebuild-3)
+---------------------------------------
+
+In the tree of commit 7682318, with the build folder of the previous layouts,
+``make gds`` (release 1.0's frozen block, synthesis included, 6 min), ``make
+LEVEL=becrux_rvb4 gds`` (3 min), ``make GRADE=1200 gds`` (4 min) and ``make eco
+kit-update-record`` (1 min) ran at the flow's four threads. Every stage whose
+input changed ran again from synthesis; the lane's layout and hand-off views
+did not change, because the lane holds no part of the line cache. The flow's
+own timing of the final layouts, at SS for setup and FF for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup (ps)
+     - hold (ps)
+   * - frozen block (release 1.0)
+     - +72.9
+     - +7.2
+   * - kit-update ECO (release 1.0), repair constraints under the raised rules
+     - +63.1
+     - +10.4
+   * - 1.2 GHz grade (release 1.1)
+     - +11.1
+     - +9.6
+   * - four-lane top (release 2.0)
+     - +68.9
+     - +9.6
+
+The kit-update ECO added three buffers (one for slew, two for hold), changed no
+cell of the frozen layout and rerouted six nets (``build/flow/eco/eco_record.txt``).
+The grade's worst setup path lies between lane 0's two microcode macros
+(``u_code_1`` to ``u_code_0``), away from the line cache; it was +49.6 ps on the
+previous layout (rebuild-1), so the new placement took 38 ps of that margin.
+``scripts/release_checksums.py --write`` recorded the release files of 1.0 and
+1.1 from this build, and ``--check`` passed on them.
