@@ -968,15 +968,22 @@ runs. It also passes at two lanes when run by hand.
 Without the mutant the run passes at two lanes in Verilator (9,798 core
 cycles, 8.5 µs of simulated time) and in the four-state simulator, and at four
 lanes in the four-state simulator (17,385 core cycles, 15.1 µs), with bench
-seeds 1, 2 and 3. It has not been run in Verilator at four lanes. A probe bound
+seeds 1, 2 and 3. At four lanes in Verilator it runs joined with
+``wb_depth`` (``+test=wb_depth+wb_burst``, 95,040 core cycles, delay-writes-1). A probe bound
 into the write buffer, in a build outside the repository, counted 10 waiting
 writes at the peak in every lane, none of them for bank 4. With mutant 91 applied
 by hand, lane 3 reached 12, three of them for bank 4, and the run failed at
 four lanes with each of the three seeds. The sign-off command's mutation check with this run (top-mut-2) caught 91
 in ``wb_burst`` and 16 of 20 in control logic. In that draw 97 was proved
 equivalent and replaced by 111 (``a0_valid`` of lane 2's address unit stuck at
-1 as the condition of the slot's node address), which survived. No check aims
-at 111, and its reach has not been reasoned about.
+1 as the condition of the slot's node address), which survived. 111 is not
+reachable at the top's ports, by reasoning from the RTL, not probed: the slot's
+node address is read only through the delay memory's node field, which an idle
+slot (node bank none) carries to the write buffer, the banks and the lane's
+``ext_wr_stream`` with no write. At the top ``ext_wr_stream`` goes only to the
+line cache's gather register, whose every use (the stream's enable, the gather
+write, the completed word and the dropped-word count) is qualified by
+``ext_wr_valid``. The lane's own mutation check sees ``ext_wr_stream`` as a port.
 
 The lane has a bench of its own, ``tb_rvb_lane`` (``tb/lane``), written from
 the specification by someone other than the RTL's author (review D3). It drives

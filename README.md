@@ -102,7 +102,7 @@ filled again and its taps underrun until a core reset; this was found by
 reading the stream table's RTL, no bench run aims at it, and it was left
 unchanged; flat
 timing across both levels keeps +6.3 ps of hold slack (checks4-1), against
-+9.6 ps in the lane's own run, a thin margin; at the top, mutants 28 (the B-channel FIFO's valid), 93, 105, 109 and 111 survive top-mut-2, and no check has been aimed at 111 or its reach reasoned about;
++9.6 ps in the lane's own run, a thin margin; at the top, mutants 28 (the B-channel FIFO's valid), 93, 105, 109 and 111 survive top-mut-2 and are argued unreachable at the top's ports by reasoning from the RTL, not by proof (111, the slot's node address on idle slots, reaches only the lane's idle `ext_wr_stream`, which the hub reads only with `ext_wr_valid`);
 whole sign-off runs use 10 to 23 GB each, and runs were killed for memory
 four times in the runs of this record, once with only two whole runs beside
 the top's layout; a whole release run took 97 to 161 min at five to ten jobs on the last machine, most of it in the DRC check's 255 windows, and a run beside two others was killed for memory once more (release-grade-4); the combined `make signoff` has not
