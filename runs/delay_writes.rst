@@ -99,3 +99,8 @@ The grade's worst setup path lies between lane 0's two microcode macros
 previous layout (rebuild-1), so the new placement took 38 ps of that margin.
 ``scripts/release_checksums.py --write`` recorded the release files of 1.0 and
 1.1 from this build, and ``--check`` passed on them.
+
+``make final-picture`` (with ``GRADE=1200`` and ``LEVEL=becrux_rvb4``) drew the
+final layouts of this build: ``runs/layout.png``, ``runs/layout_1200.png`` and
+``runs/layout_top4.png``. The lane's picture ``runs/layout_lane.png`` is of the
+lane's unchanged layout.
