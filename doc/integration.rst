@@ -18,12 +18,16 @@ capacitance (specification, section Kit update). The ECO keeps the outline,
 the macros, the pins and the supply grid of the frozen layout, so both releases
 have the same abstract and fit the same place in the chip. A chip built on the
 updated kit takes the ECO release.
-Both releases are part of release 1.0 (commit 72680ee), and each passed the
-sign-off release run on its own layout (run record Read errors on any beat,
-section Release runs on a new build). A stream's status bit 2 is set by an
-error response on any R beat of a read of that stream.
+Both releases are part of release 1.0, laid out from RTL commit 7682318
+(rebuild-3, release checksums of commit ddcb0f7). The frozen block passed the
+sign-off release run on that layout (release-6); the ECO's release run on it
+(release-eco-5) had not ended, so the ECO release is signed off only on the
+earlier RTL (release-eco-4, commit 72680ee) (run record Delays written while
+streams run). A stream's status bit 2 is set by an error response on any R
+beat of a read of that stream, and a write that changes a stream's delay
+empties its read ring halves, so a tap never plays another sample.
 
-Release 1.1 (commit 72680ee) adds a 1.2 GHz speed grade of the same RTL, built on the updated
+Release 1.1 (layout of rebuild-3, not yet signed off: release-grade-6 failed the record check alone) adds a 1.2 GHz speed grade of the same RTL, built on the updated
 kit (specification, section Speed grade). It keeps the outline, the pins and
 their order, the ports, the macros' places, the supply grid and the supply pins
 of release 1.0, and its abstract is the same file, byte for byte. The chip can
@@ -47,7 +51,7 @@ therefore take either grade in the same place. What differs for the chip:
        libraries and raised extraction rules
    * - power at TT, workload run
      - 92.5 mW (ECO, release-eco-4), 64.3 mW of it the SRAM estimates
-     - 96.6 mW (release-grade-5), 67.0 mW of it the SRAM estimates, which follow the clock
+     - 96.4 mW (release-grade-6); the SRAM estimates follow the clock
        (4.17, 1.57 and 2.61 mW a macro)
    * - kit
      - frozen: the kit as installed; ECO: the updated kit

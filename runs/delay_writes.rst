@@ -104,3 +104,83 @@ previous layout (rebuild-1), so the new placement took 38 ps of that margin.
 final layouts of this build: ``runs/layout.png``, ``runs/layout_1200.png`` and
 ``runs/layout_top4.png``. The lane's picture ``runs/layout_lane.png`` is of the
 lane's unchanged layout.
+
+Release runs on rebuild-3 (release-6, release-grade-6, release-eco-5)
+--------------------------------------------------------------------
+
+At commit 3a36078 (RTL 7682318), the three release runs ran side by side from
+03:33: ``signoff run signoff/becrux_rvb.toml --release -j 5`` (release-6),
+``signoff/becrux_rvb_1200.toml --release -j 5`` (release-grade-6) and
+``signoff/becrux_rvb_eco.toml --release -j 4`` (release-eco-5). Beside them the
+machine held up to 31 GB of swap, on two 24 GB swap files added under
+``/var/cache`` for this session, because the lane's and the top's runs ran too.
+Each bench build took over an hour of the run under that load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup at SS
+     - hold at FF
+     - power at TT
+     - IR drop
+   * - release-6 (frozen block)
+     - SIGNOFF PASS
+     - +77.6 ps
+     - +5.6 ps
+     - 92.8 mW
+     - 0.48%
+   * - release-grade-6 (1.2 GHz grade, 0.833 ns)
+     - SIGNOFF FAIL: record alone (29 passed), ended 07:22
+     - +19.0 ps
+     - +9.3 ps
+     - 96.4 mW
+     - 0.51%
+   * - release-eco-5 (kit-update ECO)
+     - not ended at landing: every check that had ended passed, the mutation
+       check still ran
+     - -
+     - -
+     - -
+     - -
+
+release-6: coverage 99.13% of lines and 97.20% of branches; mutants 28 of 30
+over all modules and 16 of 20 in control logic, with survivors 25 and 29 (all)
+and 96 and 98 (control) among those the log names; the bench's runs took 72 s
+in all. release-grade-6 failed only the record check: its setup slack
+(0.018996 ns against 0.052315 recorded, tolerance 0.0167) and wire length
+(1.0442e6 um against 1.0157e6) moved with the new layout. ``runs/signoff.csv``
+now holds the figures of release-6 and release-grade-6; the grade needs another
+release run on it. The ECO's rows there still hold release-eco-4's figures.
+
+Lane and top (lane-whole-5, top-whole-3, top-rest-1)
+----------------------------------------------------
+
+The top's levels check reads the lane's whole report, which this build folder
+did not hold, so ``signoff run signoff/rvb_lane.toml -j 3 --out
+build/rvb_lane/signoff/rvb_lane`` ran on the unchanged lane (lane-whole-5,
+04:18 to 06:17): SIGNOFF PASS, 41.4 mW, IR 0.23%, lines 100%, branches 98.95%,
+mutants 27 of 30 and 17 of 20, DRC clean on 77 of 385 windows, as lane-whole-4.
+
+The top's whole run (top-whole-3, ``-j 4``, from 04:33) passed lock, size,
+placement, structure, design, grid, LVS, crossings, electrical, parasitics,
+slack and corners; its timing reports read setup +76.5 ps at SS (func) and hold
++9.4 ps at FF. At 06:04 free memory was under 300 MB with 26 GB in swap, and
+the run was stopped by its process ID to protect the release runs. The
+remaining checks without DRC (top-rest-1, ``--only`` bench, coverage, mutants,
+gatesim, equiv, rtl, macros, routing, antenna, power, ir, clocks, sdc,
+constrained, exceptions, levels, goals, faults, record) started at 06:22 and
+were stopped at 06:33 before any had ended. No whole run of the top has ended
+on rebuild-3, so the top's part of the issue stays open.
+
+Own checks (own-checks-3)
+-------------------------
+
+On the same build: ``make release-checks`` (floorplan and scan check, SLVT
+7.26%, route check with setup +73 ps and hold +6.9 ps and no violation, frozen
+power grid, clock slew 54.6 ps at SS and 45.3 ps at TT, four-state reset on RTL
+and netlist, equivalence, scan shift through 36 chains), ``make eco-check``,
+scan shift on the ECO netlist, ``make GRADE=1200 release-checks withdrawn`` and
+``make model-check MODEL_CHECK_RELEASES='frozen eco 1200'``: every target
+ended with status 0.

@@ -527,3 +527,75 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - -
      - Read errors on any beat
+   * - 7682318
+     - bench run ``delay_writes`` before and after the stream table's mend, two and four lanes (delay-writes-1): fails before, passes after
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Delays written while streams run
+   * - 7682318
+     - every layout with the line cache from the mended RTL (rebuild-3), frozen block at the flow's final report
+     - +72.9
+     - -
+     - +7.2
+     - -
+     - 0
+     - -
+     - Delays written while streams run
+   * - 3a36078
+     - frozen block, release run (release-6): SIGNOFF PASS
+     - +77.6
+     - 0
+     - +5.6
+     - none
+     - 0
+     - 20,301.4 (sign-off cell area)
+     - Delays written while streams run
+   * - 3a36078
+     - 1.2 GHz grade, release run (release-grade-6): SIGNOFF FAIL, record alone
+     - +19.0
+     - 0
+     - +9.3
+     - none
+     - 0
+     - 20,341.6 (sign-off cell area)
+     - Delays written while streams run
+   * - 3a36078
+     - kit-update ECO, release run (release-eco-5): not ended at landing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Delays written while streams run
+   * - 3a36078
+     - lane, whole sign-off run (lane-whole-5): SIGNOFF PASS
+     - +29.5
+     - 0
+     - +9.6
+     - none
+     - 0
+     - 7,236.9 (sign-off cell area)
+     - Delays written while streams run
+   * - 3a36078
+     - top, whole run (top-whole-3) stopped for memory after 12 passed checks
+     - +76.5
+     - 0
+     - +9.4
+     - -
+     - -
+     - -
+     - Delays written while streams run
+   * - 3a36078
+     - own release checks and model check on rebuild-3 (own-checks-3), all pass
+     - +73 (frozen route check)
+     - -
+     - +6.9
+     - -
+     - 0 router violations
+     - -
+     - Delays written while streams run

@@ -1,18 +1,18 @@
 name,figure,value
 becrux_rvb,bench_lane_slots_per_frame,24000
-becrux_rvb,cell_area_um2,20241.4
+becrux_rvb,cell_area_um2,20301.4
 becrux_rvb,core_area_um2,80447.2
 becrux_rvb,die_area_um2,122408
 becrux_rvb,excepted_endpoints,1493
 becrux_rvb,exceptions,33
-becrux_rvb,hold_slack_ns,0.00876
+becrux_rvb,hold_slack_ns,0.005648
 becrux_rvb,max_delays_ns,0.868
 becrux_rvb,period_ns,0.868
-becrux_rvb,power_mw,92.1851
-becrux_rvb,setup_slack_ns,0.072401
-becrux_rvb,synth_cells,99796
+becrux_rvb,power_mw,92.7674
+becrux_rvb,setup_slack_ns,0.077641
+becrux_rvb,synth_cells,100029
 becrux_rvb,timed_endpoints,119655
-becrux_rvb,wire_length_um,1.01697e+06
+becrux_rvb,wire_length_um,1.02892e+06
 becrux_rvb4,bench_lane_slots_per_frame,24000
 becrux_rvb4,cell_area_um2,9747.37
 becrux_rvb4,core_area_um2,258142
@@ -27,19 +27,19 @@ becrux_rvb4,synth_cells,49406
 becrux_rvb4,timed_endpoints,52637
 becrux_rvb4,wire_length_um,773174
 becrux_rvb_1200,bench_lane_slots_per_frame,24000
-becrux_rvb_1200,cell_area_um2,20436.1
+becrux_rvb_1200,cell_area_um2,20341.6
 becrux_rvb_1200,core_area_um2,80447.2
 becrux_rvb_1200,die_area_um2,122408
 becrux_rvb_1200,excepted_endpoints,1493
 becrux_rvb_1200,exceptions,33
-becrux_rvb_1200,hold_slack_ns,0.007662
+becrux_rvb_1200,hold_slack_ns,0.009252
 becrux_rvb_1200,max_delays_ns,0.833
 becrux_rvb_1200,period_ns,0.833
-becrux_rvb_1200,power_mw,96.6893
-becrux_rvb_1200,setup_slack_ns,0.052315
-becrux_rvb_1200,synth_cells,99981
-becrux_rvb_1200,timed_endpoints,119639
-becrux_rvb_1200,wire_length_um,1.01567e+06
+becrux_rvb_1200,power_mw,96.3921
+becrux_rvb_1200,setup_slack_ns,0.018996
+becrux_rvb_1200,synth_cells,100293
+becrux_rvb_1200,timed_endpoints,119655
+becrux_rvb_1200,wire_length_um,1.04415e+06
 becrux_rvb_eco,bench_lane_slots_per_frame,24000
 becrux_rvb_eco,cell_area_um2,20241.7
 becrux_rvb_eco,core_area_um2,80447.2

@@ -18,7 +18,7 @@ Release 2.0, open, is the engine at the four lanes that the requirements plan
 updated kit: a hardened lane placed four times, and a top that holds the shared
 logic.
 
-![Final layout of the frozen release, rebuilt from the mended RTL (rebuild-1, `make final-picture`)](runs/layout.png)
+![Final layout of the frozen release, rebuilt from the RTL with the delay-write change (rebuild-3, `make final-picture`)](runs/layout.png)
 
 The specification is `doc/plan.rst` (its section Kit update gives the ECO,
 its section Speed grade the 1.2 GHz grade, and its section Four-lane
@@ -30,29 +30,44 @@ tools and their versions in `tools/README.rst`.
 
 ## Status
 
-**The RTL freeze is commit 715532a, for every configuration.** It moved from
-commit 9bd1a0c (releases 1.0 and 1.1) and commit 8667dca (the four-lane
-derivative) because a read's error response on R beat 0, 1 or 2 did not set the
-stream's status bit 2 (interface specification, section Stream table). The line
-engine now keeps an error flag for each transaction ID; the bench run
-`read_error_beats` fails before that change and passes after it at two and four
-lanes (run record Read errors on any beat, read-errors-1). The derivative's RTL
-is the released RTL with the branch of the define `BECRUX_RVB_LANES`. Later RTL
-changes need a reason from a report, a review finding or a failing test, named
-in the commit message.
+**The RTL freeze is commit 7682318, for every configuration.** It moved from
+commit 715532a because a write that changed a stream's delay while it ran let
+its taps play another sample, or old ring contents, with no underrun
+(interface specification, sections Frame count and DRAM layout and Requests
+that meet). The stream table now empties the stream's read ring halves at such
+a write; the bench run `delay_writes` fails before that change and passes after
+it at two and four lanes (run record Delays written while streams run,
+delay-writes-1). Commit 715532a had moved it for the stream status bit 2 on a
+read error of any beat (`read_error_beats`, run record Read errors on any
+beat). The derivative's RTL is the released RTL with the branch of the define
+`BECRUX_RVB_LANES`. Later RTL changes need a reason from a report, a review
+finding or a failing test, named in the commit message.
 
-**Releases 1.0 and 1.1 are commit 72680ee, signed off on the mended RTL.**
-They moved from commits dbe9d68 (release 1.0) and f7dcd54 (release 1.1)
-because of the RTL change above. Every layout was built again from the mended
-RTL (rebuild-1), and `runs/release_1.0.sha256` and `runs/release_1.1.sha256`
-hold that build's netlists, final DEFs and GDS. A new build in the tree of
-commit 72680ee matched them file for file, and the release runs on it ended
-in **SIGNOFF PASS** with `--release`: release-5 (frozen block: setup +72.4 ps
-at SS, hold +8.8 ps at FF, 92.2 mW at TT), release-eco-4 (kit-update ECO:
-+63.6 ps, +9.0 ps, 92.5 mW) and release-grade-5 (1.2 GHz grade at 0.833 ns:
-+52.3 ps, +7.7 ps, 96.6 mW). The own release checks and the model check of
-the timing views passed on all three layouts (own-checks-2). The runs are in
-the run record Read errors on any beat, section Release runs on a new build.
+**Release 1.0 is commit ddcb0f7 (with its records in later commits) and is
+signed off on the frozen block; its kit-update ECO and release 1.1 are not
+signed off on this RTL yet.** The releases moved from commit 72680ee because of
+the RTL change above. Every layout that holds the line cache was built again
+(rebuild-3), and `runs/release_1.0.sha256` and `runs/release_1.1.sha256` hold
+that build's netlists, final DEFs and GDS. The release runs on it, three side
+by side:
+
+- release-6, frozen block: **SIGNOFF PASS** with `--release` (setup +77.6 ps at
+  SS, hold +5.6 ps at FF, 92.8 mW at TT, IR drop 0.48%).
+- release-grade-6, 1.2 GHz grade at 0.833 ns: SIGNOFF FAIL on the record check
+  alone (29 passed): its setup slack (+19.0 ps, against +52.3 recorded from the
+  earlier layout) and wire length moved with the new layout. The record
+  (`runs/signoff.csv`) now holds this run's figures; the grade needs one more
+  release run to sign off.
+- release-eco-5, kit-update ECO: had passed every check that had ended (bench,
+  gatesim, DRC, timing, power and drop among them) but had not ended its
+  mutation check when the session had to land; it is not signed off.
+
+The own release checks (floorplan, SLVT share, route check, frozen power grid,
+clock slew, four-state reset, equivalence and scan shift on the frozen block;
+withdrawn cells and scan shift on the ECO; the grade's release checks and
+withdrawn cells) and the model check of the timing views of all three layouts
+passed on this build (own-checks-3). The runs are in the run record Delays
+written while streams run.
 
 The kit-update ECO is the script `flow/eco.tcl`, which runs on whatever frozen
 layout the flow builds; on the new frozen layout it added four buffers and
@@ -75,8 +90,15 @@ against 320), and the own checks across both levels passed except the two
 listed below (checks4-1: flat setup +23.3 ps at SS and hold +6.3 ps at FF with
 four copies of the lane, clock slew 54.4 ps at TT, scan shift through 76
 chains, both levels' routed netlists equivalent to the RTL, every M4 edge of
-the width that M4.W.3 forbids on a memory pin). No whole run of the top has run
-on rebuild-2.
+the width that M4.W.3 forbids on a memory pin). The top was laid out again from RTL 7682318 (rebuild-3: flow setup +68.9 ps
+at SS, hold +9.6 ps at FF). Its whole run top-whole-3 passed lock, size,
+placement, structure, design, grid, LVS, crossings, electrical, parasitics,
+slack (+76.5 ps at SS, +9.4 ps at FF in its reports) and corners, and was then
+stopped by its process ID for memory beside three release runs; a run of the
+remaining checks (top-rest-1) was stopped after ten minutes to leave the cores
+to the release runs. So no whole run of the top has ended on rebuild-3. The
+lane's whole run on this build, lane-whole-5, ended in **SIGNOFF PASS** (the
+same figures and mutant draw as lane-whole-4).
 
 Open in release 2.0, each in `signoff/pending`: the top's starting utilization
 (55.1% against 62%, which four lanes in the base cannot reach); the top's power
@@ -113,13 +135,14 @@ notes (section Known limits) stand. Figures below name the run that made them.
 
 The columns of releases 1.0 and 1.1 give the runs of the earlier signed-off
 commits dbe9d68 and f7dcd54 (RTL 9bd1a0c), except the rows of timing, power, drop,
-mutants and sign-off, which give the release runs of commit 72680ee; the four-lane
+mutants and sign-off, which give release-6 and release-grade-6 on RTL 7682318 (the ECO column
+still gives release-eco-4 on the earlier RTL); the four-lane
 column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) except where a cell names a later run.
 
 | target | specification | frozen release (1.0) | kit-update ECO (1.0) | 1.2 GHz grade (1.1) | four-lane derivative (2.0, open) |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +72.4 ps at 0.868 ns, between two microcode SRAMs (typical-only view) (release-5) | +63.6 ps at 0.868 ns with the raised capacitance, into a microcode SRAM (release-eco-4) | +52.3 ps at 0.833 ns with the raised capacitance, from `sin_valid` (release-grade-5) | lane +29.5 ps (lane-whole-4), top +67.8 ps on rebuild-1 (top-whole-2) at 0.868 ns; flat +23.3 ps with rebuild-2's top (`make flat-timing`, checks4-1) |
-| hold at FF, 8 ps uncertainty | met | +8.8 ps, func and shift (release-5) | +9.0 ps, func and shift (release-eco-4) | +7.7 ps, func and shift (release-grade-5) | lane +9.6 ps (lane-whole-4), top +11.4 ps on rebuild-1 (top-whole-2), flat +6.3 ps with rebuild-2's top (checks4-1), func and shift |
+| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +77.6 ps at 0.868 ns (release-6) | +63.6 ps at 0.868 ns with the raised capacitance, into a microcode SRAM (release-eco-4) | +19.0 ps at 0.833 ns with the raised capacitance (release-grade-6) | lane +29.5 ps (lane-whole-4), top +67.8 ps on rebuild-1 (top-whole-2) at 0.868 ns; flat +23.3 ps with rebuild-2's top (`make flat-timing`, checks4-1) |
+| hold at FF, 8 ps uncertainty | met | +5.6 ps, func and shift (release-6) | +9.0 ps, func and shift (release-eco-4) | +9.3 ps, func and shift (release-grade-6) | lane +9.6 ps (lane-whole-4), top +11.4 ps on rebuild-1 (top-whole-2), flat +6.3 ps with rebuild-2's top (checks4-1), func and shift |
 | fabric and register clocks | 1.0 and 5.0 ns | met, in the WNS above (release-2) | met, in the WNS above (eco-release-1) | met, in the WNS above (grade-release-1) | met, in the top's WNS (top-whole-1) |
 | crossing bound | one core period | 0.868 ns, met (release-2) | met (eco-release-1) | 0.833 ns, met (grade-release-1) | 0.868 ns, met (top-whole-1) |
 | throughput | 24,000 slots a lane a frame | 24,000 at 48 kHz (`bench_lane_slots_per_frame`, release-2) | 24,000 (eco-release-1) | 24,000 at 50 kHz, bench at 0.833 ns (grade-release-1) | 24,000 in every lane (`bench_lane_slots_per_frame`, engine bench at four lanes and lane bench, lane-whole-4, top-whole-1) |
@@ -130,16 +153,16 @@ column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) e
 | pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | as frozen, with pin order (frozen check) | as frozen, with pin order and ports (frozen check, grade-release-1) | met at the top (floorplan check); the lane's on its north edge |
 | layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-2) | 0 router violations (eco-release-1) | 0 router violations (grade-release-1) | 0 router violations at both levels |
 | SLVT share | at most 28% of cells | 4.54% of the final layout (own check at 7acb40f; 5.04% was the placed design's) | 4.84% (own check) | 8.49% of the final layout (own check, `make signoff`, grade-release-1) | 7.06% of standard cells, each lane counted four times (own check, checks4-1) |
-| static IR drop | 3% per rail | 0.42% VDD, 0.51% VSS at TT, static, from the bump points (release-5) | 0.42% VDD, 0.51% VSS (release-eco-4) | 0.42% VDD, 0.51% VSS (release-grade-5) | lane 0.16% VDD, 0.23% VSS (lane-whole-4); the top's drop and the sum per rail not measured (top-rerun-1, listed) |
-| power | reported | 92.2 mW at TT on the workload run, 64.2 mW of it the SRAM estimates (release-5) | 92.5 mW, 64.3 mW of it the SRAM estimates (release-eco-4) | 96.6 mW, 67.0 mW of it the SRAM estimates at 1.2 GHz (release-grade-5) | lane 41.4 mW at TT on its workload, 27.2 mW of it the SRAM estimates (lane-whole-4); the top's not measured (top-rerun-1, listed) |
+| static IR drop | 3% per rail | 0.48% at TT, static, from the bump points (release-6) | 0.42% VDD, 0.51% VSS (release-eco-4) | 0.42% VDD, 0.51% VSS (release-grade-5) | lane 0.16% VDD, 0.23% VSS (lane-whole-4); the top's drop and the sum per rail not measured (top-rerun-1, listed) |
+| power | reported | 92.8 mW at TT on the workload run (release-6) | 92.5 mW, 64.3 mW of it the SRAM estimates (release-eco-4) | 96.4 mW at 1.2 GHz (release-grade-6) | lane 41.4 mW at TT on its workload, 27.2 mW of it the SRAM estimates (lane-whole-4); the top's not measured (top-rerun-1, listed) |
 | clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) | 52.6 ps (own check, raised capacitance, `make signoff`, grade-release-1) | lane 45.9 ps, top 54.4 ps at TT (own check, checks4-1, on rebuild-1's lane and rebuild-2's top) |
 | full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist | 28,719 flops in 36 chains; passes on the final netlist (`make signoff`, grade-release-1) | 76 chains (24 hub, 13 per lane of 800 flops); shift simulation through all with four copies of the lane netlist passes |
 | macros, power grid and supply pins | as frozen after the ECO | recorded | as frozen (own checks) | macros in their 1.0 places; grid and supply pins as frozen (own check, `make signoff`, grade-release-1) | no ECO; the top's M8 straps meet each lane's M7 pins at 4 + 10 i um |
 | equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) | equivalent (sign-off equiv and rtl checks, grade-release-1; own check, `make signoff`, grade-release-1) | both levels' routed netlists equivalent (own check; sign-off equiv at both levels) |
 | coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) | lane 100% of lines, 98.95% of branches (lane-whole-4); top 99.25% and 97.71% (top-whole-1) |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control; survivors 25, 29, 96 and 99, argued unreachable at the ports, with probe counts, not proofs (release-5) | the same draw and survivors (release-eco-4) | the same draw and survivors (release-grade-5) | lane 27 of 30, 17 of 20 (lane-whole-4); top 29 of 30 and 16 of 20 in control, 91 caught by `wb_burst` (top-mut-2) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 in control; survivors include 25, 29, 96 and 98 (release-6) | the same draw and survivors (release-eco-4) | the same draw and survivors (release-grade-5) | lane 27 of 30, 17 of 20 (lane-whole-4); top 29 of 30 and 16 of 20 in control, 91 caught by `wb_burst` (top-mut-2) |
 | DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-4); top fails rule M4.W.3 with 25,542 markers on 527 of 2,632 windows (top-whole-1), listed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-5, at 72680ee) | SIGNOFF PASS with `--release` (release-eco-4, at 72680ee) | SIGNOFF PASS with `--release` (release-grade-5, at 72680ee) | lane SIGNOFF PASS (lane-whole-4), top SIGNOFF FAIL (top-whole-1); not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-6, RTL 7682318) | SIGNOFF PASS with `--release` on the earlier RTL (release-eco-4, at 72680ee); on RTL 7682318 release-eco-5 had not ended | SIGNOFF FAIL on the record check alone (release-grade-6, RTL 7682318); the record now holds its figures | lane SIGNOFF PASS (lane-whole-4), top SIGNOFF FAIL (top-whole-1); not signed off |
 
 ## Building and testing
 
