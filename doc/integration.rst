@@ -19,11 +19,9 @@ the macros, the pins and the supply grid of the frozen layout, so both releases
 have the same abstract and fit the same place in the chip. A chip built on the
 updated kit takes the ECO release.
 Both releases are part of release 1.0, laid out from RTL commit 7682318
-(rebuild-3, release checksums of commit ddcb0f7). The frozen block passed the
-sign-off release run on that layout (release-6); the ECO's release run on it
-(release-eco-5) had not ended, so the ECO release is signed off only on the
-earlier RTL (release-eco-4, commit 72680ee) (run record Delays written while
-streams run). A stream's status bit 2 is set by an error response on any R
+(rebuild-3, release checksums of commit ddcb0f7). The frozen block and the ECO passed the
+sign-off release run on their layouts (release-6, release-eco-5; run record
+Delays written while streams run). A stream's status bit 2 is set by an error response on any R
 beat of a read of that stream, and a write that changes a stream's delay
 empties its read ring halves, so a tap never plays another sample.
 
@@ -50,7 +48,7 @@ therefore take either grade in the same place. What differs for the chip:
      - the grade's own views, written from its layout with the restricted
        libraries and raised extraction rules
    * - power at TT, workload run
-     - 92.5 mW (ECO, release-eco-4), 64.3 mW of it the SRAM estimates
+     - 93.1 mW (ECO, release-eco-5)
      - 96.4 mW (release-grade-6); the SRAM estimates follow the clock
        (4.17, 1.57 and 2.61 mW a macro)
    * - kit

@@ -564,13 +564,13 @@ otherwise. A dash means the figure does not exist at that stage.
      - 20,341.6 (sign-off cell area)
      - Delays written while streams run
    * - 3a36078
-     - kit-update ECO, release run (release-eco-5): not ended at landing
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - kit-update ECO, release run (release-eco-5): SIGNOFF PASS
+     - +69.2
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 20,302 (sign-off cell area)
      - Delays written while streams run
    * - 3a36078
      - lane, whole sign-off run (lane-whole-5): SIGNOFF PASS

@@ -41,19 +41,19 @@ becrux_rvb_1200,synth_cells,100293
 becrux_rvb_1200,timed_endpoints,119655
 becrux_rvb_1200,wire_length_um,1.04415e+06
 becrux_rvb_eco,bench_lane_slots_per_frame,24000
-becrux_rvb_eco,cell_area_um2,20241.7
+becrux_rvb_eco,cell_area_um2,20301.6
 becrux_rvb_eco,core_area_um2,80447.2
 becrux_rvb_eco,die_area_um2,122408
 becrux_rvb_eco,excepted_endpoints,1493
 becrux_rvb_eco,exceptions,33
-becrux_rvb_eco,hold_slack_ns,0.009028
+becrux_rvb_eco,hold_slack_ns,0.010156
 becrux_rvb_eco,max_delays_ns,0.868
 becrux_rvb_eco,period_ns,0.868
-becrux_rvb_eco,power_mw,92.5362
-becrux_rvb_eco,setup_slack_ns,0.063591
-becrux_rvb_eco,synth_cells,99796
+becrux_rvb_eco,power_mw,93.1295
+becrux_rvb_eco,setup_slack_ns,0.069228
+becrux_rvb_eco,synth_cells,100029
 becrux_rvb_eco,timed_endpoints,119655
-becrux_rvb_eco,wire_length_um,1.01697e+06
+becrux_rvb_eco,wire_length_um,1.02892e+06
 rvb_lane,bench_lane_slots_per_frame,24000
 rvb_lane,cell_area_um2,7236.93
 rvb_lane,core_area_um2,36755.5

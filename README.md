@@ -44,8 +44,8 @@ beat). The derivative's RTL is the released RTL with the branch of the define
 finding or a failing test, named in the commit message.
 
 **Release 1.0 is commit ddcb0f7 (with its records in later commits) and is
-signed off on the frozen block; its kit-update ECO and release 1.1 are not
-signed off on this RTL yet.** The releases moved from commit 72680ee because of
+signed off on this RTL, frozen block and kit-update ECO; release 1.1 is not
+signed off on it yet.** The releases moved from commit 72680ee because of
 the RTL change above. Every layout that holds the line cache was built again
 (rebuild-3), and `runs/release_1.0.sha256` and `runs/release_1.1.sha256` hold
 that build's netlists, final DEFs and GDS. The release runs on it, three side
@@ -58,9 +58,9 @@ by side:
   earlier layout) and wire length moved with the new layout. The record
   (`runs/signoff.csv`) now holds this run's figures; the grade needs one more
   release run to sign off.
-- release-eco-5, kit-update ECO: had passed every check that had ended (bench,
-  gatesim, DRC, timing, power and drop among them) but had not ended its
-  mutation check when the session had to land; it is not signed off.
+- release-eco-5, kit-update ECO: **SIGNOFF PASS** with `--release` (setup
+  +69.2 ps at SS with the raised capacitance, hold +10.2 ps at FF, 93.1 mW,
+  IR drop 0.48%).
 
 The own release checks (floorplan, SLVT share, route check, frozen power grid,
 clock slew, four-state reset, equivalence and scan shift on the frozen block;
@@ -135,8 +135,8 @@ notes (section Known limits) stand. Figures below name the run that made them.
 
 The columns of releases 1.0 and 1.1 give the runs of the earlier signed-off
 commits dbe9d68 and f7dcd54 (RTL 9bd1a0c), except the rows of timing, power, drop,
-mutants and sign-off, which give release-6 and release-grade-6 on RTL 7682318 (the ECO column
-still gives release-eco-4 on the earlier RTL); the four-lane
+mutants and sign-off, which give release-6, release-eco-5 and release-grade-6 on RTL 7682318, except
+the ECO's timing, power and drop cells, which give release-eco-4 on the earlier RTL; the four-lane
 column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) except where a cell names a later run.
 
 | target | specification | frozen release (1.0) | kit-update ECO (1.0) | 1.2 GHz grade (1.1) | four-lane derivative (2.0, open) |
@@ -162,7 +162,7 @@ column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) e
 | coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) | lane 100% of lines, 98.95% of branches (lane-whole-4); top 99.25% and 97.71% (top-whole-1) |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 in control; survivors include 25, 29, 96 and 98 (release-6) | the same draw and survivors (release-eco-4) | the same draw and survivors (release-grade-5) | lane 27 of 30, 17 of 20 (lane-whole-4); top 29 of 30 and 16 of 20 in control, 91 caught by `wb_burst` (top-mut-2) |
 | DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-4); top fails rule M4.W.3 with 25,542 markers on 527 of 2,632 windows (top-whole-1), listed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-6, RTL 7682318) | SIGNOFF PASS with `--release` on the earlier RTL (release-eco-4, at 72680ee); on RTL 7682318 release-eco-5 had not ended | SIGNOFF FAIL on the record check alone (release-grade-6, RTL 7682318); the record now holds its figures | lane SIGNOFF PASS (lane-whole-4), top SIGNOFF FAIL (top-whole-1); not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-6, RTL 7682318) | SIGNOFF PASS with `--release` (release-eco-5, RTL 7682318) | SIGNOFF FAIL on the record check alone (release-grade-6, RTL 7682318); the record now holds its figures | lane SIGNOFF PASS (lane-whole-4), top SIGNOFF FAIL (top-whole-1); not signed off |
 
 ## Building and testing
 
