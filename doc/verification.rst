@@ -198,9 +198,17 @@ The sign-off bench runs the twelve entries of ``design.json`` below.
        ``k - delay`` (the old delay in the write frame), or, in frames 1 to
        31 after the write, zero with the stream's underrun bit set, and 0x1C1
        must count exactly the underrun bits. In frame 32 every tap is exact
-       with no underrun. Generations, delays, lane miss flags and counters
-       0x1C2 to 0x1C5 are checked at the end. Before the line cache emptied
-       the halves at a delay change it failed at two and four lanes.
+       with no underrun. Then the delay of lane 0's stream 0 alone is
+       written again in the same way (116 to 52), and the lanes run in its
+       write frame and in frames 1 and 4 after it: stream 0 of lane 0 may
+       play zero with an underrun, and every other stream must play its own
+       sample with no underrun. From that write on, no other stream may read
+       a block from DRAM that it has read since frame 16 after the first
+       write, since a stream whose delay stays reads each block of its ring
+       once. Generations, delays, lane miss flags and counters 0x1C2 to
+       0x1C5 are checked at the end. Before the line cache emptied the halves
+       at a delay change it failed at two and four lanes. The single write
+       was added for mutant 110 (section Mutation check).
      - none
    * - ``+test=reset_alone``
      - Lanes running with stream and register traffic. A register reset with

@@ -493,23 +493,39 @@ module tb_tests_taps;
   // layout and Requests that meet). No context writes a node, so the taps play what DRAM
   // holds. The lanes run in the write frame and in frames 1, 4, 16 and 32 after it; the
   // frames between are cut short with sin_frame pulses and run no tap.
+  //
+  // Then the delay of lane 0's stream 0 alone is written again (116 to 52, -64) in the same
+  // way. A write moves only the stream that it names: in the write frame and in frames 1
+  // and 4 after it every other stream of every lane plays exactly its own sample and counts
+  // no underrun, while stream 0 of lane 0 plays its sample or zero with an underrun. As
+  // the taps of those frames come before the line engine's refill could show, the DRAM
+  // reads show it instead: from the write on, no other stream reads a block that it has
+  // read since the frame 16 frames after the first write (a stream whose delay stays
+  // reads each block of its ring once while its tap advances; the ring does not wrap in
+  // these frames and no read is answered with an error).
   localparam int DELAY_RUN = 134;
   localparam int DELAY_WRITE_CYCLE = 8500;
   localparam int DELAY_CHECKS = 5;
+  localparam int SINGLE_CHECKS = 3;
+  localparam int SINGLE_TO = 52;
 
   int delay_from [8];
   int delay_to [8];
   int delay_checked [DELAY_CHECKS];
+  int single_checked [SINGLE_CHECKS];
   logic [15:0] underruns_seen;
+  // after the single write, the only stream that may play zero with an underrun
+  bit single_phase;
 
-  // a running frame, with the delays written in its middle
-  task automatic delay_frame(input bit write_delays);
+  // a running frame, with the delays written in its middle: every stream's (1), lane 0's
+  // stream 0 alone (2) or none (0)
+  task automatic delay_frame(input int write_delays);
     request(1);
     pulse_now();
     tb_becrux_rvb.wait_until_cycle(frame_begin + 300);
     request(0);
     model_frame(1);
-    if (write_delays) begin
+    if (write_delays == 1) begin
       for (int l = 0; l < lanes; l++)
         for (int s = 0; s < 8; s++)
           tb_becrux_rvb.model.ext_delay[l][s] = delay_to[s];
@@ -517,10 +533,39 @@ module tb_tests_taps;
       for (int l = 0; l < lanes; l++)
         for (int s = 0; s < 8; s++)
           tb_becrux_rvb.regs.write(stream_reg(l, s, STREAM_DELAY), 32'(delay_to[s]));
+    end else if (write_delays == 2) begin
+      tb_becrux_rvb.model.ext_delay[0][0] = SINGLE_TO;
+      tb_becrux_rvb.wait_until_cycle(frame_begin + DELAY_WRITE_CYCLE);
+      tb_becrux_rvb.regs.write(stream_reg(0, 0, STREAM_DELAY), 32'(SINGLE_TO));
     end
     tb_becrux_rvb.wait_until_cycle(frame_begin + FRAME_CYCLES + 4);
     frame_begin += FRAME_CYCLES;
     frame_now++;
+  endtask
+
+  // no stream but lane 0's stream 0 reads a block again in reads[from:] that reads[mark:]
+  // already held
+  task automatic delay_rereads(input int mark, input int from);
+    logic [31:0] address;
+    int owner;
+    int again;
+    again = 0;
+    for (int i = from; i < tb_becrux_rvb.axi.read_requests.size(); i++) begin
+      address = tb_becrux_rvb.axi.read_requests[i].address;
+      owner = int'((address - stream_base(0, 0)) / (stream_base(0, 1) - stream_base(0, 0)));
+      if (address < stream_base(0, 0) || owner == 0 || owner >= 8 * lanes
+          || address - stream_base(owner / 8, owner % 8) >= 32'(16 * LINE_WORDS))
+        continue;
+      for (int j = mark; j < i; j++)
+        if (tb_becrux_rvb.axi.read_requests[j].address == address) begin
+          again++;
+          if (again <= 8)
+            check(0, $sformatf("delay_writes: lane %0d stream %0d read block %08h again after the write of lane 0 stream 0 alone",
+                               owner / 8, owner % 8, address));
+          break;
+        end
+    end
+    check(again == 0, $sformatf("delay_writes: %0d blocks read again by streams whose delay stayed", again));
   endtask
 
   // the taps of the running frame just ended, after frames since the write (-1 before it)
@@ -536,7 +581,6 @@ module tb_tests_taps;
     bit exact;
 
     number = 24'(frame_now - 1);
-    exact = after < 1 || after >= 32;
     flagged = 0;
     for (int l = 0; l < lanes; l++) begin
       for (int s = 0; s < 8; s++) begin
@@ -565,6 +609,10 @@ module tb_tests_taps;
           end
         end
       for (int s = 0; s < 8; s++) begin
+        if (single_phase)
+          exact = after < 1 || after >= 32 || l != 0 || s != 0;
+        else
+          exact = after < 1 || after >= 32;
         tb_becrux_rvb.regs.read(stream_reg(l, s, STREAM_STATUS), data);
         check(data[2:1] == 2'b00,
               $sformatf("delay_writes: lane %0d stream %0d status %08h, frame %0d after the write",
@@ -582,12 +630,15 @@ module tb_tests_taps;
                 $sformatf("delay_writes: lane %0d stream %0d counted an underrun but played %08h, frame %0d after the write",
                           l, s, got[s][31:0], after));
           check(got[s] == want[s] || (!exact && data[0] && got[s][31:0] == 32'h0),
-                $sformatf("delay_writes: lane %0d stream %0d (delay %0d to %0d) played %08h, its sample is %08h, underrun %0d, frame %0d after the write",
-                          l, s, delay_from[s], delay_to[s], got[s][31:0], want[s][31:0], data[0], after));
+                $sformatf("delay_writes: lane %0d stream %0d (%s) played %08h, its sample is %08h, underrun %0d, frame %0d after the write",
+                          l, s, !single_phase ? $sformatf("delay %0d to %0d", delay_from[s], delay_to[s])
+                          : (l == 0 && s == 0) ? $sformatf("delay %0d to %0d alone", delay_to[s], SINGLE_TO)
+                          : "not written, lane 0 stream 0 moved",
+                          got[s][31:0], want[s][31:0], data[0], after));
         end
         check(!exact || !data[0],
-              $sformatf("delay_writes: lane %0d stream %0d counted an underrun in frame %0d after the write",
-                        l, s, after));
+              $sformatf("delay_writes: lane %0d stream %0d counted an underrun in frame %0d after the %s",
+                        l, s, after, single_phase ? "write of lane 0 stream 0 alone" : "write"));
       end
     end
     tb_becrux_rvb.regs.read(16'hF1C1, data);
@@ -604,6 +655,8 @@ module tb_tests_taps;
     int enabled_lanes;
     int last_enable;
     int write_frame;
+    int reads_mark;
+    int reads_single;
 
     tb_becrux_rvb.axi.latency_min = 4;
     tb_becrux_rvb.axi.latency_max = 30;
@@ -619,7 +672,9 @@ module tb_tests_taps;
     delay_from = '{180, 34, 160, 35, 101, 125, 33, 35};
     delay_to = '{116, 98, 32, 85, 37, 38, 75, 117};
     delay_checked = '{0, 1, 4, 16, 32};
+    single_checked = '{0, 1, 4};
     underruns_seen = 0;
+    single_phase = 0;
 
     for (int b = 0; b < 4; b++)
       next_ring[b] = 0;
@@ -663,10 +718,24 @@ module tb_tests_taps;
     for (int c = 0; c < DELAY_CHECKS; c++) begin
       while (frame_now < write_frame + delay_checked[c] - 1)
         pulse_now();
-      delay_frame(c == 0);
+      if (delay_checked[c] == 16)
+        reads_mark = tb_becrux_rvb.axi.read_requests.size();
+      delay_frame((c == 0) ? 1 : 0);
       delay_check(delay_checked[c]);
     end
+
+    // lane 0's stream 0 alone is written again; the others must not move
+    single_phase = 1;
+    write_frame = frame_now + 1;
+    reads_single = tb_becrux_rvb.axi.read_requests.size();
+    for (int c = 0; c < SINGLE_CHECKS; c++) begin
+      while (frame_now < write_frame + single_checked[c] - 1)
+        pulse_now();
+      delay_frame((c == 0) ? 2 : 0);
+      delay_check(single_checked[c]);
+    end
     tb_becrux_rvb.wait_core_cycles(200);
+    delay_rereads(reads_mark, reads_single);
 
     for (int l = 0; l < lanes; l++) begin
       check(!tb_becrux_rvb.model.unsupported[l],
@@ -679,7 +748,8 @@ module tb_tests_taps;
         check(int'(data[9:8]) == generation[l][s] && data[0] === 1'b1,
               $sformatf("delay_writes: lane %0d stream %0d control %08h, generation %0d at enable",
                         l, s, data, generation[l][s]));
-        tb_becrux_rvb.regs.expect_read(stream_reg(l, s, STREAM_DELAY), 32'h3FFFF, 32'(delay_to[s]),
+        tb_becrux_rvb.regs.expect_read(stream_reg(l, s, STREAM_DELAY), 32'h3FFFF,
+                                       (l == 0 && s == 0) ? 32'(SINGLE_TO) : 32'(delay_to[s]),
                                        $sformatf("delay_writes: lane %0d stream %0d delay", l, s));
       end
     end
