@@ -25,7 +25,9 @@ Delays written while streams run). A stream's status bit 2 is set by an error re
 beat of a read of that stream, and a write that changes a stream's delay
 empties its read ring halves, so a tap never plays another sample.
 
-Release 1.1 (layout of rebuild-3, not yet signed off: release-grade-6 failed the record check alone) adds a 1.2 GHz speed grade of the same RTL, built on the updated
+Release 1.1, laid out from RTL commit 7682318 (rebuild-3, release checksums of
+commit ddcb0f7) and signed off by its release run (release-grade-7), adds a
+1.2 GHz speed grade of the same RTL, built on the updated
 kit (specification, section Speed grade). It keeps the outline, the pins and
 their order, the ports, the macros' places, the supply grid and the supply pins
 of release 1.0, and its abstract is the same file, byte for byte. The chip can
@@ -49,7 +51,7 @@ therefore take either grade in the same place. What differs for the chip:
        libraries and raised extraction rules
    * - power at TT, workload run
      - 93.1 mW (ECO, release-eco-5)
-     - 96.4 mW (release-grade-6); the SRAM estimates follow the clock
+     - 96.4 mW (release-grade-7); the SRAM estimates follow the clock
        (4.17, 1.57 and 2.61 mW a macro)
    * - kit
      - frozen: the kit as installed; ECO: the updated kit

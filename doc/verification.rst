@@ -774,6 +774,34 @@ and 29 as above, 96 and 99, whose change text equals that of 97 and 100 above
        0 cycles out of reset with a different stage 5, over 1 to 233 resets per
        run in the ten sign-off runs, never fewer than 16 reset edges.
 
+The delay-write change of the stream table (commit 7682318) moved the draw
+again. In the release runs on it (release-6, release-eco-5 and
+release-grade-7, run record Delays written while streams run) the check caught
+28 of 30 mutants over all modules and 16 of 20 in control logic, one of each
+proved equivalent. The survivors are 25 and 29 as above; 96 and 98, whose
+change text equals that of 97 and 100 in the first table, and 109, whose
+change text equals that of 110 in the table above, so that the reasoning there
+applies unchanged; and a new one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - mutant
+     - change
+     - outcome
+   * - 110
+     - stream 14 (lane 1, stream 6) is retuned, both of its read ring halves
+       emptied, at every register write that changes the delay of any stream
+     - Caught by ``delay_writes`` since commit 3361718. The run wrote every
+       stream's delay in one frame, so stream 14's own write hid the extra
+       retune, and the line engine filled its halves again long before its
+       next tap. The run now also writes lane 0's stream 0 alone, and fails
+       when another stream reads a DRAM block again. With the mutant applied
+       by hand to a copy of the RTL it fails at two and four lanes (lane 1
+       stream 6 reads block 0x2000E180 again) and passes without it
+       (mutant-110-1, run record Delays written while streams run).
+
 Known misses
 ============
 

@@ -183,3 +183,73 @@ and netlist, equivalence, scan shift through 36 chains), ``make eco-check``,
 scan shift on the ECO netlist, ``make GRADE=1200 release-checks withdrawn`` and
 ``make model-check MODEL_CHECK_RELEASES='frozen eco 1200'``: every target
 ended with status 0.
+
+Release run of the grade (release-grade-7)
+------------------------------------------
+
+At commit e0b3cb6 (RTL 7682318), in a new checkout whose build folder held
+rebuild-3, ``make GRADE=1200 gds`` and ``make LEVEL=becrux_rvb4 gds`` ran every
+stage again (5 and 3 min) and ``scripts/release_checksums.py --check`` passed
+on both records (5 of 5 and 3 of 3 files). ``signoff run
+signoff/becrux_rvb_1200.toml --release -j 6`` (release-grade-7) ran from 14:41
+to 17:12 beside the top's whole run (top-whole-4, ``-j 4``), with no swap used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup at SS
+     - hold at FF
+     - power at TT
+     - IR drop
+   * - release-grade-7 (1.2 GHz grade, 0.833 ns)
+     - SIGNOFF PASS (30 passed), release
+     - +19.0 ps
+     - +9.3 ps
+     - 96.4 mW
+     - 0.39% VDD, 0.51% VSS
+
+The record check passed its 16 items against the figures that
+release-grade-6 had written into ``runs/signoff.csv``, which this run repeated
+(setup 0.018996 ns, hold 0.009252 ns, wire length 1.0442e6 um). Coverage was
+99.13% of lines and 97.20% of branches, the bench's runs took 52 s, the
+gate-level check passed 24 of 24, DRC passed on 255 of 1,271 windows, and the
+mutation check caught 28 of 30 and 16 of 20 in control logic, with survivors
+25 and 29 (all) and 96, 98, 109 and 110 (control), the same as release-6 and
+release-eco-5. Release 1.1 is so signed off on RTL 7682318.
+
+Mutant 110 and the single write (mutant-110-1)
+----------------------------------------------
+
+Survivor 110 of that draw is a change to the stream table's new logic: stream
+14 (lane 1, stream 6) is retuned at every write that changes any stream's
+delay. ``delay_writes`` wrote every stream's delay in one frame, so the extra
+retune was hidden. A first version of the added single write (lane 0's stream
+0 alone, 116 to 52, with every other stream held exact and free of underruns
+in the write frame and frames 1 and 4 after it) still passed with the mutant:
+the line engine fills the emptied halves within the write frame, long before
+the next tap. A print of the DRAM reads after the write, in a copy of the bench,
+then showed the refill (stream 14 read the two blocks of its halves in the
+write frame, before its next block was due), and the run now
+fails when a stream whose delay stayed reads a block again that it has read
+since frame 16 after the first write (commit 3361718).
+
+Built as before (Verilator without optimization, copies of ``rtl``, ``tb``,
+``sim`` and ``tests``), once with the RTL of 7682318 and once with line 157 of
+``rvb_stream_table.sv`` changed by hand to ``delay_moved && (reg_stream ==
+SW'(i) || i == 14)``, and run with ``+verilator+seed+1 +test=delay_writes
++period_ns=0.868``::
+
+    RTL,    2 lanes  1525440 checks, 0 failed, 417 register accesses, 249729 core cycles  BENCH PASS
+    mutant, 2 lanes  1525604 checks, 2 failed, 417 register accesses, 249729 core cycles  BENCH FAIL
+    RTL,    4 lanes  1708936 checks, 0 failed, 841 register accesses, 278836 core cycles  BENCH PASS
+    mutant, 4 lanes  1708989 checks, 2 failed, 841 register accesses, 278836 core cycles  BENCH FAIL
+
+with the same first failure at both lane counts::
+
+    CHECK FAIL delay_writes: lane 1 stream 6 read block 2000e180 again after
+    the write of lane 0 stream 0 alone
+
+The single write adds 76,330 core cycles at two lanes (64 s of wall time
+without optimization, against 50 s before).

@@ -599,3 +599,21 @@ otherwise. A dash means the figure does not exist at that stage.
      - 0 router violations
      - -
      - Delays written while streams run
+   * - e0b3cb6
+     - 1.2 GHz grade, release run (release-grade-7): SIGNOFF PASS, record matched
+     - +19.0
+     - 0
+     - +9.3
+     - none
+     - 0
+     - 20,341.6 (sign-off cell area)
+     - Delays written while streams run
+   * - 3361718
+     - bench run ``delay_writes`` with the single write, RTL and mutant 110 by hand, two and four lanes (mutant-110-1): passes on the RTL, fails with the mutant
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Delays written while streams run

@@ -43,21 +43,22 @@ beat). The derivative's RTL is the released RTL with the branch of the define
 `BECRUX_RVB_LANES`. Later RTL changes need a reason from a report, a review
 finding or a failing test, named in the commit message.
 
-**Release 1.0 is commit ddcb0f7 (with its records in later commits) and is
-signed off on this RTL, frozen block and kit-update ECO; release 1.1 is not
-signed off on it yet.** The releases moved from commit 72680ee because of
-the RTL change above. Every layout that holds the line cache was built again
+**Releases 1.0 and 1.1 are commit ddcb0f7 (with their records in later
+commits) and are signed off on this RTL: frozen block and kit-update ECO
+(1.0) and 1.2 GHz grade (1.1).** The releases moved from commit 72680ee because
+of the RTL change above. Every layout that holds the line cache was built again
 (rebuild-3), and `runs/release_1.0.sha256` and `runs/release_1.1.sha256` hold
-that build's netlists, final DEFs and GDS. The release runs on it, three side
-by side:
+that build's netlists, final DEFs and GDS. The release runs on it:
 
 - release-6, frozen block: **SIGNOFF PASS** with `--release` (setup +77.6 ps at
   SS, hold +5.6 ps at FF, 92.8 mW at TT, IR drop 0.48%).
-- release-grade-6, 1.2 GHz grade at 0.833 ns: SIGNOFF FAIL on the record check
-  alone (29 passed): its setup slack (+19.0 ps, against +52.3 recorded from the
-  earlier layout) and wire length moved with the new layout. The record
-  (`runs/signoff.csv`) now holds this run's figures; the grade needs one more
-  release run to sign off.
+- release-grade-7, 1.2 GHz grade at 0.833 ns: **SIGNOFF PASS** with
+  `--release` (30 passed; setup +19.0 ps at SS, hold +9.3 ps at FF, 96.4 mW at
+  TT, IR drop 0.51%). The release run before it on the same layout,
+  release-grade-6, had failed the record check alone, because its setup slack
+  and wire length had moved with the new layout from the figures recorded for
+  the earlier one; the record (`runs/signoff.csv`) then took its figures, and
+  release-grade-7 matched them.
 - release-eco-5, kit-update ECO: **SIGNOFF PASS** with `--release` (setup
   +69.2 ps at SS with the raised capacitance, hold +10.2 ps at FF, 93.1 mW,
   IR drop 0.48%).
@@ -135,14 +136,14 @@ notes (section Known limits) stand. Figures below name the run that made them.
 
 The columns of releases 1.0 and 1.1 give the runs of the earlier signed-off
 commits dbe9d68 and f7dcd54 (RTL 9bd1a0c), except the rows of timing, power, drop,
-mutants and sign-off, which give release-6, release-eco-5 and release-grade-6 on RTL 7682318, except
+mutants, coverage and sign-off, which give release-6, release-eco-5 and release-grade-7 on RTL 7682318, except
 the ECO's timing, power and drop cells, which give release-eco-4 on the earlier RTL; the four-lane
 column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) except where a cell names a later run.
 
 | target | specification | frozen release (1.0) | kit-update ECO (1.0) | 1.2 GHz grade (1.1) | four-lane derivative (2.0, open) |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +77.6 ps at 0.868 ns (release-6) | +63.6 ps at 0.868 ns with the raised capacitance, into a microcode SRAM (release-eco-4) | +19.0 ps at 0.833 ns with the raised capacitance (release-grade-6) | lane +29.5 ps (lane-whole-4), top +67.8 ps on rebuild-1 (top-whole-2) at 0.868 ns; flat +23.3 ps with rebuild-2's top (`make flat-timing`, checks4-1) |
-| hold at FF, 8 ps uncertainty | met | +5.6 ps, func and shift (release-6) | +9.0 ps, func and shift (release-eco-4) | +9.3 ps, func and shift (release-grade-6) | lane +9.6 ps (lane-whole-4), top +11.4 ps on rebuild-1 (top-whole-2), flat +6.3 ps with rebuild-2's top (checks4-1), func and shift |
+| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +77.6 ps at 0.868 ns (release-6) | +63.6 ps at 0.868 ns with the raised capacitance, into a microcode SRAM (release-eco-4) | +19.0 ps at 0.833 ns with the raised capacitance (release-grade-7) | lane +29.5 ps (lane-whole-4), top +67.8 ps on rebuild-1 (top-whole-2) at 0.868 ns; flat +23.3 ps with rebuild-2's top (`make flat-timing`, checks4-1) |
+| hold at FF, 8 ps uncertainty | met | +5.6 ps, func and shift (release-6) | +9.0 ps, func and shift (release-eco-4) | +9.3 ps, func and shift (release-grade-7) | lane +9.6 ps (lane-whole-4), top +11.4 ps on rebuild-1 (top-whole-2), flat +6.3 ps with rebuild-2's top (checks4-1), func and shift |
 | fabric and register clocks | 1.0 and 5.0 ns | met, in the WNS above (release-2) | met, in the WNS above (eco-release-1) | met, in the WNS above (grade-release-1) | met, in the top's WNS (top-whole-1) |
 | crossing bound | one core period | 0.868 ns, met (release-2) | met (eco-release-1) | 0.833 ns, met (grade-release-1) | 0.868 ns, met (top-whole-1) |
 | throughput | 24,000 slots a lane a frame | 24,000 at 48 kHz (`bench_lane_slots_per_frame`, release-2) | 24,000 (eco-release-1) | 24,000 at 50 kHz, bench at 0.833 ns (grade-release-1) | 24,000 in every lane (`bench_lane_slots_per_frame`, engine bench at four lanes and lane bench, lane-whole-4, top-whole-1) |
@@ -153,16 +154,16 @@ column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) e
 | pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | as frozen, with pin order (frozen check) | as frozen, with pin order and ports (frozen check, grade-release-1) | met at the top (floorplan check); the lane's on its north edge |
 | layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-2) | 0 router violations (eco-release-1) | 0 router violations (grade-release-1) | 0 router violations at both levels |
 | SLVT share | at most 28% of cells | 4.54% of the final layout (own check at 7acb40f; 5.04% was the placed design's) | 4.84% (own check) | 8.49% of the final layout (own check, `make signoff`, grade-release-1) | 7.06% of standard cells, each lane counted four times (own check, checks4-1) |
-| static IR drop | 3% per rail | 0.48% at TT, static, from the bump points (release-6) | 0.42% VDD, 0.51% VSS (release-eco-4) | 0.42% VDD, 0.51% VSS (release-grade-5) | lane 0.16% VDD, 0.23% VSS (lane-whole-4); the top's drop and the sum per rail not measured (top-rerun-1, listed) |
-| power | reported | 92.8 mW at TT on the workload run (release-6) | 92.5 mW, 64.3 mW of it the SRAM estimates (release-eco-4) | 96.4 mW at 1.2 GHz (release-grade-6) | lane 41.4 mW at TT on its workload, 27.2 mW of it the SRAM estimates (lane-whole-4); the top's not measured (top-rerun-1, listed) |
+| static IR drop | 3% per rail | 0.48% at TT, static, from the bump points (release-6) | 0.42% VDD, 0.51% VSS (release-eco-4) | 0.39% VDD, 0.51% VSS (release-grade-7) | lane 0.16% VDD, 0.23% VSS (lane-whole-4); the top's drop and the sum per rail not measured (top-rerun-1, listed) |
+| power | reported | 92.8 mW at TT on the workload run (release-6) | 92.5 mW, 64.3 mW of it the SRAM estimates (release-eco-4) | 96.4 mW at 1.2 GHz (release-grade-7) | lane 41.4 mW at TT on its workload, 27.2 mW of it the SRAM estimates (lane-whole-4); the top's not measured (top-rerun-1, listed) |
 | clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) | 52.6 ps (own check, raised capacitance, `make signoff`, grade-release-1) | lane 45.9 ps, top 54.4 ps at TT (own check, checks4-1, on rebuild-1's lane and rebuild-2's top) |
 | full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist | 28,719 flops in 36 chains; passes on the final netlist (`make signoff`, grade-release-1) | 76 chains (24 hub, 13 per lane of 800 flops); shift simulation through all with four copies of the lane netlist passes |
 | macros, power grid and supply pins | as frozen after the ECO | recorded | as frozen (own checks) | macros in their 1.0 places; grid and supply pins as frozen (own check, `make signoff`, grade-release-1) | no ECO; the top's M8 straps meet each lane's M7 pins at 4 + 10 i um |
 | equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) | equivalent (sign-off equiv and rtl checks, grade-release-1; own check, `make signoff`, grade-release-1) | both levels' routed netlists equivalent (own check; sign-off equiv at both levels) |
-| coverage | 90% of lines and branches | 99.23% of lines, 97.34% of branches (release-2) | the same (eco-release-1) | the same (grade-release-1) | lane 100% of lines, 98.95% of branches (lane-whole-4); top 99.25% and 97.71% (top-whole-1) |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 in control; survivors include 25, 29, 96 and 98 (release-6) | the same draw and survivors (release-eco-4) | the same draw and survivors (release-grade-5) | lane 27 of 30, 17 of 20 (lane-whole-4); top 29 of 30 and 16 of 20 in control, 91 caught by `wb_burst` (top-mut-2) |
+| coverage | 90% of lines and branches | 99.13% of lines, 97.20% of branches (release-6) | the same (release-eco-5) | the same (release-grade-7) | lane 100% of lines, 98.95% of branches (lane-whole-4); top 99.25% and 97.71% (top-whole-1) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 in control; survivors 25 and 29, and 96, 98, 109 and 110 in control (release-6) | the same draw and survivors (release-eco-5) | the same draw and survivors (release-grade-7) | lane 27 of 30, 17 of 20 (lane-whole-4); top 29 of 30 and 16 of 20 in control, 91 caught by `wb_burst` (top-mut-2) |
 | DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-4); top fails rule M4.W.3 with 25,542 markers on 527 of 2,632 windows (top-whole-1), listed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-6, RTL 7682318) | SIGNOFF PASS with `--release` (release-eco-5, RTL 7682318) | SIGNOFF FAIL on the record check alone (release-grade-6, RTL 7682318); the record now holds its figures | lane SIGNOFF PASS (lane-whole-4), top SIGNOFF FAIL (top-whole-1); not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-6, RTL 7682318) | SIGNOFF PASS with `--release` (release-eco-5, RTL 7682318) | SIGNOFF PASS with `--release` (release-grade-7, RTL 7682318) | lane SIGNOFF PASS (lane-whole-4), top SIGNOFF FAIL (top-whole-1); not signed off |
 
 ## Building and testing
 
