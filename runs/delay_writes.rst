@@ -253,3 +253,100 @@ with the same first failure at both lane counts::
 
 The single write adds 76,330 core cycles at two lanes (64 s of wall time
 without optimization, against 50 s before).
+
+At commit 3361718, ``signoff run signoff/becrux_rvb.toml --only bench,mutants
+-j 6 --out build/signoff_mut110`` (mut110-1, 18:11 to about 18:50, beside the
+top's whole run) passed the bench (17 of 17 items; the runs took 77 s in all)
+and the mutation check on the same draw: 28 of 30 over all modules and 17 of 20
+in control logic, mutant 110 caught in ``delay_writes``. The survivors are 25
+and 29 (all) and 96, 98 and 109 (control). The verdict of that run is SIGNOFF
+PARTIAL, since it ran two checks only; the release runs above ran the bench
+before this change.
+
+The top's whole run (top-whole-4) and record run (top-record-1)
+---------------------------------------------------------------
+
+At commit e0b3cb6, ``signoff run signoff/becrux_rvb4.toml -j 4 --out
+build/becrux_rvb4/signoff/becrux_rvb4`` (top-whole-4) ran from 14:41 to 19:04
+on rebuild-3's top and lane-whole-5's lane. It ended in SIGNOFF FAIL with 26
+checks passed: lock, size, structure, placement, design, grid, crossings, LVS,
+equiv, parasitics, electrical (worst slew 242.6 ps at SS against 320), slack
+(setup +76.5 ps at SS, hold +9.4 ps at FF, with the lane's timing views),
+corners, bench (17 of 17, 170 s of runs), macros, coverage (99.16% of lines,
+97.58% of branches), routing, constrained, clocks, exceptions, sdc, gatesim (24
+of 24), rtl, mutants, levels and goals. The mutation check caught 29 of 30 and
+16 of 20 in control logic (two more proved equivalent); the survivors are 28
+(all) and 93, 105, 108 and 111 (control), whose change texts equal those of
+28, 93, 105, 109 and 111 in the test plan's four-lane table. Power, ir and drc
+were open on their 'tool:' rows, tried again as asked: power and ir stopped on
+``power.macro_mw: fakeram7_2048x39 must be a macro of the layout, with a power
+above zero``, and DRC on 527 of 2,632 windows counted 25,331 markers of rule
+M4.W.3, the memories' supply pins inside the lanes. The record check failed on
+two of 15 figures::
+
+    fail setup_slack_ns: 0.076533, recorded as 0.048417 (within 0.0174)
+    fail synth_cells: 51372, recorded as 49406 (within 988)
+
+The top's record held top-whole-1's figures, from the layout of RTL 9bd1a0c;
+the hub has grown by 1,966 synthesized cells with the two line-cache changes
+(the per-ID error flags and the delay-write logic of 32 streams), and the new
+placement has 28 ps more setup slack. ``runs/signoff.csv`` took
+top-whole-4's figures (commit 2bc578f), and the checks that give the recorded
+figures ran again: ``signoff run signoff/becrux_rvb4.toml --only
+size,placement,routing,slack,constrained,exceptions,bench,goals,record -j 8
+--out build/becrux_rvb4/signoff_record`` (top-record-1, from 19:11, at commit
+2bc578f with the bench of commit 3361718).
+
+It ended at 20:05 with all nine checks passed: size, placement, slack
+(setup +76.5 ps, hold +9.4 ps, the same figures), bench (17 of 17; the runs
+took 204 s in all, with the single write of ``delay_writes``), routing,
+constrained, exceptions, goals and record (14 of 14 items)::
+
+    figures: bench_lane_slots_per_frame=24000 synth_cells=51372 die_area_um2=2.5869e+05
+    core_area_um2=2.5814e+05 cell_area_um2=9747.2 wire_length_um=7.7783e+05 period_ns=0.868
+    setup_slack_ns=0.076533 hold_slack_ns=0.009375 timed_endpoints=52653 exceptions=33
+    excepted_endpoints=1653 max_delays_ns=0.868
+    SIGNOFF PARTIAL becrux_rvb4 (not signed off): 9 passed; not run: lock, design, ...
+
+Its verdict is SIGNOFF PARTIAL because it ran nine checks only. Together with
+top-whole-4 it shows every check of the top passing except the open rows of
+``signoff/pending``; no single whole run of the top has shown that on
+rebuild-3.
+
+Own checks across both levels (checks4-2)
+-----------------------------------------
+
+``make -k checks4`` on the same build (19:11 to 19:40) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``flat-timing``
+     - pass: setup +10.3 ps at SS (func), hold +5.6 ps at FF (func and shift), 1,104 boundary pins
+   * - ``ir-sum``
+     - fail, listed: the top's IR check is open, so no drop by rail
+   * - ``vt-share4``
+     - pass: SLVT 7.07% of standard cells
+   * - ``withdrawn4``
+     - pass at both levels
+   * - ``floorplan-check4``
+     - fail, listed: the top's starting utilization; every other item passes
+   * - ``clock-slew4``
+     - lane pass (45.9 ps at TT); top **fail**: 64.9 ps at TT at
+       ``u_line_cache.g_bank[3].u_sram.u_macro/clk`` against 60 ps, in func
+       and shift (70.1 ps at SS, 62.2 ps at FF, where no limit applies)
+   * - ``scan-shift4``
+     - pass: 76 chains, 865 shifts
+   * - ``reset-x4-rtl``, ``reset-x4-netlist``
+     - pass: 5,556 checks each
+   * - ``equiv4``
+     - both levels' routed netlists equivalent to the RTL
+   * - ``memory-pin-width4``
+     - pass: all 225,552 M4 edges of an even multiple of 24 nm lie on memory pins
+
+The top's clock slew at TT was 54.4 ps on rebuild-2 (checks4-1) and is over
+the limit on rebuild-3, at one memory clock pin of the line cache. It was not
+mended in this session: a change to the top's clock tree needs a new layout
+and a new whole run of the top.

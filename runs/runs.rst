@@ -617,3 +617,39 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - -
      - Delays written while streams run
+   * - 3361718
+     - frozen block, sign-off bench and mutation checks with the single write (mut110-1): 28 of 30, 17 of 20 in control, 110 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Delays written while streams run
+   * - e0b3cb6
+     - top, whole run (top-whole-4): SIGNOFF FAIL, record (stale top-whole-1 figures); power, ir, drc open on 'tool:' rows
+     - +76.5
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 9,747.2 (sign-off cell area)
+     - Delays written while streams run
+   * - 2bc578f
+     - top, record run (top-record-1): 9 checks passed, record 14 of 14, SIGNOFF PARTIAL
+     - +76.5
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 9,747.2 (sign-off cell area)
+     - Delays written while streams run
+   * - 2bc578f
+     - own checks across both levels on rebuild-3 (checks4-2): top clock slew 64.9 ps at TT fails (new miss); ir-sum, starting utilization fail as listed; rest pass
+     - +10.3 (flat)
+     - -
+     - +5.6 (flat)
+     - -
+     - -
+     - -
+     - Delays written while streams run

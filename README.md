@@ -92,14 +92,30 @@ listed below (checks4-1: flat setup +23.3 ps at SS and hold +6.3 ps at FF with
 four copies of the lane, clock slew 54.4 ps at TT, scan shift through 76
 chains, both levels' routed netlists equivalent to the RTL, every M4 edge of
 the width that M4.W.3 forbids on a memory pin). The top was laid out again from RTL 7682318 (rebuild-3: flow setup +68.9 ps
-at SS, hold +9.6 ps at FF). Its whole run top-whole-3 passed lock, size,
-placement, structure, design, grid, LVS, crossings, electrical, parasitics,
-slack (+76.5 ps at SS, +9.4 ps at FF in its reports) and corners, and was then
-stopped by its process ID for memory beside three release runs; a run of the
-remaining checks (top-rest-1) was stopped after ten minutes to leave the cores
-to the release runs. So no whole run of the top has ended on rebuild-3. The
-lane's whole run on this build, lane-whole-5, ended in **SIGNOFF PASS** (the
-same figures and mutant draw as lane-whole-4).
+at SS, hold +9.6 ps at FF). Its whole run top-whole-4 ended in SIGNOFF FAIL
+with 26 checks passed (setup +76.5 ps at SS and hold +9.4 ps at FF with the
+lane's timing views, lines 99.16%, branches 97.58%, mutants 29 of 30 and 16 of
+20 in control logic, levels reading lane-whole-5's PASS), power, ir and drc
+open on their listed 'tool:' rows, and the record check failed: the top's
+record held top-whole-1's figures, from the layout of RTL 9bd1a0c, and the
+setup slack and the synthesized cells (51,372 against 49,406) had moved with
+the two line-cache changes. The record now holds top-whole-4's figures, and
+a run of the checks that give the recorded figures (top-record-1) passed all
+nine of them, the record check matching 14 of 14 items; its verdict is
+SIGNOFF PARTIAL, since it ran those checks only. So the top's whole run fails
+nothing beyond its listed rows once the record holds the new layout's
+figures, but no single whole run has shown that. The lane's whole run on this build, lane-whole-5, ended in
+**SIGNOFF PASS** (the same figures and mutant draw as lane-whole-4).
+
+The own checks across both levels on this build (checks4-2) passed flat
+timing (setup +10.3 ps at SS, hold +5.6 ps at FF, four copies of the lane),
+the SLVT share (7.07%), withdrawn cells, scan shift through 76 chains, the
+four-state reset on RTL and netlist, both levels' equivalence with the RTL and
+the memory pin width. They failed the two listed items below and, newly, the
+top's clock slew: 64.9 ps at TT at the clock pin of line-cache bank 3's memory
+(`u_line_cache.g_bank[3].u_sram.u_macro/clk`) against the 60 ps required
+(rebuild-2's top had 54.4 ps). This miss is not mended: it needs a change to
+the top's clock tree and a new whole run of the top.
 
 Open in release 2.0, each in `signoff/pending`: the top's starting utilization
 (55.1% against 62%, which four lanes in the base cannot reach); the top's power
@@ -107,8 +123,11 @@ and drop, and so the sum of both levels' drops, which the command does not
 measure because the locked power figures name memories inside the hardened
 lanes (a 'tool:' row; no own check stands in); and the top's DRC, where the command
 counts rule M4.W.3 on the memories' M4 supply pins inside the lanes (a 'tool:'
-row; `make memory-pin-width4` stands in). The top's mutation check with the bench run `wb_burst`
-(top-mut-2) caught 29 of 30 and 16 of 20 in control logic, mutant 91 among them.
+row; `make memory-pin-width4` stands in). Open as well, and not in that list
+because the sign-off command does not check it: the top's clock slew at TT
+(64.9 ps against 60 at one memory's clock pin, checks4-2, above). The top's
+mutation check with the bench run `wb_burst` (top-mut-2) caught 29 of 30 and
+16 of 20 in control logic, mutant 91 among them, and so did top-whole-4.
 
 Known weaknesses: SRAM timing, power and IR rest on typical-only views and the
 specification's estimates; DRC runs on sampled windows only; with the macros'
@@ -124,8 +143,9 @@ that half marked for discard with no fill left to end it, so the half is never
 filled again and its taps underrun until a core reset; this was found by
 reading the stream table's RTL, no bench run aims at it, and it was left
 unchanged; flat
-timing across both levels keeps +6.3 ps of hold slack (checks4-1), against
-+9.6 ps in the lane's own run, a thin margin; at the top, mutants 28 (the B-channel FIFO's valid), 93, 105, 109 and 111 survive top-mut-2 and are argued unreachable at the top's ports by reasoning from the RTL, not by proof (111, the slot's node address on idle slots, reaches only the lane's idle `ext_wr_stream`, which the hub reads only with `ext_wr_valid`);
+timing across both levels keeps +5.6 ps of hold slack and +10.3 ps of setup
+slack (checks4-2), against +9.6 ps and +29.5 ps in the lane's own run, thin
+margins; at the top, mutants 28 (the B-channel FIFO's valid), 93, 105, 109 and 111 survive top-mut-2 and are argued unreachable at the top's ports by reasoning from the RTL, not by proof (111, the slot's node address on idle slots, reaches only the lane's idle `ext_wr_stream`, which the hub reads only with `ext_wr_valid`);
 whole sign-off runs use 10 to 23 GB each, and runs were killed for memory
 four times in the runs of this record, once with only two whole runs beside
 the top's layout; a whole release run took 97 to 161 min at five to ten jobs on the last machine, most of it in the DRC check's 255 windows, and a run beside two others was killed for memory once more (release-grade-4); the combined `make signoff` has not
@@ -142,8 +162,8 @@ column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) e
 
 | target | specification | frozen release (1.0) | kit-update ECO (1.0) | 1.2 GHz grade (1.1) | four-lane derivative (2.0, open) |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +77.6 ps at 0.868 ns (release-6) | +63.6 ps at 0.868 ns with the raised capacitance, into a microcode SRAM (release-eco-4) | +19.0 ps at 0.833 ns with the raised capacitance (release-grade-7) | lane +29.5 ps (lane-whole-4), top +67.8 ps on rebuild-1 (top-whole-2) at 0.868 ns; flat +23.3 ps with rebuild-2's top (`make flat-timing`, checks4-1) |
-| hold at FF, 8 ps uncertainty | met | +5.6 ps, func and shift (release-6) | +9.0 ps, func and shift (release-eco-4) | +9.3 ps, func and shift (release-grade-7) | lane +9.6 ps (lane-whole-4), top +11.4 ps on rebuild-1 (top-whole-2), flat +6.3 ps with rebuild-2's top (checks4-1), func and shift |
+| core clock, setup at SS with 5% OCV | 0.868 ns (1.0) or 0.833 ns (1.1), 26 ps uncertainty | +77.6 ps at 0.868 ns (release-6) | +63.6 ps at 0.868 ns with the raised capacitance, into a microcode SRAM (release-eco-4) | +19.0 ps at 0.833 ns with the raised capacitance (release-grade-7) | lane +29.5 ps (lane-whole-4), top +76.5 ps (top-whole-4) at 0.868 ns; flat +10.3 ps (`make flat-timing`, checks4-2) |
+| hold at FF, 8 ps uncertainty | met | +5.6 ps, func and shift (release-6) | +9.0 ps, func and shift (release-eco-4) | +9.3 ps, func and shift (release-grade-7) | lane +9.6 ps (lane-whole-4), top +9.4 ps (top-whole-4), flat +5.6 ps (checks4-2), func and shift |
 | fabric and register clocks | 1.0 and 5.0 ns | met, in the WNS above (release-2) | met, in the WNS above (eco-release-1) | met, in the WNS above (grade-release-1) | met, in the top's WNS (top-whole-1) |
 | crossing bound | one core period | 0.868 ns, met (release-2) | met (eco-release-1) | 0.833 ns, met (grade-release-1) | 0.868 ns, met (top-whole-1) |
 | throughput | 24,000 slots a lane a frame | 24,000 at 48 kHz (`bench_lane_slots_per_frame`, release-2) | 24,000 (eco-release-1) | 24,000 at 50 kHz, bench at 0.833 ns (grade-release-1) | 24,000 in every lane (`bench_lane_slots_per_frame`, engine bench at four lanes and lane bench, lane-whole-4, top-whole-1) |
@@ -153,17 +173,17 @@ column gives the lane of lane-whole-4 and the top of top-whole-1 (earlier RTL) e
 | outline | L, notch 40% x 35% at the northeast, 62% starting utilization | box 304.884 x 401.490 um, notch corner (182.952, 261.090) um, die-area goal 122,409 um2 met, starting utilization 62.0% (floorplan check) | as frozen (frozen check) | as frozen (frozen check, grade-release-1); starting utilization 62.01% recorded (floorplan check) | L, box 461.97 x 559.98 um, notch corner (277.18, 363.96) um; starting utilization 55.1% against 62%, missed (floorplan check, listed) |
 | pins | streams and register port west, AXI4 south, none on the notch | met (floorplan check) | as frozen, with pin order (frozen check) | as frozen, with pin order and ports (frozen check, grade-release-1) | met at the top (floorplan check); the lane's on its north edge |
 | layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations (release-2) | 0 router violations (eco-release-1) | 0 router violations (grade-release-1) | 0 router violations at both levels |
-| SLVT share | at most 28% of cells | 4.54% of the final layout (own check at 7acb40f; 5.04% was the placed design's) | 4.84% (own check) | 8.49% of the final layout (own check, `make signoff`, grade-release-1) | 7.06% of standard cells, each lane counted four times (own check, checks4-1) |
+| SLVT share | at most 28% of cells | 4.54% of the final layout (own check at 7acb40f; 5.04% was the placed design's) | 4.84% (own check) | 8.49% of the final layout (own check, `make signoff`, grade-release-1) | 7.07% of standard cells, each lane counted four times (own check, checks4-2) |
 | static IR drop | 3% per rail | 0.48% at TT, static, from the bump points (release-6) | 0.42% VDD, 0.51% VSS (release-eco-4) | 0.39% VDD, 0.51% VSS (release-grade-7) | lane 0.16% VDD, 0.23% VSS (lane-whole-4); the top's drop and the sum per rail not measured (top-rerun-1, listed) |
 | power | reported | 92.8 mW at TT on the workload run (release-6) | 92.5 mW, 64.3 mW of it the SRAM estimates (release-eco-4) | 96.4 mW at 1.2 GHz (release-grade-7) | lane 41.4 mW at TT on its workload, 27.2 mW of it the SRAM estimates (lane-whole-4); the top's not measured (top-rerun-1, listed) |
-| clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) | 52.6 ps (own check, raised capacitance, `make signoff`, grade-release-1) | lane 45.9 ps, top 54.4 ps at TT (own check, checks4-1, on rebuild-1's lane and rebuild-2's top) |
+| clock slew at every clock pin | 60 ps at TT | 50.8 ps (own check) | 55.6 ps (own check, raised capacitance) | 52.6 ps (own check, raised capacitance, `make signoff`, grade-release-1) | lane 45.9 ps at TT; top 64.9 ps at TT at line-cache bank 3's memory clock pin, over the limit (own check, checks4-2, rebuild-3), a listed miss |
 | full scan | every functional flop | 28,719 flops in 36 chains; shift simulation on the final netlist passes | passes on the ECO netlist | 28,719 flops in 36 chains; passes on the final netlist (`make signoff`, grade-release-1) | 76 chains (24 hub, 13 per lane of 800 flops); shift simulation through all with four copies of the lane netlist passes |
 | macros, power grid and supply pins | as frozen after the ECO | recorded | as frozen (own checks) | macros in their 1.0 places; grid and supply pins as frozen (own check, `make signoff`, grade-release-1) | no ECO; the top's M8 straps meet each lane's M7 pins at 4 + 10 i um |
 | equivalence | final netlist equal to the RTL | equivalent (release-2, own check) | equivalent (sign-off equiv and rtl checks, eco-release-1) | equivalent (sign-off equiv and rtl checks, grade-release-1; own check, `make signoff`, grade-release-1) | both levels' routed netlists equivalent (own check; sign-off equiv at both levels) |
-| coverage | 90% of lines and branches | 99.13% of lines, 97.20% of branches (release-6) | the same (release-eco-5) | the same (release-grade-7) | lane 100% of lines, 98.95% of branches (lane-whole-4); top 99.25% and 97.71% (top-whole-1) |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 in control; survivors 25 and 29, and 96, 98, 109 and 110 in control (release-6) | the same draw and survivors (release-eco-5) | the same draw and survivors (release-grade-7) | lane 27 of 30, 17 of 20 (lane-whole-4); top 29 of 30 and 16 of 20 in control, 91 caught by `wb_burst` (top-mut-2) |
-| DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-4); top fails rule M4.W.3 with 25,542 markers on 527 of 2,632 windows (top-whole-1), listed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-6, RTL 7682318) | SIGNOFF PASS with `--release` (release-eco-5, RTL 7682318) | SIGNOFF PASS with `--release` (release-grade-7, RTL 7682318) | lane SIGNOFF PASS (lane-whole-4), top SIGNOFF FAIL (top-whole-1); not signed off |
+| coverage | 90% of lines and branches | 99.13% of lines, 97.20% of branches (release-6) | the same (release-eco-5) | the same (release-grade-7) | lane 100% of lines, 98.95% of branches (lane-whole-4); top 99.16% and 97.58% (top-whole-4) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 in control; survivors 25 and 29, and 96, 98, 109 and 110 in control (release-6); 17 of 20 with 110 caught by the single write of `delay_writes` (mut110-1, bench and mutants only) | the same draw and survivors (release-eco-5) | the same draw and survivors (release-grade-7) | lane 27 of 30, 17 of 20 (lane-whole-4); top 29 of 30 and 16 of 20 in control (top-whole-4; 91 caught by `wb_burst` since top-mut-2) |
+| DRC | clean | 255 of 1,271 windows in each of three draws (release-2 and seeds 1, 2) | the same (eco-release-1 and seeds 1, 2) | 255 of 1,271 windows in each of four draws (grade-record, grade-release-1 and seeds 1, 2) | lane clean on 77 of 385 windows (lane-whole-4); top fails rule M4.W.3 with 25,331 markers on 527 of 2,632 windows (top-whole-4), listed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (release-6, RTL 7682318) | SIGNOFF PASS with `--release` (release-eco-5, RTL 7682318) | SIGNOFF PASS with `--release` (release-grade-7, RTL 7682318) | lane SIGNOFF PASS (lane-whole-5), top SIGNOFF FAIL (top-whole-4: record, since re-recorded, and power, ir and drc open on listed 'tool:' rows); not signed off |
 
 ## Building and testing
 
