@@ -66,6 +66,9 @@ STAGE_SCRIPT_global_route := flow/top4/global_route.tcl
 # tree buffers whose nets reach farther get the stronger buffer (clock slew at the typical corner)
 export CLOCK_LONG_WIRE := 60
 export CLOCK_STRONG_BUFFER := BUFx16f
+# chains of copies to the cache SRAMs' clock pins, and repeaters on far loads of tree nets
+export CLOCK_MACRO_SEGMENT := 50
+export CLOCK_REPEAT_WIRE := 90
 $(FLOW_OUT)/floorplan/$(DESIGN_NAME).odb: flow/top4/macros.tcl $(LANE_LEF) $(LANE_NETLIST) $(BLOCK_LIB_LISTS)
 $(FLOW_OUT)/pins/$(DESIGN_NAME).odb: flow/top4/port_region.tcl
 $(FLOW_OUT)/final/$(DESIGN_NAME).gds: $(LANE_GDS)

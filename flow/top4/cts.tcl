@@ -79,10 +79,10 @@ proc leaf_buffers {net} {
 # Each macro gets a copy of the leaf buffer that clocks most of the registers launching its
 # address, fed from that buffer's input. The tree is about 500 ps deep because it waits for the
 # lanes' insertion, so a macro on the nearest leaf of another branch lost about 60 ps to on-chip
-# variation against its address registers. The copy stands at the clock pin, or halfway to the
-# leaf where the pin is far from it. From two fifths of the way, which eases the macro pin's slew,
-# repair and routing came out worse (4 slew misses at SS and -2.9 ps flat), so halfway is kept, and
-# a copy that still reaches far takes the stronger buffer below.
+# variation against its address registers. A pin far from its leaf gets a chain of copies, evenly
+# spaced on the line from the pin to the leaf, so that no wire of the chain runs longer than
+# CLOCK_MACRO_SEGMENT um. A single copy halfway left 71 um to the far bank's clock pin, 61 ps
+# of slew at the typical corner against 60.
 set leaves [dict create]
 foreach {iterm net} $macro_clocks {
     if {![dict exists $leaves $net]} {
@@ -116,6 +116,7 @@ proc launching_leaf {inst candidates} {
     return $chosen
 }
 
+set segment [dbu $::env(CLOCK_MACRO_SEGMENT)]
 foreach {iterm net} $macro_clocks {
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] -> pin_x pin_y
@@ -125,18 +126,70 @@ foreach {iterm net} $macro_clocks {
     }
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    set copies [expr {$distance > [dbu $::env(CTS_MAX_WIRE)] ? max(1, int(ceil(double($distance) / $segment)) - 1) : 1}]
     set name clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-    set clock_net [odb::dbNet_create $block ${name}_net]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    [$buffer findITerm Y] connect $clock_net
-    $iterm connect $clock_net
-    set share [expr {$distance > [dbu $::env(CTS_MAX_WIRE)] ? 0.5 : 0.0}]
-    $buffer setLocation [expr {round($pin_x + $share * ($leaf_x - $pin_x))}] [expr {round($pin_y + $share * ($leaf_y - $pin_y))}]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %-50s from %-40s %6.1f um" [$inst getName] [$leaf getName] [microns $distance]]
+    set feed [[$leaf findITerm A] getNet]
+    for {set copy $copies} {$copy >= 1} {incr copy -1} {
+        set copy_name [expr {$copy == 1 ? $name : "${name}_$copy"}]
+        set buffer [odb::dbInst_create $block [$leaf getMaster] $copy_name]
+        set clock_net [odb::dbNet_create $block ${copy_name}_net]
+        $clock_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $clock_net
+        set share [expr {$distance > [dbu $::env(CTS_MAX_WIRE)] ? double($copy) / ($copies + 1) : 0.0}]
+        $buffer setLocation [expr {round($pin_x + $share * ($leaf_x - $pin_x))}] [expr {round($pin_y + $share * ($leaf_y - $pin_y))}]
+        $buffer setPlacementStatus PLACED
+        set feed $clock_net
+    }
+    $iterm connect $feed
+    puts [format "cts: %-50s from %-40s %6.1f um, %d copies" [$inst getName] [$leaf getName] [microns $distance] $copies]
 }
+
+# far loads of tree nets
+# The builder drove one tree net of clk_axi 114 um from its root, 61 ps of slew at the typical
+# corner even from the strongest buffer. A load farther than CLOCK_REPEAT_WIRE um from its driver
+# gets a repeater halfway.
+set repeat_wire [dbu $::env(CLOCK_REPEAT_WIRE)]
+set repeat_buffer [string cat $::env(CLOCK_STRONG_BUFFER) _ASAP7_75t_L]
+set repeated 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] -> pin_x pin_y
+        if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $repeat_wire} {
+            continue
+        }
+        set name clkbuf_repeat_$repeated
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $repeat_buffer] $name]
+        set clock_net [odb::dbNet_create $block ${name}_net]
+        $clock_net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $clock_net
+        $iterm connect $clock_net
+        $buffer setLocation [expr {round(($pin_x + $driver_x) / 2.0)}] [expr {round(($pin_y + $driver_y) / 2.0)}]
+        $buffer setPlacementStatus PLACED
+        puts [format "cts: %s repeats %s of %s, %.1f um from %s" $name [[$iterm getInst] getName] [$net getName] \
+            [microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]] [$driver getName]]
+        incr repeated
+    }
+}
+
 # long tree nets
 # The spine above the lanes carries tree nets of 60 to 100 um, and with the leaf's buffer the
 # far pin of one of them came out over the typical corner's clock slew limit after routing
