@@ -90,7 +90,7 @@
       "+test=inputs",
       "+test=streams",
       "+test=stream_taps",
-      "+test=read_error_beats",
+      "+test=read_error_beats+fill_end_writes",
       "+test=delay_writes",
       "+test=reset_alone",
       "+test=reset_cycles",

@@ -94,7 +94,7 @@
       "+test=streams",
       "+test=stream_taps",
       "+test=read_error_beats+delay_writes",
-      "+test=external_pairs",
+      "+test=external_pairs+fill_end_writes",
       "+test=reset_alone",
       "+test=reset_cycles",
       "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",

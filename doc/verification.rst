@@ -91,14 +91,17 @@ and plusargs. ``+cases=DIR`` takes the case folders from
 
 A run may name several tests joined by ``+`` (``+test=wb_depth+wb_burst``); they
 follow one another in one simulation, each from its own core reset. The
-four-lane bench joins ``wb_depth`` with ``wb_burst`` and ``read_error_beats``
-with ``delay_writes`` this way, because the sign-off bench takes twelve runs at
-most.
+sign-off bench takes twelve runs at most, so the two-lane bench joins
+``read_error_beats`` with ``fill_end_writes``. The four-lane bench joins
+``wb_depth`` with ``wb_burst``, ``read_error_beats`` with ``delay_writes`` and
+``external_pairs`` with ``fill_end_writes``.
 
 Runs
 ====
 
-The sign-off bench runs the twelve entries of ``design.json`` below.
+The sign-off bench runs the twelve entries of ``design.json`` below, in which
+``read_error_beats`` and ``fill_end_writes`` share the entry
+``+test=read_error_beats+fill_end_writes``.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +212,30 @@ The sign-off bench runs the twelve entries of ``design.json`` below.
        0x1C5 are checked at the end. Before the line cache emptied the halves
        at a delay change it failed at two and four lanes. The single write
        was added for mutant 110 (section Mutation check).
+     - none
+   * - ``+test=fill_end_writes``
+     - Every stream of every lane has its own tap context, a line of 64 words,
+       a delay of 32 to 34 and no node writer. In frames cut short, the slave
+       sends the first three R beats of each stream fill at once and holds the
+       last one. The host then writes the stream's control (1), base, length or
+       ring register, the four in turn, with the value that it already holds.
+       The last beat is let go at an offset from the rise of ``reg_req`` that
+       steps over 15 successive ``clk_axi`` cycles from trial to trial, so that
+       in some of the 32 trials the line engine takes it in the cycle in which
+       the write lands. At least half of the trials must hand the beat over
+       between the rise of ``reg_req`` and that of ``reg_ack``. A write is made
+       only in a frame that puts sample 0 in the first word of its write-ring
+       half, because a half with words marked as written and no node would be
+       lost, and the fills of these delays always come in such frames. The
+       lanes then run in frames 36, 44, 52 and 60 after the last trial, so each
+       stream reads both of its halves twice. Every tap must play its own
+       sample ``k - delay``, no stream may set a status bit, and 0x1C1 must stay
+       zero. The generations, one step for each write, and the counters 0x1C2
+       to 0x1C5 are checked at the end. A probe bound into the stream table, in
+       a build outside the repository, counted 3 trials at two lanes and 5 at
+       four lanes in which the write landed in the cycle of the fill's end
+       (fill-end-1, seed 1). Before the stream table emptied a half whose fill
+       ended in that cycle, the run failed at two and four lanes.
      - none
    * - ``+test=reset_alone``
      - Lanes running with stream and register traffic. A register reset with

@@ -250,7 +250,8 @@ module rvb_stream_table #(
           status[i][h] <= EMPTY;
           tag[i][h] <= 1'b0;
         end else if (reconfigure[i]) begin
-          if (status[i][h] == PENDING || status[i][h] == DISCARD) begin
+          // a fill that ends or is lost in this cycle leaves nothing to throw away
+          if (!end_here && !lost_here && (status[i][h] == PENDING || status[i][h] == DISCARD)) begin
             status[i][h] <= DISCARD;
           end else begin
             status[i][h] <= EMPTY;

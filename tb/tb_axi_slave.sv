@@ -101,6 +101,20 @@ module tb_axi_slave (
   int          failing_beat = -1;
   logic [1:0]  failing_resp = 2'b00;
 
+  // The last R beat of the first burst that starts in [hold_low, hold_high) while
+  // hold_last is set is kept back. last_held rises when the beat before it has been
+  // taken, and the beat is presented from axi_cycle release_cycle on. releases counts
+  // the held beats taken, the last at release_time.
+  bit          hold_last = 0;
+  logic [31:0] hold_low = 0;
+  logic [31:0] hold_high = 0;
+  bit          holding = 0;
+  bit          last_held = 0;
+  logic [31:0] held_address = 0;
+  longint      release_cycle = 0;
+  int          releases = 0;
+  realtime     release_time = 0;
+
   // every AR and AW in order, with its attributes
   request_t read_requests [$];
   request_t write_requests [$];
@@ -254,6 +268,8 @@ module tb_axi_slave (
     responses.delete();
     reads.delete();
     reading = 0;
+    holding = 0;
+    last_held = 0;
     beat_index = 0;
     for (int i = 0; i < 16; i++) begin
       issued_reads[i] = 0;
@@ -425,13 +441,26 @@ module tb_axi_slave (
           rvalid <= 0;
           rlast <= 0;
           reading = 0;
+          if (holding) begin
+            holding = 0;
+            releases++;
+            release_time = $realtime;
+          end
         end else begin
           read_beat++;
           rdata <= peek(read_burst.address + 32'(read_beat) * 16);
           rlast <= read_beat == int'(read_burst.length);
           if (!read_failing)
             rresp <= (read_beat == failing_beat) ? failing_resp : 2'b00;
+          if (holding && read_beat == int'(read_burst.length)) begin
+            rvalid <= 0;
+            last_held = 1;
+            release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+          end
         end
+      end else if (last_held && axi_cycle >= release_cycle) begin
+        rvalid <= 1;
+        last_held = 0;
       end
       if (!reading && !hold_r) begin
         int which;
@@ -443,6 +472,12 @@ module tb_axi_slave (
           issued_reads[read_burst.id]--;
           reading = 1;
           read_beat = 0;
+          if (hold_last && read_burst.length > 0 && read_burst.address >= hold_low
+              && read_burst.address < hold_high) begin
+            hold_last = 0;
+            holding = 1;
+            held_address = read_burst.address;
+          end
           rid <= read_burst.id;
           rresp <= 2'b00;
           read_failing = listed(read_errors, read_burst.address);

@@ -526,6 +526,7 @@ module tb_becrux_rvb;
       "external_pairs": tap_tests.external_pairs();
       "read_error_beats": tap_tests.read_error_beats();
       "delay_writes": tap_tests.delay_writes();
+      "fill_end_writes": tap_tests.fill_end_writes();
       "reset_alone": reset_tests.resets_alone();
       "reset_cycles": reset_tests.reset_each_cycle();
       "reset_random": reset_tests.resets_random();

@@ -19,12 +19,13 @@ module tb_tests_taps;
   int period;
   int frame_now;
   longint frame_begin;
-  int enable_frame [MAX_LANES];
   int generation [MAX_LANES][8];
   bit lane_request [MAX_LANES];
   int next_ring [4];
   int ring_bank [MAX_LANES][8];
   int tap_delay [MAX_LANES][8];
+  int origin [MAX_LANES][8];
+  logic [31:0] ring_setting [MAX_LANES][8];
   int used_streams;
   string run_name;
 
@@ -90,24 +91,25 @@ module tb_tests_taps;
     read_index = next_ring[ring_bank[lane][stream]]++;
     write_bank = (8 * lane + stream + 1) % 4;
     write_index = next_ring[write_bank]++;
+    ring_setting[lane][stream] = {17'b0, 5'(write_index), 2'(write_bank), 1'b0, 5'(read_index),
+                                  2'(ring_bank[lane][stream])};
     tb_becrux_rvb.regs.write(stream_reg(lane, stream, STREAM_BASE), stream_base(lane, stream));
     tb_becrux_rvb.regs.write(stream_reg(lane, stream, STREAM_LENGTH), 32'(LINE_WORDS));
     tb_becrux_rvb.regs.write(stream_reg(lane, stream, STREAM_DELAY), 32'(tap_delay[lane][stream]));
-    tb_becrux_rvb.regs.write(stream_reg(lane, stream, STREAM_RINGS),
-                             {17'b0, 5'(write_index), 2'(write_bank), 1'b0, 5'(read_index),
-                              2'(ring_bank[lane][stream])});
+    tb_becrux_rvb.regs.write(stream_reg(lane, stream, STREAM_RINGS), ring_setting[lane][stream]);
   endtask
 
   // Sample k of a lane l stream lies at ring position (F0 + l + k) mod 16 of block
   // ((F0 + l) mod 16 + k) / 16 (specification, section Frame count and DRAM layout),
-  // with F0 = N + 1 for a stream enabled in frame N when no pulse ended a frame early.
+  // with F0 = N + 1 for a stream enabled or reconfigured in frame N when no pulse ended a
+  // frame early.
   function automatic logic [31:0] dram_sample(int lane, int stream, int k);
     int first;
     int position;
     int block;
     logic [31:0] address;
     logic [127:0] word;
-    first = enable_frame[lane] + 1 + lane;
+    first = origin[lane][stream] + 1 + lane;
     position = (first + k) % 16;
     block = ((first % 16 + k) / 16) % (LINE_WORDS / 4);
     address = stream_base(lane, stream) + 32'(64 * block + 4 * position);
@@ -124,7 +126,8 @@ module tb_tests_taps;
     tb_becrux_rvb.wait_until_cycle(frame_begin + 100);
     for (int s = 0; s < used_streams; s++)
       tb_becrux_rvb.regs.write(stream_reg(lane, s, STREAM_CONTROL), 1);
-    enable_frame[lane] = frame_now;
+    for (int s = 0; s < used_streams; s++)
+      origin[lane][s] = frame_now;
     tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
     check(int'(data[31:16]) == frame_now % 65536,
           $sformatf("%s: enables of lane %0d ended in frame %0d, not %0d", run_name, lane,
@@ -756,6 +759,304 @@ module tb_tests_taps;
     for (int a = 2; a <= 5; a++)
       tb_becrux_rvb.regs.expect_read(16'hF1C0 + 16'(a), 32'hFFFF, 0,
                                      $sformatf("delay_writes: line cache counter %03h",
+                                               12'h1C0 + a));
+  endtask
+
+  // A write to a stream's control, base, length or ring register, each with the value it
+  // already holds, lands in the cycle in which the line engine takes the last R beat of a
+  // fill of that stream. The slave sends a fill's first three beats at once and keeps the
+  // last one back until an offset from the rise of reg_req, swept over successive clk_axi
+  // cycles across the register port's crossing, so that some trials meet in one clk_core
+  // cycle. The fill's data is thrown away, its half becomes empty when the last beat
+  // arrives and the extent restarts (interface specification, Requests that meet), so
+  // from the delay on after the last trial every tap plays its own sample k - delay with
+  // no underrun. No context writes a node, so the taps play what DRAM holds. A write must
+  // land in a frame that puts sample 0 in the first word of its write-ring half, because a
+  // reconfiguration marks the words before it as written and a half with marked words and
+  // no node would be lost. With delays of 32 to 34 every fill comes in such a frame.
+  localparam int FILL_TRIALS = 32;
+  localparam int FILL_FRAMES = 240;
+  localparam int TRIAL_EARLIEST = 40;
+  localparam int RELEASE_LOW = -6;
+  localparam int RELEASE_SPAN = 15;
+  localparam int FILL_CHECKS = 4;
+
+  int fill_checked [FILL_CHECKS];
+  int fill_trials;
+  int fill_skipped;
+  int fill_in_window;
+  int kind_trials [4];
+  int reconfigured [MAX_LANES][8];
+  int last_trial_frame;
+  logic [15:0] fill_underruns;
+
+  // the trial on the fill whose last beat the slave holds
+  task automatic fill_trial();
+    int owner;
+    int lane;
+    int stream;
+    int kind;
+    int offset;
+    logic [15:0] address;
+    logic [31:0] value;
+    realtime request_time;
+    realtime ack_time;
+    int released;
+
+    released = tb_becrux_rvb.axi.releases;
+    owner = int'((tb_becrux_rvb.axi.held_address - stream_base(0, 0)) / 32'h1000);
+    lane = owner / 8;
+    stream = owner % 8;
+    tb_becrux_rvb.wait_until_cycle(frame_begin + TRIAL_EARLIEST);
+    if (fill_trials >= FILL_TRIALS || (frame_now + 1 + lane) % 16 >= 4) begin
+      fill_skipped++;
+      tb_becrux_rvb.axi.release_cycle = 0;
+      while (tb_becrux_rvb.axi.releases == released)
+        @(posedge tb_becrux_rvb.clk_core);
+      return;
+    end
+
+    kind = fill_trials % 4;
+    offset = RELEASE_LOW + fill_trials % RELEASE_SPAN;
+    case (kind)
+      0: begin
+        address = stream_reg(lane, stream, STREAM_CONTROL);
+        value = 32'h1;
+      end
+      1: begin
+        address = stream_reg(lane, stream, STREAM_BASE);
+        value = stream_base(lane, stream);
+      end
+      2: begin
+        address = stream_reg(lane, stream, STREAM_LENGTH);
+        value = 32'(LINE_WORDS);
+      end
+      default: begin
+        address = stream_reg(lane, stream, STREAM_RINGS);
+        value = ring_setting[lane][stream];
+      end
+    endcase
+
+    // reg_req rises at the third clk_reg edge from here
+    @(posedge tb_becrux_rvb.clk_reg);
+    tb_becrux_rvb.axi.release_cycle = tb_becrux_rvb.axi.axi_cycle
+        + longint'(3.0 * tb_becrux_rvb.reg_period / tb_becrux_rvb.axi_period) + longint'(offset);
+    repeat (2) @(posedge tb_becrux_rvb.clk_reg);
+    fork
+      begin
+        @(posedge tb_becrux_rvb.reg_req);
+        request_time = $realtime;
+        @(posedge tb_becrux_rvb.reg_ack);
+        ack_time = $realtime;
+      end
+      tb_becrux_rvb.regs.write(address, value);
+    join
+
+    // the next fill may already be held when this one ends
+    while (tb_becrux_rvb.axi.releases == released)
+      @(posedge tb_becrux_rvb.clk_core);
+
+    // the write lands between the rise of reg_req and that of reg_ack
+    if (tb_becrux_rvb.axi.release_time > request_time && tb_becrux_rvb.axi.release_time < ack_time)
+      fill_in_window++;
+
+    tb_becrux_rvb.model.restart_stream(lane, stream, frame_now);
+    origin[lane][stream] = frame_now;
+    for (int k = 1; k < tb_becrux_rvb.model.EXT_SAMPLES; k++)
+      tb_becrux_rvb.model.ext_samples[lane][stream][k] = dram_sample(lane, stream, k);
+    reconfigured[lane][stream]++;
+    kind_trials[kind]++;
+    fill_trials++;
+    last_trial_frame = frame_now;
+  endtask
+
+  // the taps of the running frame just ended, which must all be exact
+  task automatic fill_check(input int after);
+    logic [63:0] got [8];
+    logic [63:0] want [8];
+    bit got_seen [8];
+    bit want_seen [8];
+    logic [31:0] data;
+    logic [23:0] number;
+    int k;
+    int flagged;
+
+    number = 24'(frame_now - 1);
+    flagged = 0;
+    for (int l = 0; l < lanes; l++) begin
+      for (int s = 0; s < 8; s++) begin
+        got_seen[s] = 0;
+        want_seen[s] = 0;
+      end
+      foreach (tb_becrux_rvb.sample_out.received[i])
+        if (int'(tb_becrux_rvb.sample_out.received[i][39:37]) == l
+            && tb_becrux_rvb.sample_out.received[i][63:40] == number) begin
+          k = int'(tb_becrux_rvb.sample_out.received[i][35:32]);
+          check(k < 8 && !got_seen[k],
+                $sformatf("fill_end_writes: lane %0d gave a second or stray word %016h, frame %0d after the last trial",
+                          l, tb_becrux_rvb.sample_out.received[i], after));
+          if (k < 8) begin
+            got[k] = tb_becrux_rvb.sample_out.received[i];
+            got_seen[k] = 1;
+          end
+        end
+      foreach (tb_becrux_rvb.model.expected[i])
+        if (int'(tb_becrux_rvb.model.expected[i][39:37]) == l
+            && tb_becrux_rvb.model.expected[i][63:40] == number) begin
+          k = int'(tb_becrux_rvb.model.expected[i][35:32]);
+          if (k < 8) begin
+            want[k] = tb_becrux_rvb.model.expected[i];
+            want_seen[k] = 1;
+          end
+        end
+      for (int s = 0; s < 8; s++) begin
+        tb_becrux_rvb.regs.read(stream_reg(l, s, STREAM_STATUS), data);
+        if (data[0]) begin
+          flagged++;
+          tb_becrux_rvb.regs.write(stream_reg(l, s, STREAM_STATUS), 32'h1);
+        end
+        check(data[2:0] == 3'b000,
+              $sformatf("fill_end_writes: stream %0d (lane %0d stream %0d) status %08h, frame %0d after the last trial",
+                        8 * l + s, l, s, data, after));
+        check(want_seen[s], $sformatf("fill_end_writes: the model gives lane %0d stream %0d no tap",
+                                      l, s));
+        check(got_seen[s], $sformatf("fill_end_writes: lane %0d stream %0d gave no word, frame %0d after the last trial",
+                                     l, s, after));
+        if (got_seen[s] && want_seen[s])
+          check(got[s] == want[s],
+                $sformatf("fill_end_writes: stream %0d (lane %0d stream %0d, %0d reconfiguring writes, the last in frame %0d) played %08h, its sample %0d is %08h, underrun %0d, frame %0d after the last trial",
+                          8 * l + s, l, s, reconfigured[l][s], origin[l][s], got[s][31:0],
+                          int'(number) - origin[l][s] - tap_delay[l][s], want[s][31:0], data[0],
+                          after));
+      end
+    end
+    tb_becrux_rvb.regs.read(16'hF1C1, data);
+    check(data[15:0] == fill_underruns + 16'(flagged),
+          $sformatf("fill_end_writes: 0x1C1 reads %0d, the stream status bits give %0d, frame %0d after the last trial",
+                    data[15:0], fill_underruns + 16'(flagged), after));
+    fill_underruns = data[15:0];
+  endtask
+
+  task automatic fill_end_writes();
+    logic [31:0] data;
+    longint pulse;
+    bit enabled [MAX_LANES];
+    int enabled_lanes;
+    int trial_frame;
+
+    tb_becrux_rvb.axi.latency_min = 1;
+    tb_becrux_rvb.axi.latency_max = 3;
+    tb_becrux_rvb.axi.reorder = 1;
+    tb_becrux_rvb.axi.ar_ready_percent = 100;
+    tb_becrux_rvb.axi.random_fill = 1;
+    tb_becrux_rvb.axi.fill_seed = longint'(random32());
+    tb_becrux_rvb.lane_tests.start();
+    lanes = tb_becrux_rvb.lanes;
+    period = 2 * (lanes + 1);
+    run_name = "fill_end_writes";
+    plan_stream_taps();
+    fill_checked = '{36, 44, 52, 60};
+    fill_trials = 0;
+    fill_skipped = 0;
+    fill_in_window = 0;
+    fill_underruns = 0;
+    last_trial_frame = 0;
+    for (int i = 0; i < 4; i++)
+      kind_trials[i] = 0;
+
+    for (int b = 0; b < 4; b++)
+      next_ring[b] = 0;
+    for (int l = 0; l < lanes; l++) begin
+      for (int s = 0; s < 8; s++) begin
+        tap_delay[l][s] = 32 + (l + s) % 3;
+        reconfigured[l][s] = 0;
+      end
+      load_lane(l);
+      for (int s = 0; s < 8; s++)
+        configure_stream(l, s);
+      enabled[l] = 0;
+      lane_request[l] = 0;
+    end
+
+    tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
+    while (data[14:0] < 15'd300 || data[14:0] > 15'd23000) begin
+      tb_becrux_rvb.wait_core_cycles(800);
+      tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
+    end
+    pulse = core_cycle + 40;
+    tb_becrux_rvb.sample_in.pulse_frame(pulse);
+    tb_becrux_rvb.wait_until_cycle(pulse + 4);
+    frame_begin = pulse;
+    tb_becrux_rvb.regs.read(GLOBAL_FRAME, data);
+    frame_now = int'(data[31:16]);
+
+    enabled_lanes = 0;
+    while (enabled_lanes < lanes) begin
+      for (int l = 0; l < lanes; l++)
+        if (!enabled[l] && (frame_now + 1 + l) % 16 == 0) begin
+          enable_lane(l);
+          enabled[l] = 1;
+          enabled_lanes++;
+        end
+      pulse_now();
+    end
+
+    // trials in stopped frames, long enough for the sweep's read-aheads
+    trial_frame = 200 * lanes;
+    tb_becrux_rvb.axi.hold_low = stream_base(0, 0);
+    tb_becrux_rvb.axi.hold_high = stream_base(lanes - 1, 7) + 32'h1000;
+    tb_becrux_rvb.axi.hold_last = 1;
+    for (int f = 0; f < FILL_FRAMES && fill_trials < FILL_TRIALS; f++) begin
+      while (core_cycle < frame_begin + trial_frame || tb_becrux_rvb.axi.holding) begin
+        if (tb_becrux_rvb.axi.last_held) begin
+          tb_becrux_rvb.axi.hold_last = 1;
+          fill_trial();
+        end else
+          @(posedge tb_becrux_rvb.clk_core);
+      end
+      pulse_now();
+    end
+    tb_becrux_rvb.axi.hold_last = 0;
+    tb_becrux_rvb.axi.release_cycle = 0;
+    while (tb_becrux_rvb.axi.holding) begin
+      tb_becrux_rvb.axi.release_cycle = 0;
+      @(posedge tb_becrux_rvb.clk_core);
+    end
+
+    // lanes run in the checked frames only
+    for (int c = 0; c < FILL_CHECKS; c++) begin
+      while (frame_now < last_trial_frame + fill_checked[c] - 1)
+        pulse_now();
+      run_frame();
+      fill_check(fill_checked[c]);
+    end
+    tb_becrux_rvb.wait_core_cycles(200);
+
+    $display("fill_end_writes: %0d trials (control %0d, base %0d, length %0d, rings %0d), %0d with the last beat inside the write's crossing, %0d fills let go",
+             fill_trials, kind_trials[0], kind_trials[1], kind_trials[2], kind_trials[3],
+             fill_in_window, fill_skipped);
+    check(fill_trials == FILL_TRIALS,
+          $sformatf("fill_end_writes: %0d trials in %0d frames, not %0d", fill_trials, FILL_FRAMES,
+                    FILL_TRIALS));
+    check(fill_in_window >= FILL_TRIALS / 2,
+          $sformatf("fill_end_writes: %0d of %0d trials handed over the last beat between the rise of reg_req and that of reg_ack",
+                    fill_in_window, fill_trials));
+    for (int l = 0; l < lanes; l++) begin
+      check(!tb_becrux_rvb.model.unsupported[l],
+            $sformatf("fill_end_writes: lane %0d tapped a sample beyond the model", l));
+      check(tb_becrux_rvb.model.flags[l][FLAG_EXT_PHASE] == 1'b0,
+            $sformatf("fill_end_writes: the model gives lane %0d a miss", l));
+      tb_becrux_rvb.lane_tests.expect_flags(l, 8'h20, 8'h00, "fill_end_writes");
+      for (int s = 0; s < 8; s++) begin
+        tb_becrux_rvb.regs.read(stream_reg(l, s, STREAM_CONTROL), data);
+        check(int'(data[9:8]) == (generation[l][s] + reconfigured[l][s]) % 4 && data[0] === 1'b1,
+              $sformatf("fill_end_writes: lane %0d stream %0d control %08h, generation %0d at enable and %0d reconfiguring writes",
+                        l, s, data, generation[l][s], reconfigured[l][s]));
+      end
+    end
+    for (int a = 2; a <= 5; a++)
+      tb_becrux_rvb.regs.expect_read(16'hF1C0 + 16'(a), 32'hFFFF, 0,
+                                     $sformatf("fill_end_writes: line cache counter %03h",
                                                12'h1C0 + a));
   endtask
 

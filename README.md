@@ -136,13 +136,13 @@ would miss setup (`make grade-timing-sram`, an estimate outside the
 specification's constraints, last run on the earlier layout); the bench takes
 longer than the 40 s asked for (81 s in the frozen block's record run, 195 s at
 four lanes in top-whole-2), and the cause was not looked into; at four lanes a full output FIFO drops a push in the cycle of the
-hub's pop, where release 1.0 keeps it, and no bench run aims at it; a write that
-reconfigures a stream (control, base, length or rings) in the very cycle in
-which the last beat of a fill of one of its read ring halves is taken leaves
-that half marked for discard with no fill left to end it, so the half is never
-filled again and its taps underrun until a core reset; this was found by
-reading the stream table's RTL, no bench run aims at it, and it was left
-unchanged; flat
+hub's pop, where release 1.0 keeps it, and no bench run aims at it; the
+bench run `fill_end_writes` lands a reconfiguring write in the cycle of a
+fill's last beat in only 3 of its 32 trials at two lanes and 5 at four
+(fill-end-1, seed 1, counted by a probe outside the repository), and its own
+check can only show from the ports that the trials straddle the write's
+crossing, so another seed or a change of timing could leave it passing on a
+design with the fault; flat
 timing across both levels keeps +5.6 ps of hold slack and +10.3 ps of setup
 slack (checks4-2), against +9.6 ps and +29.5 ps in the lane's own run, thin
 margins; at the top, mutants 28 (the B-channel FIFO's valid), 93, 105, 109 and 111 survive top-mut-2 and are argued unreachable at the top's ports by reasoning from the RTL, not by proof (111, the slot's node address on idle slots, reaches only the lane's idle `ext_wr_stream`, which the hub reads only with `ext_wr_valid`);
