@@ -14,18 +14,18 @@ becrux_rvb,synth_cells,100029
 becrux_rvb,timed_endpoints,119655
 becrux_rvb,wire_length_um,1.02892e+06
 becrux_rvb4,bench_lane_slots_per_frame,24000
-becrux_rvb4,cell_area_um2,9747.15
+becrux_rvb4,cell_area_um2,9815.84
 becrux_rvb4,core_area_um2,258142
 becrux_rvb4,die_area_um2,258694
 becrux_rvb4,excepted_endpoints,1653
 becrux_rvb4,exceptions,33
-becrux_rvb4,hold_slack_ns,0.009375
+becrux_rvb4,hold_slack_ns,0.007029
 becrux_rvb4,max_delays_ns,0.868
 becrux_rvb4,period_ns,0.868
-becrux_rvb4,setup_slack_ns,0.076533
-becrux_rvb4,synth_cells,51372
+becrux_rvb4,setup_slack_ns,0.035591
+becrux_rvb4,synth_cells,50268
 becrux_rvb4,timed_endpoints,52653
-becrux_rvb4,wire_length_um,777834
+becrux_rvb4,wire_length_um,800466
 becrux_rvb_1200,bench_lane_slots_per_frame,24000
 becrux_rvb_1200,cell_area_um2,20341.6
 becrux_rvb_1200,core_area_um2,80447.2
