@@ -27,19 +27,19 @@ becrux_rvb4,synth_cells,50268
 becrux_rvb4,timed_endpoints,52653
 becrux_rvb4,wire_length_um,800466
 becrux_rvb_1200,bench_lane_slots_per_frame,24000
-becrux_rvb_1200,cell_area_um2,20341.6
+becrux_rvb_1200,cell_area_um2,20438
 becrux_rvb_1200,core_area_um2,80447.2
 becrux_rvb_1200,die_area_um2,122408
 becrux_rvb_1200,excepted_endpoints,1493
 becrux_rvb_1200,exceptions,33
-becrux_rvb_1200,hold_slack_ns,0.009252
+becrux_rvb_1200,hold_slack_ns,0.00993
 becrux_rvb_1200,max_delays_ns,0.833
 becrux_rvb_1200,period_ns,0.833
-becrux_rvb_1200,power_mw,96.3921
-becrux_rvb_1200,setup_slack_ns,0.018996
-becrux_rvb_1200,synth_cells,100293
+becrux_rvb_1200,power_mw,96.3934
+becrux_rvb_1200,setup_slack_ns,0.064152
+becrux_rvb_1200,synth_cells,101842
 becrux_rvb_1200,timed_endpoints,119655
-becrux_rvb_1200,wire_length_um,1.04415e+06
+becrux_rvb_1200,wire_length_um,1.03324e+06
 becrux_rvb_eco,bench_lane_slots_per_frame,24000
 becrux_rvb_eco,cell_area_um2,20301.6
 becrux_rvb_eco,core_area_um2,80447.2
