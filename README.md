@@ -18,7 +18,7 @@ Release 2.0, open, is the engine at the four lanes that the requirements plan
 updated kit: a hardened lane placed four times, and a top that holds the shared
 logic.
 
-![Final layout of the frozen release, rebuilt from the RTL with the delay-write change (rebuild-3, `make final-picture`)](runs/layout.png)
+![Final layout of the frozen release, rebuilt from the RTL with the fill-end change (rebuild-4, `make final-picture`)](runs/layout.png)
 
 The specification is `doc/plan.rst` (its section Kit update gives the ECO,
 its section Speed grade the 1.2 GHz grade, and its section Four-lane
