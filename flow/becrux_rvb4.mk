@@ -73,6 +73,20 @@ $(FLOW_OUT)/floorplan/$(DESIGN_NAME).odb: flow/top4/macros.tcl $(LANE_LEF) $(LAN
 $(FLOW_OUT)/pins/$(DESIGN_NAME).odb: flow/top4/port_region.tcl
 $(FLOW_OUT)/final/$(DESIGN_NAME).gds: $(LANE_GDS)
 
+# routed ECO: the top's buffers on the scan_in chains into lane 3 take their low-Vt twins
+# (flow/top4/route_eco.tcl says why), and the final stage starts from its database
+export ROUTE_ECO_SCAN_LANE := g_lane[3].u_lane
+export ROUTE_ECO_FROM_VT := R
+export ROUTE_ECO_TO_VT := L
+export FINAL_INPUT_STAGE := route_eco
+$(FLOW_OUT)/route_eco/$(DESIGN_NAME).odb: $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb flow/top4/route_eco.tcl \
+		flow/common.tcl flow/config.mk flow/becrux_rvb4.mk
+	mkdir -p $(FLOW_OUT)/route_eco
+	$(OPENROAD_EXE) -no_init -exit flow/top4/route_eco.tcl > $(FLOW_OUT)/route_eco/route_eco.log 2>&1 \
+		|| { tail -n 40 $(FLOW_OUT)/route_eco/route_eco.log; exit 1; }
+$(FLOW_OUT)/route_eco/$(DESIGN_NAME).def: $(FLOW_OUT)/route_eco/$(DESIGN_NAME).odb ;
+$(FLOW_OUT)/final/$(DESIGN_NAME).odb: $(FLOW_OUT)/route_eco/$(DESIGN_NAME).odb
+
 # floorplan: outline
 export CENTRAL_CHANNEL := 12
 # two lanes stand a macro gap apart, with room for place_macro's track snap of up to 0.04 um
@@ -121,5 +135,5 @@ FLOORPLAN_CHECK_FLAGS := --config flow/becrux_rvb4.mk --block-contents rvb_lane=
 
 # every stage follows these settings, as the released stages follow flow/config.mk
 TOP4_STAGES := floorplan scan_swap pdn pins global_place scan_stitch resize detail_place cts cts_repair shift_repair \
-	global_route detail_route final
+	global_route detail_route route_eco final
 $(foreach stage,$(TOP4_STAGES),$(FLOW_OUT)/$(stage)/$(DESIGN_NAME).odb): flow/becrux_rvb4.mk

@@ -7,7 +7,12 @@ foreach corner {SS FF} {
         read_liberty -corner $corner $lib
     }
 }
-read_db $out_root/detail_route/$design.odb
+# the routed database, or that of a level's ECO of it (FINAL_INPUT_STAGE)
+if {[info exists ::env(FINAL_INPUT_STAGE)]} {
+    read_db $out_root/$::env(FINAL_INPUT_STAGE)/$design.odb
+} else {
+    read_db $out_root/detail_route/$design.odb
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
