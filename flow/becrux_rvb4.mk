@@ -74,10 +74,13 @@ $(FLOW_OUT)/pins/$(DESIGN_NAME).odb: flow/top4/port_region.tcl
 $(FLOW_OUT)/final/$(DESIGN_NAME).gds: $(LANE_GDS)
 
 # routed ECO: the top's buffers on the scan_in chains into lane 3 take their low-Vt twins
-# (flow/top4/route_eco.tcl says why), and the final stage starts from its database
+# and one clock driver its super-low-Vt twin (flow/top4/route_eco.tcl says why); the final
+# stage starts from its database
 export ROUTE_ECO_SCAN_LANE := g_lane[3].u_lane
 export ROUTE_ECO_FROM_VT := R
 export ROUTE_ECO_TO_VT := L
+export ROUTE_ECO_CLOCK_DRIVERS := clkbuf_0__013375_
+export ROUTE_ECO_CLOCK_VT := SL
 export FINAL_INPUT_STAGE := route_eco
 $(FLOW_OUT)/route_eco/$(DESIGN_NAME).odb: $(FLOW_OUT)/detail_route/$(DESIGN_NAME).odb flow/top4/route_eco.tcl \
 		flow/common.tcl flow/config.mk flow/becrux_rvb4.mk

@@ -1,5 +1,5 @@
 # ECO of the routed four-lane top: the top-level buffers that carry scan_in into the farthest
-# lane take the low-Vt twin of their cell.
+# lane take the low-Vt twin of their cell, and one clock driver its super-low-Vt twin.
 #
 # In the functional mode scan_in carries no data, and its paths are bound by a max delay of one
 # core period that ignores clock latency (Constraints, functional mode). The top's own repair
@@ -88,6 +88,31 @@ foreach line $swapped {
     puts "route_eco: $line"
 }
 puts "route_eco: $chains chains into $target_lane, [llength $swapped] buffers swapped from $from_vt to $to_vt"
+
+# A clock driver whose net's far pin read over the kit's 60 ps clock-pin limit at SS takes
+# its super-low-Vt twin, of the same outline: clkbuf_0__013375_, the root of the tree of a
+# clock gate's output, whose net runs about 65 um to seven leaf buffers and read 60.9 ps at
+# SS at clkbuf_leaf_1__013375_/A (54.9 ps at TT, where the limit applies; make clock-slew).
+set clock_swaps {}
+foreach name $::env(ROUTE_ECO_CLOCK_DRIVERS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+        error "route_eco: no clock driver $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master "_ASAP7_75t_$::env(ROUTE_ECO_CLOCK_VT)" twin]} {
+        error "route_eco: $name is $master, which has no faster twin"
+    }
+    set twin_master [$db findMaster $twin]
+    if {[$twin_master getWidth] != [[$inst getMaster] getWidth]} {
+        error "route_eco: $twin differs in outline from $master"
+    }
+    if {![$inst swapMaster $twin_master]} {
+        error "route_eco: $master cannot be swapped for $twin at $name"
+    }
+    lappend clock_swaps "$name $master $twin"
+    puts "route_eco: clock $name $master $twin"
+}
 
 check_placement -verbose
 save_stage route_eco
