@@ -18,15 +18,16 @@ capacitance (specification, section Kit update). The ECO keeps the outline,
 the macros, the pins and the supply grid of the frozen layout, so both releases
 have the same abstract and fit the same place in the chip. A chip built on the
 updated kit takes the ECO release.
-Both releases are part of release 1.0, laid out from RTL commit 7682318
-(rebuild-3, release checksums of commit ddcb0f7). The frozen block and the ECO passed the
-sign-off release run on their layouts (release-6, release-eco-5; run record
-Delays written while streams run). A stream's status bit 2 is set by an error response on any R
+Both releases are part of release 1.0, laid out from RTL commit dd2b4e4
+(rebuild-4, release checksums of commit a3e026b). The frozen block passed the
+sign-off release run on its layout (release-9; run record Reconfiguring writes
+at a fill's end); the ECO's release run on that build did not end (release-eco-8),
+and the ECO last passed it on RTL 7682318 (release-eco-5). A stream's status bit 2 is set by an error response on any R
 beat of a read of that stream, and a write that changes a stream's delay
 empties its read ring halves, so a tap never plays another sample.
 
-Release 1.1, laid out from RTL commit 7682318 (rebuild-3, release checksums of
-commit ddcb0f7) and signed off by its release run (release-grade-7), adds a
+Release 1.1, laid out from RTL commit dd2b4e4 (rebuild-4, release checksums of
+commit a3e026b) and signed off by its release run (release-grade-10), adds a
 1.2 GHz speed grade of the same RTL, built on the updated
 kit (specification, section Speed grade). It keeps the outline, the pins and
 their order, the ports, the macros' places, the supply grid and the supply pins

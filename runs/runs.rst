@@ -653,3 +653,48 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - -
      - Delays written while streams run
+   * - 0615fdc, 4fa4428
+     - top, routed ECO (low-Vt twins on lane 3's scan_in chains, one clock root SLVT): flat timing on flow parasitics passes, clock slew 57.7 ps at SS, 53.4 ps at TT
+     - +33.0 (flat)
+     - 0
+     - +8.8 (flat)
+     - none
+     - 0
+     - -
+     - Reconfiguring writes at a fill's end
+   * - c49b231
+     - frozen block, release run (release-9): SIGNOFF PASS, 29 passed
+     - +83.6
+     - 0
+     - +6.8
+     - none
+     - 0
+     - 20,394 (sign-off cell area)
+     - Reconfiguring writes at a fill's end
+   * - c49b231
+     - 1.2 GHz grade, release run (release-grade-10): SIGNOFF PASS, 30 passed
+     - +64.2
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 20,438 (sign-off cell area)
+     - Reconfiguring writes at a fill's end
+   * - 4fa4428
+     - top, whole run (top-whole-9): SIGNOFF OPEN, 27 passed; power, ir, drc open on 'tool:' rows
+     - +35.6
+     - 0
+     - +8.6
+     - none
+     - 0
+     - 9,815.8 (sign-off cell area)
+     - Reconfiguring writes at a fill's end
+   * - 4fa4428
+     - kit-update ECO, release run (release-eco-8): stopped after 24 passed checks, no verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Reconfiguring writes at a fill's end
